@@ -1,0 +1,16 @@
+// -----------------------------------------------------------------------------
+// clk_fwd.sv
+// Forwarded clock driver, inverting
+// -----------------------------------------------------------------------------
+
+module clk_fwd (
+  input  logic clk_in,
+  output logic clk_out
+);
+
+  sg13g2_inv_4 u_cell (
+    .A (clk_in),
+    .Y (clk_out)
+  );
+
+endmodule
