@@ -1,0 +1,130 @@
+===========================
+Cabrera-HIST design review
+===========================
+
+The plan was reviewed against the requirements by reviewers who had no part in it.
+Each finding below was shown with a failing case and led to the fix now in the
+specification. R15 and R16 were found later, when parts of the design changed, and had the same
+review.
+The findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 29 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A window two columns from a zone boundary gives a = 1000 and b = -72,000,
+       and unbounded a and b need about 38 bits, more than one LB1 word.
+     - serious
+     - a signed 14 bits saturating, b signed 18 bits from the saturated a, both in
+       one 32-bit word, saturated alike in the model (format as fixed by R16)
+     - model tests, top bench ``+test=review``
+   * - R2
+     - An event accepted on the last exposure cycle is written after the drain has
+       cleared its word, so the bin reads one short and the next exposure starts
+       at 1.
+     - serious
+     - ``idle`` high only when the registered ``expo_on`` is low and the pipeline
+       is empty
+     - top bench ``+test=review``, partition bench with an event on the last
+       exposure cycle
+   * - R3
+     - ``rst_pix_n`` after 60 of 128 words makes the reader take word 76 as a line
+       start, and ``rst_core_n`` clearing the Gray write pointer reads as 18 stale
+       words. Every later line is shifted.
+     - serious
+     - line-start and frame-start marks in 18-bit FIFO words, pointers cleared only
+       once the other end is seen held, reader discards to the next frame start
+     - top bench ``+test=reset_pix`` and ``+test=reset_core``, then
+       ``+test=frame``
+   * - R4
+     - ``rst_core_n`` during an APB access resets the acknowledge flop, and
+       ``apb_pready`` rises with ``apb_pslverr`` low and stale data.
+     - serious
+     - clk_core end of the handshake reset only by ``rst_apb_n``, one response
+       with an error bit while clk_core's logic is in reset
+     - top bench ``+test=reset_core`` in each cycle of a read and a write,
+       ``+test=apb``
+   * - R5
+     - eps = 0 in an empty patch gives 0/0, and next to an empty zone a wall
+       at 63000 can push q past 65535 (66,433 in the reviewed case), which wraps
+       to 897.
+     - serious
+     - eps at least 1, q saturating to 0 to 65535, code 0 only for an empty zone
+     - model tests, top bench ``+test=review``
+   * - R6
+     - The south banks' clock pins lie 1.4 mm from the partition clock pin, so a
+       1.5 ns register tree leaves too little for the macro branch and the
+       offset lands at -0.71 to -0.95 ns.
+     - serious
+     - macro branch about 0.9 ns, register tree about 1.9 ns, delay added only at
+       the register tree's root, insertion about 3.9 ns
+     - offset table of the first clock-tree run, at both corners
+   * - R7
+     - A FIFO depth of 4 chosen for size gives 0.992 events per cycle on uniform
+       events and 0.67 on runs of eight in one zone.
+     - minor
+     - depth chosen nearest the size estimate among depths of 6 or more
+     - top bench ``+test=workload``, uniform and runs of eight
+   * - R8
+     - The stated reason for four cycles a filter pixel was wrong, since both LB1
+       ports can read and write.
+     - minor
+     - port B makes the four reads of a pixel and port A its write
+     - port-use assertions in the RTL, top bench ``+test=frame``
+   * - R9
+     - A registered ``scan_en`` rises one edge late, so gated flops miss the first
+       shift and gates stay open on the capture edge.
+     - minor
+     - ``clk_core`` and ``scan_*`` not registered at the partition boundary
+     - scan shift simulation
+   * - R10
+     - time = 5 with offset = 10 gives t = 4091, which passes a gate of 0 to 4095.
+     - minor
+     - borrow bit on the corrected time, a borrow fails bin and gate
+     - model tests, top bench ``+test=review``
+   * - R11
+     - Writing at 117.5 MHz and reading at 100 MHz, the writer leads by more than
+       16 words near word 90 of a line.
+     - minor
+     - writer stalls on an almost-full flag that covers LB0's read latency
+     - top bench ``+test=frame`` with overflow and underflow assertions
+   * - R12
+     - The readout run from ``u_quad0`` to LB0 is 2.6 to 3.2 mm, over the 2.5 mm
+       between registers.
+     - minor
+     - top ends of all readout buses in one register group beside the corridor,
+       one more stage for ``u_quad0`` if needed
+     - placed timing of the readout paths
+   * - R13
+     - The corridor's Metal1 rails are cut off and TopMetal2 runs parallel to them,
+       so cells in the corridor get no supply.
+     - minor
+     - one VDD and one VSS TopMetal1 strap in the corridor, about 24 of its 166
+       tracks
+     - top grid check and CI's unconnected-supply check
+   * - R14
+     - An unshared filter takes 18,000 to 20,000 cells, past the top's 14,000.
+     - minor
+     - divider retiring four bits a cycle and one multiplier set shared over the
+       four cycles of a pixel, about 8,000 cells
+     - cell count at first synthesis
+   * - R15
+     - ``rst_pix_n`` in the middle of a frame leaves the counts of the rows not yet
+       drained in the banks, and the next exposure adds to them.
+     - serious
+     - ``frame_ctrl`` clears all bank words with op 2 and starts no exposure until
+       that is done
+     - top bench ``+test=reset_pix``
+   * - R16
+     - With a saturating at 32, a vertical boundary between depth 10000 at I = 50
+       and 40000 at I = 200 (eps = 1) needs a = 200, and the last left column
+       reads about 20,080 instead of about 10,000.
+     - serious
+     - a with 5 fraction bits, saturating at ±255.97
+     - model tests, top bench ``+test=review``

@@ -1,0 +1,796 @@
+==========================
+Cabrera-HIST specification
+==========================
+
+1. Design
+=========
+
+Cabrera-HIST is the histogram and depth-upsampling engine of a 128x128-pixel SPAD
+flash-lidar sensor in IHP SG13G2. It runs at 117.5 MHz. The SPAD array and its
+time-to-digital converters lie south of the block and send it photon events. The
+block counts a coarse time histogram for each depth zone of 8x8 pixels and an
+intensity count for each pixel. After the exposure it extracts one depth for each
+zone and upsamples the 16x16 depth map to 128x128 with a guided filter, which uses
+intensity as its guide. The filtered depth leaves on a pixel port toward the pads in
+the east. An APB register file in the west configures the block, and a 96-bit
+raw-timestamp bypass crosses it from south to north.
+
+The design is built in two levels. The partition ``hist_quad`` serves one 64x64
+quadrant. It is hardened once and placed four times, as ``u_quad0`` to ``u_quad3``.
+The top ``cabrera_hist`` holds the four partitions, the frame processor, the guided
+filter, the pixel output, the APB register file and the bypass. The block contains
+18 two-port 512x32 SRAMs (``RM_IHPSG13_2P_512x32_c2_bm_bist``), four in each
+partition and two line buffers at the top. Every SRAM is reached through the wrapper
+``sram_2p_512x32``.
+
+The fixed names are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Names
+   * - Levels
+     - ``hist_quad``, ``cabrera_hist``
+   * - Clocks
+     - ``clk_core``, ``clk_apb``, ``clk_pix``, ``clk_pix_fwd``
+   * - Modes
+     - ``func``, ``shift``
+   * - Resets (active low, synchronous)
+     - ``rst_core_n``, ``rst_apb_n``, ``rst_pix_n``
+   * - Port prefixes
+     - ``evt``, ``byp_``, ``pix_``, ``apb_``, ``scan_``, and at the partition ``cfg_``, ``rdo_``
+   * - Sizing parameter
+     - ``FIFO_DEPTH``, entries of each bank input FIFO (section 6)
+
+The size estimate is 15,000 cells for a partition and 14,000 for the top, which
+gives 29,000 unique and 74,000 placed cells. Counts from synthesis are recorded in
+runs/.
+
+2. Partition hist_quad
+======================
+
+2.1 Event decode
+----------------
+
+Each cycle the partition can take one 24-bit event ``{pixel[11:0], time[11:0]}`` on
+``evt_valid``, ``evt_ready`` and ``evt_data``. The pixel index is
+``{row[5:0], col[5:0]}`` within the quadrant. The fields derived from it are listed
+in the following table.
+
+=================  ========================  =======
+Field              Bits                      Range
+=================  ========================  =======
+Zone               ``{row[5:3], col[5:3]}``  0 to 63
+Bank               ``col[4:3]``              0 to 3
+Zone within bank   ``{row[5:3], col[5]}``    0 to 15
+Pixel within zone  ``{row[2:0], col[2:0]}``  0 to 63
+=================  ========================  =======
+
+A zone row therefore spreads over all four banks. Both updates of one event go to
+the same bank, because a zone and its pixels share it.
+
+The corrected time carries a borrow bit. The partition computes
+``t13 = {1'b0, time} - {1'b0, offset[zone]}`` with the zone's 12-bit offset
+register. Bit 12 of ``t13`` is the borrow and ``t = t13[11:0]``. The bin is
+``t >> bin_shift``, with ``bin_shift`` from 0 to 7. Without the borrow bit an event
+with time 5 in a zone with offset 10 would give t = 4091 and pass a gate of 0 to
+4095. The outcome of an event accepted during exposure is given in the following
+table.
+
+=======================  =================================  ==============================  =========
+Condition                Histogram update                   Intensity update                DROPS
+=======================  =================================  ==============================  =========
+borrow                   none                               none                            +1
+no borrow, bin above 31  none                               if ``gate_lo <= t <= gate_hi``  +1
+no borrow, bin 0 to 31   bin count +1, saturating at 65535  if ``gate_lo <= t <= gate_hi``  no change
+=======================  =================================  ==============================  =========
+
+Every event accepted during exposure adds one to EVENTS, and every event accepted
+outside exposure adds one to DISCARDS and makes no update. An intensity update adds
+one to the pixel's 8-bit count, saturating at 255. The offset, gate and bin shift
+that apply are those in force when the event is decoded.
+
+2.2 Bank address map
+--------------------
+
+Each bank is one 512x32 macro. The word layout is given in the following table,
+where ``z`` is the zone within the bank.
+
+==========  ==========  =====================================  ======================================
+Words       Content     Word address                           Position in the word
+==========  ==========  =====================================  ======================================
+0 to 255    histograms  ``z * 16 + bin[4:1]``                  even bin in [15:0], odd bin in [31:16]
+256 to 511  intensity   ``256 + z * 16 + {row[2:0], col[2]}``  byte ``col[1:0]``
+==========  ==========  =====================================  ======================================
+
+2.3 Read-modify-write pipeline
+------------------------------
+
+Each bank has its own input FIFO (``bank_fifo``) of ``FIFO_DEPTH`` decoded events.
+An entry holds 17 bits, namely the zone within the bank (4), the bin (5), the pixel
+within the zone (6) and the two update flags. The bank controller ``bank_ctrl``
+arbitrates between the histogram op, the intensity op and the drain op and issues
+at most one op a cycle. An event's histogram op is issued before its intensity op.
+Drain and clear ops run only while the partition is idle, so they never compete
+with event ops.
+
+Port B of the macro reads and port A writes. The steps of an op issued at edge n are
+listed in the following table.
+
+====  ==========================================================
+Edge  Step
+====  ==========================================================
+n     read address on port B
+n+1   read word registered in ``rd_q``
+n+2   modified word written through port A and held in ``wr_q1``
+n+3   the same word moves to ``wr_q2``
+====  ==========================================================
+
+A read and a write of one address at the same edge return undefined read data from
+this macro. The old word of an op is therefore taken by the rules in the following
+table, in order of priority.
+
+================================  ========================  =========
+Same word as                      Written at                Source
+================================  ========================  =========
+the op issued one cycle earlier   edge n+1, after the read  ``wr_q1``
+the op issued two cycles earlier  edge n, with the read     ``wr_q2``
+none of these                     edge n-1 or before        ``rd_q``
+================================  ========================  =========
+
+The full 32-bit word is forwarded and written with every bit-mask bit set, so two
+ops on different lanes of one word are also correct. The path from ``rd_q`` through
+the forward mux, lane select, 16-bit saturating increment and lane merge to port A
+is one cycle by architecture. Its timing is closed by the clock schedule of
+section 8.
+
+2.4 Exposure and idle
+---------------------
+
+The partition takes part in an exposure while its own registered copy of
+``expo_on`` is high. Events accepted then are decoded and counted. Events accepted
+while it is low are discarded at the input stage and counted in DISCARDS, so they
+never reach the banks. ``evt_ready`` stays high in both cases whenever the pipeline
+has room.
+
+``idle`` is high only when the registered ``expo_on`` is low and the skid buffer,
+decode stages, FIFOs and bank pipelines are empty. It is also low while a readout
+command or the post-reset clear runs, and it rises again no later than the cycle in
+which ``rdo_done`` is sent. ``idle`` can therefore never be high while the partition
+still takes events or holds one. Without this rule an event accepted on the last
+exposure cycle could be written after the drain had cleared its word, and the next
+exposure would start with a count of 1.
+
+2.5 Drain and clear
+-------------------
+
+The top drains the banks with readout commands on ``rdo_cmd_*``. A command is taken
+only while ``idle`` is high. A drain op reads a word, sends it on ``rdo_data`` and
+writes zero to it, so the readout of a frame also clears the banks for the next
+exposure. The commands are listed in the following table.
+
+==  ===========================  ==============================================================
+Op  Argument                     Action
+==  ===========================  ==============================================================
+0   zone row ``arg[5:3]``        drain the histograms of the eight zones of that row, 128 words
+1   pixel row ``arg`` (0 to 63)  drain the intensity of that pixel row, 16 words
+2   ignored                      write zero to all 512 words of every bank, send nothing
+3   ignored                      none (reserved)
+==  ===========================  ==============================================================
+
+Every command ends with one ``rdo_done`` pulse after its last word or its last
+clear write. The words of op 0 for zone row R come in the order of zones (R, c) for
+c = 0 to 7, and words w = 0 to 15 of each zone. Word w holds bin 2w in [15:0] and
+bin 2w+1 in [31:16]. The words of op 1 for pixel row r come in the order of zone
+columns c = 0 to 7 and halves h = 0 to 1. Each word holds the pixels in columns
+8c + 4h + k in byte k. Words come in exactly this order at most one a cycle, with
+gaps allowed. The bank word behind each is given in doc/interface.rst. Op 0 for
+zone rows 0 to 7 and op 1 for pixel rows 0 to 63 cover every bank word exactly once.
+
+The macros power up with random contents. After ``rst_core_n`` the partition writes
+zero to all 512 words of every bank (512 cycles) before it raises ``evt_ready`` and
+``idle``.
+
+2.6 Counters
+------------
+
+Each partition keeps three 32-bit counters that wrap. EVENTS counts events accepted
+during exposure, DROPS those of them that made no histogram update, and DISCARDS
+events accepted outside exposure. They count at acceptance by the input stage,
+using the partition's registered ``expo_on``. A write to CLEAR_COUNTS clears all
+three.
+
+3. Top cabrera_hist
+===================
+
+3.1 Units
+---------
+
+The top units are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 66
+
+   * - Unit
+     - Clock
+     - Function
+   * - ``apb_slave``
+     - clk_apb
+     - APB4 slave, register decode, request and acknowledge handshake to clk_core
+   * - ``core_regs``
+     - clk_core
+     - control, status, gate, ``bin_shift``, ``eps``, counters, configuration bus to the partitions
+   * - ``frame_ctrl``
+     - clk_core
+     - exposure, quiesce, drains in frame order, clear after a cut frame
+   * - ``depth_extract``
+     - clk_core
+     - peak and centroid depth of each zone, sequential divider
+   * - ``guided_filter``
+     - clk_core
+     - two 5x5 box-sum passes, line buffers LB0 and LB1, output line sender
+   * - ``pix_out``
+     - clk_core, clk_pix
+     - asynchronous FIFO of 16 words with Gray pointers, line and frame flags, forwarded clock
+   * - ``byp_pipe``
+     - clk_core
+     - exactly two register stages from ``byp_in`` to ``byp_out``, no reset
+
+Quadrant N of the image covers rows ``N[1] * 64 + row`` and columns
+``N[0] * 64 + col``. The top's event port ``evtN`` feeds ``u_quadN`` directly.
+
+3.2 Frame sequence
+------------------
+
+``frame_ctrl`` runs each frame in the following order.
+
+1. After reset it waits until all four partitions are idle, which marks the end of
+   their post-reset clear, and sets STATUS.ready.
+2. When CTRL.EXPO is 1, the partitions are ready and no readout or clear is running,
+   it raises ``expo_on`` to all partitions. A write of 1 during a readout therefore
+   starts the exposure once the readout has finished.
+3. When CTRL.EXPO is written 0 it lowers ``expo_on``. It samples ``idle`` no earlier
+   than the fourth cycle after that, which covers the registers on the path of
+   ``expo_on`` to the partition and of ``idle`` back, and waits until all four
+   partitions are idle.
+4. It starts the readout once the guided filter has finished the previous frame.
+   Histograms are drained one zone row ahead of intensity, in the order hist(0),
+   hist(1), intensity rows 0 to 7, hist(2), intensity rows 8 to 15, and so on to
+   hist(15), intensity rows 112 to 119, and intensity rows 120 to 127.
+5. hist(Z) drains image zone row Z with op 0 from the west quadrant and then the
+   east one. These are ``u_quad0`` and ``u_quad1`` for Z below 8 and ``u_quad2`` and
+   ``u_quad3`` otherwise, with partition zone row Z mod 8. Intensity row r is drained
+   with op 1 in the same way, with partition pixel row r mod 64.
+6. Before each command it checks that the filter can take the whole row
+   (``depth_room`` or ``int_room``), and it sends the next command to a partition
+   only after that partition's ``rdo_done``.
+
+The depth codes of every row in a filter window are thus present when the last
+intensity row of that window arrives. Because rows arrive at the filter no faster
+than it can take them, the drains never need backpressure.
+
+3.3 Depth extraction
+--------------------
+
+``depth_extract`` turns the 32 bins ``h[0..31]`` of each zone into a 16-bit depth
+code. If every bin is 0 the code is 0, which marks an empty zone. Otherwise p is the
+lowest index of the maximum, ``hm = h[p-1]`` (0 when p = 0) and ``hp = h[p+1]``
+(0 when p = 31). The code is
+
+::
+
+   S    = hm + h[p] + hp
+   N    = 2048 * ((p-1)*hm + p*h[p] + (p+1)*hp)      (the hm term is 0 when p = 0)
+   code = floor(N / S), and 1 if that is 0
+
+A measured depth of 0 is thus coded as 1, and code 0 stays reserved for an empty
+zone. The code is at most 31 * 2048 = 63,488, so it fits 16 bits. One depth unit is
+1/2048 of a bin. The unit takes one drained word a cycle without backpressure and
+gives one code for every 16 words.
+
+3.4 Guided filter
+-----------------
+
+For pixel (r, c) of the 128x128 image the guide I is its 8-bit intensity count, and
+P is the depth code of its zone (r >> 3, c >> 3). Every window is 5x5 and centred,
+with coordinates clamped to 0 to 127, so the image borders replicate the edge pixel.
+The first pass computes for each pixel
+
+::
+
+   SI = sum I    SP = sum P    SII = sum I*I    SIP = sum I*P
+   V  = 25*SII - SI*SI
+   C  = 25*SIP - SI*SP
+   D  = V + 625*eps                (eps in units of I squared)
+   a  = sign(C) * min(floor(|C| * 32 / D), 8191)
+   b  = floor((32*SP - a*SI) / 800)
+
+and the second pass computes, with SA and SB the sums of a and b over the window,
+
+::
+
+   q  = floor((SA*I + 32*SB) / 800), saturated to 0 to 65535
+
+Every floor rounds toward minus infinity. The fixed-point formats are listed in the
+following table.
+
+========  ===================================  ===================================
+Value     Format                               Range
+========  ===================================  ===================================
+a         signed 14 bits, 5 fraction bits      ±255.97 (integer ±8191), saturating
+b         signed 18 bits, integer depth units  magnitude at most 130,815
+eps       unsigned 16 bits                     1 to 65535
+q         unsigned 16 bits                     0 to 65535, saturating
+LB1 word  ``{b[17:0], a[13:0]}``               one word for each pixel and row
+========  ===================================  ===================================
+
+The range of a must cover the steepest edge that the depth map shows. A vertical
+zone boundary with depth 10000 and I = 50 on its left and depth 40000 and I = 200
+on its right gives, with eps = 1, a = 200 in every window that spans it. If a
+saturated at ±32, the last left column would read about 20,080 instead of about
+10,000, a false depth where the map has none. With a saturating at ±255.97 that
+column reads 10,003. Five fraction bits are enough because b is computed from the
+rounded a. The rounding then moves q by at most 255/32, about 8 depth codes, which
+is 1/256 of a bin.
+
+b equals the window mean of P minus a times the window mean of I. Its magnitude is
+therefore below 65,535 + 256 * 255 = 130,815, which fits signed 18 bits. ``eps`` is
+at least 1, and a write of 0 stores 1, so D is never zero. In an empty or saturated
+patch with eps = 0 it would be 0/0. q saturates, because next to an empty zone
+(code 0) a wall at code 63000 can make q overshoot past 65535, and a 16-bit q would
+then wrap to a small depth.
+The reference model saturates a and q in the same places.
+
+3.5 Line buffers
+----------------
+
+The filter owns two 512x32 line buffers. LB0 holds the four previous intensity
+rows (128 words), the two-line output buffer (128 words) and the depth rows (8 words
+for each zone row). LB1 holds a and b of the four previous rows, one word for each
+pixel and row, which fills its 512 words. Port B of LB1 makes the four reads of each
+pixel and port A its one write, so the filter takes one pixel every four clk_core
+cycles. Port B of LB0 is kept for the line send, and port A serves the intensity
+rows, the output line writes and the depth rows. No word of a line buffer is read
+before the current frame has written it. Assertions in the RTL check these port
+rules.
+
+3.6 Output line sequencing
+--------------------------
+
+A line is sent only once it is complete in LB0. It then moves into the pixel FIFO at
+one word per clk_core cycle, and clk_pix drains it at one word per cycle. Each FIFO
+word holds 18 bits, the pixel and its line-start and frame-start marks. The sender
+stalls on an almost-full flag that covers LB0's read latency. clk_core is the faster
+clock, so once a line has started the FIFO can neither overflow nor run dry.
+
+Each line thus leaves as 128 consecutive words under ``pix_line``, and
+``pix_frame`` spans rows 0 to 127. The flags are specified in doc/interface.rst,
+section 7. The output registers sit at the east edge and launch on the rising edge
+of clk_pix. ``clk_pix_fwd`` is clk_pix inverted by ``clk_fwd``, so its
+rising edge falls in the middle of each bit.
+
+3.7 Bypass
+----------
+
+``byp_out`` is ``byp_in`` delayed by exactly two clk_core cycles. The two register
+stages (``stage1_q`` and ``stage2_q`` in ``u_byp``) have no reset. Stage 1 sits just
+north of the partition row and stage 2 at the north edge (section 7.3).
+
+3.8 Registers
+-------------
+
+The APB register map and the partition configuration map are given in
+doc/interface.rst. Every register of both maps lives in the clk_core domain, in ``core_regs`` and
+the partitions.
+
+4. Clocks and modes
+===================
+
+The clocks are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 27 15 13 30
+
+   * - Clock
+     - Source
+     - func period
+     - shift period
+     - Logic
+   * - clk_core
+     - port, north edge
+     - 8.510 ns
+     - 40 ns
+     - partitions, frame processor, filter, bypass
+   * - clk_apb
+     - port, west edge
+     - 40 ns
+     - 40 ns
+     - APB slave
+   * - clk_pix
+     - port, east edge
+     - 10 ns
+     - 40 ns
+     - pixel FIFO read side and output registers
+   * - clk_pix_fwd
+     - generated on its output port, clk_pix inverted
+     - 10 ns
+     - 40 ns
+     - none (forwarded)
+
+The three port clocks are asynchronous to each other in ``func``. Crossings between
+them pass only through ``sync_2ff`` and the Gray pointers of the pixel FIFO. In
+``shift`` every clock is driven from its own port at 25 MHz and no scan chain mixes
+clocks, so no clock mux and no lockup latch is needed. Mode ``func`` holds
+``scan_en`` at 0 by case analysis and mode ``shift`` holds it at 1.
+
+Setup uncertainty is 3% of each period (0.256 ns on clk_core, 0.3 ns on clk_pix and
+1.2 ns on clk_apb and in shift). Hold uncertainty is 50 ps. Setup and hold are
+checked at the slow corner (1.08 V, 125 C) with 5% on-chip variation, and hold also
+at the fast corner (1.32 V, -40 C). The macros' fast view is characterized at
+-55 C. Port budgets are given in doc/interface.rst.
+
+5. Resets
+=========
+
+Each reset pin passes through a two-flop synchronizer (``reset_sync``) of its own
+domain and then resets that domain synchronously. Each domain's synchronized reset
+also crosses through a ``sync_2ff`` to every domain that handshakes with it. Each end
+of a handshake between clocks must see the other end held in reset before its own
+reset ends. What a reset of one domain alone does is given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 28 58
+
+   * - Reset
+     - Logic reset
+     - Effect of this reset alone
+   * - rst_core_n
+     - every clk_core register except the bypass and the clk_core end of the APB
+       handshake
+     - Every register takes its reset value. An exposure in progress ends and its
+       counts are lost. A frame in progress is cut at the pixel port. The partitions
+       clear their banks (512 cycles) before ``evt_ready`` rises. APB accesses end
+       with ``apb_pslverr`` high while the reset lasts.
+   * - rst_apb_n
+     - ``apb_slave`` and the clk_core end of the APB handshake
+     - ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` stay 0. Registers keep
+       their values, and exposures and frames go on. An access cut by the reset is
+       performed in full or not at all.
+   * - rst_pix_n
+     - pixel FIFO read side and output registers, pixel FIFO write pointer by crossing
+     - ``pix_line``, ``pix_frame`` and ``pix_data`` are 0. A frame in progress is cut,
+       the filter drops it, and ``frame_ctrl`` clears the banks with op 2 before it
+       starts another exposure. Registers keep their values.
+
+The APB handshake and the pixel FIFO follow different rules, because a reset must
+never produce a false acknowledge or a false pointer.
+
+The clk_core end of the APB request and acknowledge handshake is reset only by
+``rst_apb_n`` synchronized to clk_core, never by ``rst_core_n``. While clk_core's
+logic is in reset this end still answers each request once, with an error bit beside
+the acknowledge. The access then ends with ``apb_pslverr`` high and ``apb_prdata``
+0, and a write has no effect. The end counts clk_core's logic as in reset until one
+cycle after its synchronized reset rises, because the partitions register their
+reset once more. An access whose setup phase comes before ``rst_core_n`` rises at the
+pin, or within one clk_apb period after it, can end with an error. A later access
+completes normally, because its request reaches clk_core at least one clk_core
+period after the synchronized reset has risen.
+
+Each end of the pixel FIFO freezes its pointer and outputs when its own reset
+arrives, and clears its pointer only once it sees the other end held in reset. The
+reader then holds ``pix_line`` and ``pix_frame`` low and discards words until the
+next frame-start mark, and the clk_core sender abandons the frame in progress. A
+reset of either side therefore cuts the current frame, and the next frame starts
+clean. A frame is in progress from the end of its exposure until its last word has
+left the pixel port. A reset of either side outside that time cuts nothing.
+
+After a frame cut by ``rst_pix_n`` the banks still hold the counts of the rows not
+yet drained. ``frame_ctrl`` therefore stops the filter, sends op 2 to all four
+partitions and waits for every ``rdo_done``. It starts no exposure until that is
+complete, and it sets STATUS.abandoned. After ``rst_core_n`` the partitions' own
+post-reset clear does the same.
+
+The minimum length of every reset at its pin is 8 clk_apb periods (320 ns). The
+longest chain that a reset must complete while its pin is low is the round trip of
+the APB handshake for ``rst_apb_n``. Each synchronizer takes up to three periods
+of its receiving clock, counting the wait for the first sampling edge. The
+derivation is given in the following table.
+
+=====================================================  ===========  ========
+Step                                                   Periods      Time
+=====================================================  ===========  ========
+pin to clk_apb logic held (``reset_sync``)             3 x 40 ns    120.0 ns
+clk_apb reset to the clk_core end held (``sync_2ff``)  3 x 8.51 ns  25.5 ns
+clk_core end seen held back in clk_apb (``sync_2ff``)  3 x 40 ns    120.0 ns
+total                                                               265.5 ns
+=====================================================  ===========  ========
+
+The pixel FIFO's round trip is at most 3 x 10 + 3 x 8.51 + 3 x 10 = 85.5 ns. The
+320 ns minimum covers the longest chain with 54.5 ns, more than one clk_apb period,
+to spare. After ``rst_core_n`` ends, ``evt_ready`` stays low for the bank clear of at
+least 512 clk_core cycles (4.36 µs).
+
+No port accepts a transfer while the logic behind it is in reset. ``evt_ready`` stays
+low through ``rst_core_n`` and the bank clear, and ``apb_pready`` stays low while
+clk_apb's logic is in reset.
+
+6. Throughput and latency
+=========================
+
+A partition takes one event per cycle on evenly spread hits and one per two cycles
+on a single hot zone. A hot zone puts both ops of every gated event in one bank,
+which issues one op a cycle. Evenly spread events load each bank with at most half
+an op per cycle.
+
+``FIFO_DEPTH`` is 8, to be set at the first synthesis. It is then chosen within 4 to
+16 to come nearest the size estimate, among the depths that hold one event per
+cycle. A cycle model of the bank FIFOs gives the rates in the following table, so
+the depth is at least 6.
+
+==========  =====================  =========================
+Depth       Uniform random events  Runs of eight in one zone
+==========  =====================  =========================
+4           0.992                  0.67
+5           0.999                  0.80
+6 and more  1.0                    1.0
+==========  =====================  =========================
+
+A hot zone absorbs ``FIFO_DEPTH`` events before backpressure. Event-to-commit
+latency without contention is planned at 6 cycles for the histogram op and 7 for the
+intensity op, counted from the accepting edge to the port A write. The
+specification's limit is 8. The stages are listed in the following table.
+
+===============  ====================================================  =============================
+Unit             Step                                                  Cycles
+===============  ====================================================  =============================
+``evt_in``       two-entry skid buffer, ``evt_ready`` from a register  1
+``zone_decode``  offset read, then corrected time, bin and gate test   2
+``bank_fifo``    entry written                                         1
+``bank_ctrl``    issue, ``rd_q``, write through port A                 2, and 3 for the intensity op
+===============  ====================================================  =============================
+
+The filter takes one pixel every four clk_core cycles, so a frame takes 65,536
+cycles (558 µs) of filter time. The partition drains take 8,192 words and the pixel
+port 16,384 clk_pix cycles (164 µs), and both are paced by the filter. The bench
+prints the measured figures as ``spread_permille``, ``hot_permille`` and
+``commit_latency``. They are recorded in runs/.
+
+7. Floorplan
+============
+
+The floorplan follows the data flow from the converters in the south to the
+processor in the east. The partitions sit in a row along the south edge, and the top
+logic and its macros lie to the north.
+
+7.1 Partition
+-------------
+
+The partition is a rectangle at 52% utilization at RTL freeze. Its sizes are derived
+in the following table.
+
+=================================  ================================  ======================
+Item                               Derivation                        Value
+=================================  ================================  ======================
+Bank macro                         685.49 x 219.77 µm                150,650 µm²
+Macros                             4 x 150,650 µm²                   602,600 µm²
+Cells after scan, tree and repair  15,000 cells                      about 350,000 µm²
+Core area                          (602,600 + 350,000) / 0.52        1.83 mm²
+Core width                         2 x 685.49 + 110 µm mouth         1,481 µm
+Core height                        1.83 mm² / 1,481 µm               1,237 µm
+Logic band                         1,237 - 2 x 219.77                797 µm
+Outline                            core plus margins of about 10 µm  about 1,500 x 1,250 µm
+=================================  ================================  ======================
+
+Two macros sit flush with the south corners, mirrored (MX) with their pins facing
+north. The other two sit flush with the north corners, in R0 with their pins facing
+south. The gap of about 110 µm between each pair is a mouth. The south mouth carries
+the 26 ``evt_*`` pins and the north mouth the other 131 pins. A mouth holds 229
+Metal2 tracks at the 0.48 µm pitch.
+
+The logic lies in the band between the macro rows. Each bank's pipeline is a
+bit-sliced strip along its macro's pin edge, with ``rd_q`` next to the data-out
+pins. Decode, the offset register file and the FIFOs sit in the center. Every
+partition port except ``clk_core``, ``scan_en``, ``scan_in`` and ``scan_out`` is
+registered inside the partition next to its pin.
+
+7.2 Top
+-------
+
+The top's sizes are derived in the following table.
+
+============  =====================================================================================  ==============
+Item          Derivation                                                                             Value
+============  =====================================================================================  ==============
+Die width     4 x 1,500 + 3 x 40 µm channels + 2 x 20 µm                                             about 6,160 µm
+Die height    1,250 + 400 µm top band + 2 x 25 µm                                                    about 1,700 µm
+Top band use  (301,300 µm² of line buffers + about 327,000 µm² for 14,000 cells) / (6,120 x 400 µm)  about 26%
+============  =====================================================================================  ==============
+
+``u_quad0`` to ``u_quad3`` are placed west to east, all in R0, with 40 µm channels
+on the core's south boundary. Each ``evtN_*`` pin sits right under its partition's
+south mouth. The band north of the partitions holds the APB slave and registers at
+the west end, the frame processor and filter east of the corridor, LB0 and LB1 at
+the north edge east of the corridor (R0, pins facing south) and the pixel output at
+the east end. The band's height is set by the line-buffer row and the logic beneath
+it, not by area.
+
+The configuration and readout buses are registered at both ends. The top ends of the
+four readout buses sit in one register group beside the bypass corridor. A readout
+bus runs at most 2.5 mm between registers. The north mouth of ``u_quad0`` lies about
+2.3 mm from the corridor, and its intensity path on to LB0 makes 2.6 to 3.2 mm, so
+that bus gets one more register stage if its run exceeds the limit.
+
+7.3 Bypass corridor
+-------------------
+
+The bypass cannot cross over a partition. The macros block Metal1 to Metal4, Metal5
+runs east to west and the partitions own TopMetal1. The bus therefore runs up the
+channel between ``u_quad1`` and ``u_quad2`` and then straight north. The channel
+gives it Metal2 and Metal4 tracks and room for repeaters. At the 0.48 µm pitch of
+both layers the 40 µm channel holds 2 x 83 = 166 vertical tracks.
+
+The corridor's Metal1 rails are cut off by the partitions on both sides, and
+TopMetal2 runs parallel to them. The grid script therefore places one VDD and one
+VSS TopMetal1 strap inside the corridor. They cost about 24 of the 166 tracks, which
+leaves about 142 for the 96 bits. ``byp_in`` enters in the south in the channel, on
+Metal2 and Metal4.
+
+Stage 1 of the bypass sits just north of the partition row. Its path from the port
+has about 5.1 ns (8.51 - 3.0 - 0.256 - setup) for about 1.3 mm of repeated wire.
+Stage 2 sits at the north edge and has about 3.9 ns before its 4.3 ns output budget.
+
+7.4 Layers
+----------
+
+The routing layers are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Level
+     - Signals
+     - Supply
+   * - Partition
+     - Metal2 to Metal5
+     - Metal1 rails, Metal5 straps across the macros' Metal4 supply pins, TopMetal1
+       straps as supply pins
+   * - Top
+     - Metal2 to TopMetal2
+     - TopMetal1 and TopMetal2 straps, TopMetal2 joining each partition's TopMetal1
+       pins by vias only
+
+8. Clock schedule
+=================
+
+The kit's slow Liberty gives the bank macro a clock-to-output of 6.56 to 6.86 ns.
+The read path into ``rd_q`` is budgeted in the following table.
+
+==================================================  ===========
+Item                                                ns
+==================================================  ===========
+clk_core period                                     8.510
+macro clock-to-output with 5% derate (6.86 x 1.05)  -7.203
+setup uncertainty                                   -0.256
+flop setup                                          about -0.15
+slack at zero offset, before clock-path variation   about 0.9
+==================================================  ===========
+
+The write side has about 4 ns to spare, because the data-in setup is negative and the
+control setup is at most 0.97 ns. The macros' clocks are therefore scheduled early,
+which moves slack from the write side to the read side and also covers the macros'
+input hold (up to 0.64 ns at the fast corner). The scheduled groups are listed in the
+following table. An offset is the macro clock pin's arrival minus the mean arrival at
+its level's registers, at the slow corner.
+
+==================  =====================================  ==============  ====================================
+Group               Pins                                   Planned offset  Reason
+==================  =====================================  ==============  ====================================
+Bank macros         A_CLK and B_CLK of the 16 bank macros  -1.0 ns         read side of the bank pipeline
+Line-buffer macros  A_CLK and B_CLK of LB0 and LB1         -1.0 ns         read side of the filter line buffers
+==================  =====================================  ==============  ====================================
+
+Each offset must land within 0.2 ns of plan at the slow corner. The achieved values
+at both corners are recorded in runs/.
+
+The macro clock pins are kept off the register tree, which is built first. Each macro
+group then gets its own branch from its level's clock root. The south banks' clock
+pins lie about 1.4 mm from the partition's clock pin, and a branch that meets the
+150 ps clock slew limit needs 0.55 to 0.8 ns to get there. The planned arrivals are
+listed in the following table.
+
+=================================================  ==============================
+Point                                              Arrival from the clk_core port
+=================================================  ==============================
+partition clock pins (top root to partition pins)  about 2.0 ns
+bank macro clock pins (macro branch about 0.9 ns)  about 2.9 ns
+partition registers (register tree about 1.9 ns)   about 3.9 ns
+top registers                                      about 3.9 ns
+LB0 and LB1 clock pins                             about 2.9 ns
+=================================================  ==============================
+
+The insertion delay is thus about 3.9 ns against the specification's limit of
+5.1 ns. If the register tree comes out faster, delay is added at its root, never on
+the macro branch, until the register mean is at least the branch plus 1.0 ns. The
+top's tree treats each partition clock pin as a sink with the latency that the
+partition's timing view gives, so that partition and top registers land within the
+0.8 ns skew limit outside the scheduled groups.
+
+Every offset is hold exposure at the fast corner. The early macro clock helps the
+macros' input hold and costs the ``rd_q`` hold nothing, because the macro's fastest
+clock-to-output is over 2 ns. Scan chains and the bypass flops are ordinary
+registers of their level. Hold is repaired at the fast corner with a margin, and hold
+buffers must stay under 10% of standard-cell area.
+
+An offset that static timing places near the edge of its window can be checked with
+ngspice on the extracted branch, split into sub-circuits at buffer inputs, as
+described by Kim, Lee and Markov in "Chop-SPICE: An Efficient SPICE Simulation
+Technique For Buffered RC Trees" (TAU 2011), in the sections "Chop-SPICE Flow",
+"Sub-circuit Generation" and "Delay Propagation". This check is not part of
+sign-off.
+
+9. Power grid and IR drop
+=========================
+
+The partition's grid uses Metal1 rails, Metal5 straps that cross the macros' Metal4
+supply pins, and TopMetal1 straps that form its supply pins. The top uses TopMetal1
+and TopMetal2 straps. Its TopMetal2 joins each partition's TopMetal1 pins by vias
+only, and two TopMetal1 straps feed the bypass corridor (section 7.3).
+
+The drops of the two levels add, so the specification's static IR-drop limit of 3%
+per rail is shared as listed in the following table.
+
+=====================  =====  ========
+Level                  Share  At 1.2 V
+=====================  =====  ========
+inside each partition  1.5%   18 mV
+top                    1.5%   18 mV
+total                  3%     36 mV
+=====================  =====  ========
+
+10. Scan
+========
+
+The design has full scan and clock gating. Clock gates are ``clock_gate`` cells with
+``scan_en`` as their test enable. ``scan_en`` must reach every scan flop and clock
+gate in the same cycle, so it is not registered at the partition boundary. The
+chains are stitched after synthesis by location within one level and one clock, and
+are listed in the following table.
+
+==========  ==================================================================
+Chains      Flops
+==========  ==================================================================
+4N to 4N+3  ``u_quadN`` (N = 0 to 3), through its ``scan_in`` and ``scan_out``
+16 to 21    top clk_core registers
+22          clk_apb registers
+23          clk_pix registers
+==========  ==================================================================
+
+11. Targets
+===========
+
+The specification's targets are listed in the following table. Measured results are
+recorded in runs/.
+
+======================================  =====================================================  =======================
+Target                                  Limit                                                  Measured by
+======================================  =====================================================  =======================
+clk_core frequency                      117.5 MHz at the slow corner with OCV                  sign-off timing
+setup and hold                          slow corner, hold also at the fast corner, both modes  sign-off timing
+clk_core skew outside scheduled groups  0.8 ns                                                 clock-tree run
+scheduled offsets                       within 0.2 ns of plan at the slow corner               clock-tree run
+clk_core insertion delay from the port  at most 5.1 ns                                         clock-tree run
+hold buffers                            under 10% of standard-cell area                        repair run
+static IR drop                          3% per rail, 1.5% for each level                       sign-off grid check
+partition utilization at RTL freeze     52%                                                    floorplan check
+plain channels between partitions       at most 40 µm                                          floorplan check
+event-to-commit latency                 at most 8 cycles without contention                    ``commit_latency``
+evenly spread events                    one per cycle                                          ``spread_permille``
+single hot zone                         one per two cycles                                     ``hot_permille``
+size                                    about 74,000 cells and 18 SRAMs placed                 synthesis and placement
+======================================  =====================================================  =======================
