@@ -148,7 +148,8 @@ module readout_seq (
 
   // ---- Completion -----------------------------------------------------------
 
-  // The last request reaches rdo_valid four cycles after it is registered
+  // The last request reaches rdo_valid four cycles after it is registered.
+  // idle looks at the busy flag's next value so that it rises with rdo_done.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tail_q     <= 4'd0;
@@ -159,7 +160,7 @@ module readout_seq (
       tail_q     <= {tail_q[2:0], last_q};
       rdo_done   <= tail_q[3] && !post_reset_q;
       clear_done <= clear_done || (tail_q[3] && post_reset_q);
-      idle       <= idle_now && !command_q;
+      idle       <= !expo_on_q && events_empty && !(busy_q && !tail_q[3]) && !command_q;
     end
   end
 
