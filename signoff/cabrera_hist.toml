@@ -1,0 +1,88 @@
+# -----------------------------------------------------------------------------
+# cabrera_hist.toml
+# Sign-off configuration of the top level
+# -----------------------------------------------------------------------------
+
+include  = "signoff/cabrera_hist.limits.toml"
+design   = "designs/cabrera_hist.json"
+patience = 4
+
+[files]
+synth = "build/cabrera_hist/1_2_yosys.v"
+odb   = "build/cabrera_hist/6_final.odb"
+gds   = "build/cabrera_hist/6_final.gds"
+
+# ---- Modes ------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["flow/sdc/cabrera_hist_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/sdc/cabrera_hist_shift.sdc"]
+
+# ---- Macros -----------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "hist_quad"
+lef  = "build/hist_quad/hist_quad.lef"
+gds  = "build/hist_quad/6_final.gds"
+lib  = { slow = "build/hist_quad/hist_quad_slow.lib", typical = "build/hist_quad/hist_quad_typ.lib", fast = "build/hist_quad/hist_quad_fast.lib" }
+
+# ---- Scan -------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after synthesis and the chains stitched after global placement"
+
+# ---- Reset pins -------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_apb_n", "rst_pix_n"]
+reason = "outside pins, each into the two-flop reset synchronizer of its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core_reset.rst_n_out", "u_apb_reset.rst_n_out", "u_pix_reset.rst_n_out"]
+reason = "each domain's synchronized reset is passed through a second two-flop synchronizer to the domains it handshakes with"
+
+# ---- APB handshake ----------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.req", "u_regs.ack"]
+reason = "request and acknowledge toggles of the APB handshake"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.req_write", "u_apb.req_addr", "u_apb.req_wdata"]
+reason = "access held by the APB side from its request toggle until the acknowledge returns; clk_core reads it only after the request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.ack_rdata", "u_regs.ack_error"]
+reason = "read data and error bit held from the acknowledge toggle until the next request; clk_apb captures them only when the acknowledge is seen"
+
+# ---- Pixel FIFO -------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_pix.wr_gray_q*", "u_pix.rd_gray_q*", "u_pix.clear_req_q*", "u_pix.clear_ack_q*"]
+reason = "Gray-coded FIFO pointers and the clear request and acknowledge of the FIFO reset protocol"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_pix.wr_bin_q[4]*", "u_pix.rd_bin_q[4]*"]
+reason = "top bit of each binary FIFO pointer, which equals the top Gray bit, so synthesis keeps one register for both"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_pix.g_entry*entry_q"]
+reason = "FIFO words, written a cycle before the write pointer moves and read only below the synchronized write pointer"
