@@ -110,9 +110,9 @@ module apb_slave (
     rdata_q <= ack_rdata;
   end
 
-  assign apb_prdata  = rdata_q;
+  assign apb_prdata  = rst_n ? rdata_q : 32'd0;
   assign apb_pready  = ready_q && rst_n;
-  assign apb_pslverr = error_q;
+  assign apb_pslverr = error_q && rst_n;
   assign req         = req_q;
   assign req_write   = write_q;
   assign req_addr    = addr_q;

@@ -402,7 +402,7 @@ module frame_ctrl (
   // ---- Outputs ----------------------------------------------------------------
 
   assign exposing           = expo_q;
-  assign readout_busy       = in_readout || (state_q == S_ABORT) || (state_q == S_CLEAR)
+  assign readout_busy       = in_readout || (state_q == S_QUIESCE) || (state_q == S_ABORT) || (state_q == S_CLEAR)
                            || (state_q == S_CLEAR_WAIT) || filter_busy;
   assign partitions_ready   = (state_q == S_IDLE);
   assign frame_abandoned    = abandoned_q;
