@@ -1,11 +1,12 @@
 // -----------------------------------------------------------------------------
 // gf_divider.sv
-// Radix-4 divider for the filter slope, two digits a cycle
+// Two interleaved radix-4 dividers for the filter slope
 // -----------------------------------------------------------------------------
 
 module gf_divider (
   input  logic        clk_step,
   input  logic [1:0]  cycle,
+  input  logic        unit,
   input  logic [31:0] dividend,
   input  logic        dividend_negative,
   input  logic [25:0] divisor,
@@ -13,98 +14,81 @@ module gf_divider (
   output logic        negative
 );
 
-  // Quotient of dividend*32/divisor in eight radix-4 digits over cycles 0..3.
-  // The quotient is below 8192 unless saturated, so the remainder before the
-  // top digit is below divisor/8: the top digit is always 0 and the second
-  // stays below 3, which lets cycle 0 run before the triple divisor exists.
+  // Quotient of dividend*32/divisor in seven radix-4 digits. A unit loads in
+  // cycle 0 of its step and retires one digit in each of the next seven
+  // cycles, so the two units take turns a step apart. Unless saturated the
+  // quotient is below 8192, which keeps the first partial remainder
+  // dividend/512 below the divisor and every digit within 0 to 3.
 
-  logic [27:0] triple_q;
-  logic [25:0] remainder_q;
-  logic [12:0] quotient_q;
-  logic [6:0]  low_bits_q;
-  logic        saturated_q;
+  logic [12:0] unit_magnitude [2];
+  logic        unit_negative  [2];
 
-  logic [27:0] double_divisor;
-  logic [24:0] top_partial;
-  logic [25:0] top_remainder;
-  logic [1:0]  top_digit;
-  logic [1:0]  bits_high;
-  logic [1:0]  bits_low;
-  logic [25:0] middle_remainder;
-  logic [1:0]  middle_digit;
-  logic [25:0] final_remainder;
-  logic [1:0]  final_digit;
+  for (genvar index = 0; index < 2; index++) begin : g_unit
+    logic [25:0] divisor_q;
+    logic [27:0] triple_q;
+    logic [25:0] remainder_q;
+    logic [12:0] quotient_q;
+    logic [13:0] low_bits_q;
+    logic        saturated_q;
+    logic        negative_q;
+    logic        load;
 
-  function automatic logic [27:0] digit_step(
-    input logic [25:0] partial,
-    input logic [1:0]  next_bits,
-    input logic [25:0] base,
-    input logic [27:0] triple
-  );
     logic [27:0] shifted;
-    logic [25:0] minus_one;
-    logic [25:0] minus_two;
-    logic [25:0] minus_three;
-    shifted     = {partial, next_bits};
-    minus_one   = 26'(shifted - {2'b00, base});
-    minus_two   = 26'(shifted - {1'b0, base, 1'b0});
-    minus_three = 26'(shifted - triple);
-    if (shifted >= triple) begin
-      digit_step = {minus_three, 2'd3};
-    end else if (shifted >= {1'b0, base, 1'b0}) begin
-      digit_step = {minus_two, 2'd2};
-    end else if (shifted >= {2'b00, base}) begin
-      digit_step = {minus_one, 2'd1};
-    end else begin
-      digit_step = {shifted[25:0], 2'd0};
+    logic [28:0] minus_one;
+    logic [28:0] minus_two;
+    logic [28:0] minus_three;
+    logic [25:0] next_remainder;
+    logic [1:0]  digit;
+
+    assign load = (cycle == 2'd0) && (unit == 1'(index));
+
+    // ---- Digit select --------------------------------------------------------
+
+    assign shifted     = {remainder_q, low_bits_q[13:12]};
+    assign minus_one   = {1'b0, shifted} - {3'b000, divisor_q};
+    assign minus_two   = {1'b0, shifted} - {2'b00, divisor_q, 1'b0};
+    assign minus_three = {1'b0, shifted} - {1'b0, triple_q};
+
+    always_comb begin
+      if (!minus_three[28]) begin
+        next_remainder = minus_three[25:0];
+        digit          = 2'd3;
+      end else if (!minus_two[28]) begin
+        next_remainder = minus_two[25:0];
+        digit          = 2'd2;
+      end else if (!minus_one[28]) begin
+        next_remainder = minus_one[25:0];
+        digit          = 2'd1;
+      end else begin
+        next_remainder = shifted[25:0];
+        digit          = 2'd0;
+      end
     end
-  endfunction
 
-  // ---- Cycle 0: second digit against divisor and twice divisor -------------
+    // ---- Load and digit steps ------------------------------------------------
 
-  assign double_divisor = {1'b0, divisor, 1'b0};
-  assign top_partial    = dividend[31:7];
-
-  always_comb begin
-    if ({3'b000, top_partial} >= double_divisor) begin
-      top_remainder = 26'({3'b000, top_partial} - double_divisor);
-      top_digit     = 2'd2;
-    end else if ({1'b0, top_partial} >= divisor) begin
-      top_remainder = 26'({1'b0, top_partial} - divisor);
-      top_digit     = 2'd1;
-    end else begin
-      top_remainder = {1'b0, top_partial};
-      top_digit     = 2'd0;
+    always_ff @(posedge clk_step) begin
+      if (load) begin
+        divisor_q   <= divisor;
+        triple_q    <= {2'b00, divisor} + {1'b0, divisor, 1'b0};
+        remainder_q <= {3'b000, dividend[31:9]};
+        low_bits_q  <= {dividend[8:0], 5'd0};
+        quotient_q  <= 13'd0;
+        saturated_q <= ({2'b00, dividend[31:8]} >= divisor);
+        negative_q  <= dividend_negative;
+      end else begin
+        remainder_q <= next_remainder;
+        low_bits_q  <= {low_bits_q[11:0], 2'b00};
+        quotient_q  <= {quotient_q[10:0], digit};
+      end
     end
+
+    assign unit_magnitude[index] = saturated_q ? 13'd8191 : quotient_q;
+    assign unit_negative[index]  = negative_q;
   end
 
-  // ---- Cycles 1 to 3: two digits each ---------------------------------------
-
-  always_comb begin
-    unique case (cycle)
-      2'd1:    {bits_high, bits_low} = low_bits_q[6:3];
-      2'd2:    {bits_high, bits_low} = {low_bits_q[2:0], 1'b0};
-      default: {bits_high, bits_low} = 4'd0;
-    endcase
-  end
-
-  assign {middle_remainder, middle_digit} = digit_step(remainder_q, bits_high, divisor, triple_q);
-  assign {final_remainder, final_digit}   = digit_step(middle_remainder, bits_low, divisor, triple_q);
-
-  always_ff @(posedge clk_step) begin
-    if (cycle == 2'd0) begin
-      triple_q    <= {2'b00, divisor} + double_divisor;
-      remainder_q <= top_remainder;
-      quotient_q  <= {11'd0, top_digit};
-      low_bits_q  <= dividend[6:0];
-      saturated_q <= ({2'b00, dividend[31:8]} >= divisor);
-      negative    <= dividend_negative;
-    end else begin
-      remainder_q <= final_remainder;
-      quotient_q  <= {quotient_q[8:0], middle_digit, final_digit};
-    end
-  end
-
-  assign magnitude = saturated_q ? 13'd8191 : quotient_q;
+  // The unit about to load holds the finished quotient
+  assign magnitude = unit_magnitude[unit];
+  assign negative  = unit_negative[unit];
 
 endmodule

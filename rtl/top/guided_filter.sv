@@ -30,12 +30,12 @@ module guided_filter (
   // the output of row R-2. Every shared unit is used in one fixed cycle of the
   // step, so the cycle offsets below are relative to an element's first cycle:
   //
-  //   0-3   column sums of rows R-2..R+2        23     smoothing column sums
-  //   4-9   first 5x5 window sums               24-27  second window sums
-  //   8-11  variance, covariance, |C|           29-31  mean slope * guide
-  //   12-15 slope division                      34-36  divide by 800, saturate
-  //   16-21 offset, divide by 800               38     output pair write
-  //   18-22 slope and offset buffer read, write
+  //   0-3   column sums of rows R-2..R+2        27     smoothing column sums
+  //   4-9   first 5x5 window sums               28-31  second window sums
+  //   8-11  variance, covariance, |C|           33-35  mean slope * guide
+  //   12-19 slope division                      38-40  divide by 800, saturate
+  //   20-25 offset, divide by 800               46     output pair write
+  //   22-26 slope and offset buffer read, write
   //
   // An external line buffer write freezes the whole pipeline for its cycle.
 
@@ -87,14 +87,27 @@ module guided_filter (
   logic        write_intensity;
   logic        write_depth;
   logic        external_write;
+  logic        running_next;
+  logic        advance_next;
   logic        advance;
   logic        clear;
 
+  // Line buffer 0 port A is driven from registers, so each of its cycles is
+  // decided one cycle ahead: an external write, or a pipeline cycle that
+  // advances and may make its own access
   assign clear           = abort || frame_start;
   assign write_intensity = int_pending;
   assign write_depth     = !int_pending && (depth_count != 2'd0);
   assign external_write  = write_intensity || write_depth;
-  assign advance         = running && !external_write;
+  assign advance_next    = running_next && !external_write;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      advance <= 1'b0;
+    end else begin
+      advance <= advance_next;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n || abort) begin
@@ -169,6 +182,8 @@ module guided_filter (
 
   // ---- Frame control -------------------------------------------------------
 
+  assign running_next = !clear && !sender_done && (running || (init_count == 2'd3));
+
   always_ff @(posedge clk) begin
     if (!rst_n || abort) begin
       frame_open <= 1'b0;
@@ -179,10 +194,10 @@ module guided_filter (
       running    <= 1'b0;
       init_count <= 2'd1;
     end else begin
-      if (init_count == 2'd1) begin
-        init_count <= 2'd2;
-      end else if (init_count == 2'd2) begin
-        init_count <= 2'd0;
+      if (init_count != 2'd0) begin
+        init_count <= init_count + 2'd1;
+      end
+      if (init_count == 2'd3) begin
         running    <= 1'b1;
       end
       if (sender_done) begin
@@ -270,9 +285,9 @@ module guided_filter (
 
   // ---- Stage tags ----------------------------------------------------------
 
-  logic [9:1] stage_valid;
-  logic [7:0] stage_pass   [1:9];
-  logic [6:0] stage_column [1:9];
+  logic [10:1] stage_valid;
+  logic [7:0]  stage_pass   [1:10];
+  logic [6:0]  stage_column [1:10];
   logic [6:0] current_column;
 
   assign current_column = {current_group, step};
@@ -281,7 +296,7 @@ module guided_filter (
     if (!rst_n || clear) begin
       stage_valid <= '0;
     end else if (step_end) begin
-      stage_valid <= {stage_valid[8:1], current_valid};
+      stage_valid <= {stage_valid[9:1], current_valid};
     end
   end
 
@@ -294,6 +309,7 @@ module guided_filter (
   logic       clk_push_product;
   logic       clk_push_smooth;
   logic       clk_code_load;
+  logic       clk_group;
   logic       clk_multiply;
   logic       clk_eps;
   logic [7:0] clk_landing;
@@ -312,7 +328,7 @@ module guided_filter (
   always_ff @(posedge clk_phase[3]) begin
     stage_pass[1]   <= current_pass;
     stage_column[1] <= current_column;
-    for (int k = 2; k < 10; k++) begin
+    for (int k = 2; k < 11; k++) begin
       stage_pass[k]   <= stage_pass[k - 1];
       stage_column[k] <= stage_column[k - 1];
     end
@@ -360,16 +376,23 @@ module guided_filter (
     .gclk        (clk_code_load)
   );
 
+  clock_gate u_gate_group (
+    .clk         (clk),
+    .enable      (advance && (position == 4'd0)),
+    .test_enable (scan_en),
+    .gclk        (clk_group)
+  );
+
   clock_gate u_gate_multiply (
     .clk         (clk),
-    .enable      (advance || (init_count == 2'd1)),
+    .enable      (advance || (init_count != 2'd0)),
     .test_enable (scan_en),
     .gclk        (clk_multiply)
   );
 
   clock_gate u_gate_eps (
     .clk         (clk),
-    .enable      (init_count == 2'd2),
+    .enable      (init_count == 2'd3),
     .test_enable (scan_en),
     .gclk        (clk_eps)
   );
@@ -411,21 +434,41 @@ module guided_filter (
   logic [4:0]  guide_group;
   logic [2:0]  guide_slot;
   logic        pair_write;
+  logic        pair_pending;
+  logic        pair_last;
   logic [8:0]  pair_address;
   logic [31:0] pair_data;
   logic [7:0]  landing_next;
+  logic [7:0]  landing_request;
+  logic        request_write;
+  logic        request_read;
+  logic [8:0]  request_address;
+  logic [31:0] request_data;
+  logic [3:0]  position_next;
+  logic        current_turn;
+  logic        current_valid_next;
+  logic [7:0]  current_pass_next;
+  logic [4:0]  current_group_next;
+  logic        pair_write_next;
 
-  assign fetch_current   = current_valid && (current_pass <= 8'd129);
+  // State of the next cycle, where the request will be served
+  assign position_next      = advance ? position + 4'd1 : position;
+  assign current_turn       = advance && (position == 4'd15);
+  assign current_valid_next = current_turn ? following_valid : current_valid;
+  assign current_pass_next  = current_turn ? following_pass : current_pass;
+  assign current_group_next = current_turn ? following_group : current_group;
+
+  assign fetch_current   = current_valid_next && (current_pass_next <= 8'd129);
   assign fetch_following = following_valid && (following_pass <= 8'd129);
   assign fetch_codes     = fetch_following && !following_group[0];
   assign near_zone_slot  = 2'(clamp_row(following_pass, -2) >> 3);
   assign far_zone_slot   = 2'(clamp_row(following_pass, 2) >> 3);
 
   always_comb begin
-    if (position == 4'd0) begin
-      tap_slot = 3'(clamp_row(current_pass, 2));
+    if (position_next == 4'd0) begin
+      tap_slot = 3'(clamp_row(current_pass_next, 2));
     end else begin
-      tap_slot = 3'(clamp_row(following_pass, int'(position[1:0]) - 2));
+      tap_slot = 3'(clamp_row(following_pass, int'(position_next[1:0]) - 2));
     end
   end
 
@@ -436,60 +479,74 @@ module guided_filter (
   assign guide_valid = previous_valid && (guide_pass >= 8'd2) && (guide_pass <= 8'd129);
   assign guide_slot  = 3'(guide_pass - 8'd2);
 
+  assign pair_write_next = (position_next[1:0] == 2'd2) && pair_pending;
+
   always_comb begin
-    lb0_a_wen    = 1'b0;
-    lb0_a_ren    = 1'b0;
-    lb0_a_addr   = 9'd0;
-    lb0_a_din    = 32'd0;
-    landing_next = 8'd0;
+    request_write   = 1'b0;
+    request_read    = 1'b0;
+    request_address = 9'd0;
+    request_data    = 32'd0;
+    landing_next    = 8'd0;
     if (write_intensity) begin
-      lb0_a_wen  = 1'b1;
-      lb0_a_addr = {1'b0, rows_in[2:0], words_in};
-      lb0_a_din  = int_word;
+      request_write   = 1'b1;
+      request_address = {1'b0, rows_in[2:0], words_in};
+      request_data    = int_word;
     end else if (write_depth) begin
-      lb0_a_wen  = 1'b1;
-      lb0_a_addr = {3'b110, zones_in[1:0], codes_in};
-      lb0_a_din  = {16'd0, depth_queue[0]};
-    end else if (advance) begin
-      if (pair_write) begin
-        lb0_a_wen  = 1'b1;
-        lb0_a_addr = pair_address;
-        lb0_a_din  = pair_data;
-      end else if (position == 4'd0 && fetch_current) begin
-        lb0_a_ren       = 1'b1;
-        lb0_a_addr      = {1'b0, tap_slot, current_group};
+      request_write   = 1'b1;
+      request_address = {3'b110, zones_in[1:0], codes_in};
+      request_data    = {16'd0, depth_queue[0]};
+    end else if (advance_next) begin
+      if (pair_write_next) begin
+        request_write   = 1'b1;
+        request_address = pair_address;
+        request_data    = pair_data;
+      end else if (position_next == 4'd0 && fetch_current) begin
+        request_read    = 1'b1;
+        request_address = {1'b0, tap_slot, current_group_next};
         landing_next[4] = 1'b1;
-      end else if (position[3:2] == 2'd3 && fetch_following) begin
-        lb0_a_ren                  = 1'b1;
-        lb0_a_addr                 = {1'b0, tap_slot, following_group};
-        landing_next[{1'b0, position[1:0]}] = 1'b1;
-      end else if (position == 4'd4 && fetch_codes) begin
-        lb0_a_ren       = 1'b1;
-        lb0_a_addr      = {3'b110, near_zone_slot, following_group[4:1]};
+      end else if (position_next[3:2] == 2'd3 && fetch_following) begin
+        request_read    = 1'b1;
+        request_address = {1'b0, tap_slot, following_group};
+        landing_next[{1'b0, position_next[1:0]}] = 1'b1;
+      end else if (position_next == 4'd4 && fetch_codes) begin
+        request_read    = 1'b1;
+        request_address = {3'b110, near_zone_slot, following_group[4:1]};
         landing_next[5] = 1'b1;
-      end else if (position == 4'd5 && fetch_codes) begin
-        lb0_a_ren       = 1'b1;
-        lb0_a_addr      = {3'b110, far_zone_slot, following_group[4:1]};
+      end else if (position_next == 4'd5 && fetch_codes) begin
+        request_read    = 1'b1;
+        request_address = {3'b110, far_zone_slot, following_group[4:1]};
         landing_next[6] = 1'b1;
-      end else if (position == 4'd9 && guide_valid) begin
-        lb0_a_ren       = 1'b1;
-        lb0_a_addr      = {1'b0, guide_slot, guide_group};
+      end else if (position_next == 4'd9 && guide_valid) begin
+        request_read    = 1'b1;
+        request_address = {1'b0, guide_slot, guide_group};
         landing_next[7] = 1'b1;
       end
     end
   end
 
-  assign lb0_a_men = lb0_a_wen || lb0_a_ren;
   assign lb0_b_wen = 1'b0;
 
   // Read data is taken unconditionally in the cycle after the read, even in
   // a frozen cycle, because a port A write may follow at once
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
-      landing <= 8'd0;
+      lb0_a_men       <= 1'b0;
+      lb0_a_wen       <= 1'b0;
+      lb0_a_ren       <= 1'b0;
+      landing_request <= 8'd0;
+      landing         <= 8'd0;
     end else begin
-      landing <= landing_next;
+      lb0_a_men       <= request_write || request_read;
+      lb0_a_wen       <= request_write;
+      lb0_a_ren       <= request_read;
+      landing_request <= landing_next;
+      landing         <= landing_request;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    lb0_a_addr <= request_address;
+    lb0_a_din  <= request_data;
   end
 
   sram_2p_512x32 u_lb0 (
@@ -558,6 +615,7 @@ module guided_filter (
   logic [9:0]  far_add;
   logic [16:0] depth_add;
   logic [10:0] near_sum;
+  logic [10:0] near_total;
   logic [10:0] far_sum;
   logic [18:0] square_sum;
   logic [18:0] depth_sum;
@@ -614,7 +672,7 @@ module guided_filter (
       far_sum    <= 11'(far_add);
       square_sum <= 19'(square[0]) + 19'(square[1]);
     end else begin
-      near_sum   <= near_sum + 11'(near_add);
+      near_sum   <= near_total;
       far_sum    <= far_sum + 11'(far_add);
       square_sum <= square_sum + 19'(square[0]) + 19'(square[1]);
     end
@@ -626,6 +684,7 @@ module guided_filter (
     end
   end
 
+  assign near_total       = near_sum + 11'(near_add);
   assign depth_column     = depth_sum + 19'(far_tap[4] ? far_code : near_code);
   assign intensity_column = near_sum + far_sum;
 
@@ -689,6 +748,7 @@ module guided_filter (
   logic [20:0] sum_p_first;
   logic [20:0] sum_p_second;
   logic [20:0] sum_p_third;
+  logic [20:0] sum_p_fourth;
   logic [20:0] sum_ii_first;
 
   always_ff @(posedge clk_phase[0]) begin
@@ -698,6 +758,7 @@ module guided_filter (
     sum_p_first  <= window_p;
     sum_p_second <= sum_p_first;
     sum_p_third  <= sum_p_second;
+    sum_p_fourth <= sum_p_third;
     sum_ii_first <= window_ii;
   end
 
@@ -705,9 +766,11 @@ module guided_filter (
 
   logic [15:0] wide_x;
   logic [22:0] wide_y;
-  logic [27:0] wide_low;
-  logic [26:0] wide_high;
+  logic [21:0] wide_part [4];
   logic [38:0] wide_result;
+  logic [12:0] quotient;
+  logic        quotient_negative;
+  logic        divider_unit;
   logic [12:0] narrow_x;
   logic [15:0] narrow_y;
   logic [12:0] slope_magnitude;
@@ -715,8 +778,17 @@ module guided_filter (
   logic [22:0] offset_index;
   logic [22:0] value_index;
   logic [7:0]  guide;
+  logic [31:0] guide_hold;
 
-  // Wide: 16 x 23 in two halves, then one add
+  // The guide word of a group is read before the last output of the group
+  // before it, so it waits here for the first output of its own group
+  always_ff @(posedge clk_group) begin
+    guide_hold <= guide_word;
+  end
+
+  assign guide = guide_hold[8 * stage_column[8][1:0] +: 8];
+
+  // Wide: 16 x 23 in four slices of six bits, then one sum
   always_comb begin
     unique case (cycle)
       2'd0: begin
@@ -739,33 +811,37 @@ module guided_filter (
   end
 
   always_ff @(posedge clk_advance) begin
-    wide_low    <= wide_x * wide_y[11:0];
-    wide_high   <= wide_x * wide_y[22:12];
-    wide_result <= {11'd0, wide_low} + {wide_high, 12'd0};
+    wide_part[0] <= wide_x * wide_y[5:0];
+    wide_part[1] <= wide_x * wide_y[11:6];
+    wide_part[2] <= wide_x * wide_y[17:12];
+    wide_part[3] <= 22'(wide_x * wide_y[22:18]);
+    wide_result  <= {17'd0, wide_part[0]} + {11'd0, wide_part[1], 6'd0}
+                  + {5'd0, wide_part[2], 12'd0} + {wide_part[3][20:0], 18'd0};
   end
 
-  // Narrow: 13 x 16, one cycle
-  always_comb begin
+  // Narrow: 13 x 16 from operand registers loaded a cycle ahead, each from
+  // the value its source register takes on that same edge
+  always_ff @(posedge clk_multiply) begin
     if (init_count == 2'd1) begin
-      narrow_x = EPS_SCALE;
-      narrow_y = eps;
+      narrow_x <= EPS_SCALE;
+      narrow_y <= eps;
     end else begin
       unique case (cycle)
+        2'd3: begin
+          narrow_x <= {2'd0, far_sum};
+          narrow_y <= far_code;
+        end
         2'd0: begin
-          narrow_x = {2'd0, far_sum};
-          narrow_y = far_code;
+          narrow_x <= sum_i_third;
+          narrow_y <= {3'd0, quotient};
         end
         2'd1: begin
-          narrow_x = sum_i_third;
-          narrow_y = {3'd0, slope_magnitude};
-        end
-        2'd2: begin
-          narrow_x = sum_i_first;
-          narrow_y = {3'd0, sum_i_first};
+          narrow_x <= sum_i_first;
+          narrow_y <= {3'd0, sum_i_first};
         end
         default: begin
-          narrow_x = {2'd0, near_sum};
-          narrow_y = near_code;
+          narrow_x <= {2'd0, near_total};
+          narrow_y <= near_code;
         end
       endcase
     end
@@ -800,14 +876,17 @@ module guided_filter (
     covariance_magnitude <= covariance[34] ? 32'(-covariance) : covariance[31:0];
   end
 
-  // ---- Slope division (offsets 12-15) --------------------------------------
+  // ---- Slope division (offsets 12-19) --------------------------------------
 
-  logic [12:0] quotient;
-  logic        quotient_negative;
+
+  always_ff @(posedge clk_phase[3]) begin
+    divider_unit <= !divider_unit;
+  end
 
   gf_divider u_divider (
     .clk_step          (clk_advance),
     .cycle             (cycle),
+    .unit              (divider_unit),
     .dividend          (covariance_magnitude),
     .dividend_negative (covariance_negative),
     .divisor           (divisor),
@@ -815,7 +894,7 @@ module guided_filter (
     .negative          (quotient_negative)
   );
 
-  // ---- Offset (offsets 16-21) ----------------------------------------------
+  // ---- Offset (offsets 20-25) ----------------------------------------------
 
   logic               slope_negative;
   logic signed [13:0] slope;
@@ -832,7 +911,7 @@ module guided_filter (
   assign slope_term = slope_negative ? signed'({1'b0, multiply_result[25:0]}) : -signed'({1'b0, multiply_result[25:0]});
 
   always_ff @(posedge clk_phase[2]) begin
-    offset_index <= 23'(sum_p_third) + OFFSET_BIAS + 23'(slope_term >>> 5);
+    offset_index <= 23'(sum_p_fourth) + OFFSET_BIAS + 23'(slope_term >>> 5);
   end
 
   logic [18:0] divided;
@@ -843,16 +922,11 @@ module guided_filter (
     offset <= signed'(18'(divided - 19'd65536));
   end
 
-  // ---- Slope and offset buffer, second column (offsets 18-23) --------------
+  // ---- Slope and offset buffer, second column (offsets 22-27) --------------
 
   logic [14:0] smooth_early;
   logic [14:0] smooth_late;
-  logic        smooth_early_valid;
-  logic        smooth_late_valid;
-  logic [7:0]  smooth_early_pass;
   logic [7:0]  smooth_late_pass;
-  logic [1:0]  smooth_read_slot;
-  logic [6:0]  smooth_column;
   logic        smooth_read;
   logic        smooth_write;
   logic [31:0] smooth_word;
@@ -868,34 +942,74 @@ module guided_filter (
   logic signed [20:0] final_b;
   logic signed [13:0] extra_a;
   logic signed [17:0] extra_b;
-  logic [1:0]  tap_index;
 
-  assign smooth_early       = step_back(stage_pass[4], stage_column[4], 7'd2);
-  assign smooth_late        = step_back(stage_pass[5], stage_column[5], 7'd2);
-  assign smooth_early_pass  = smooth_early[14:7];
+  assign smooth_early       = step_back(stage_pass[5], stage_column[5], 7'd2);
+  assign smooth_late        = step_back(stage_pass[6], stage_column[6], 7'd2);
   assign smooth_late_pass   = smooth_late[14:7];
-  assign smooth_early_valid = stage_valid[4] && (smooth_early_pass >= 8'd2) && (smooth_early_pass <= 8'd129);
-  assign smooth_late_valid  = stage_valid[5] && (smooth_late_pass >= 8'd2) && (smooth_late_pass <= 8'd129);
-  assign smooth_first_valid = stage_valid[5] && (smooth_late_pass <= 8'd130);
-  assign tap_index          = cycle - 2'd2;
+  assign smooth_first_valid = stage_valid[6] && (smooth_late_pass <= 8'd130);
+
+  // ---- Line buffer 1 requests ---------------------------------------------
+
+  // Both ports are driven from registers, loaded from the stage tags of the
+  // next cycle
+  logic [1:0]  cycle_next;
+  logic        tags_shift;
+  logic [14:0] early_next;
+  logic [14:0] late_next;
+  logic        early_valid_next;
+  logic        late_valid_next;
+  logic [1:0]  tap_index_next;
+  logic        read_next;
+  logic [1:0]  read_slot_next;
+  logic [6:0]  read_column_next;
+  logic        write_next;
+
+  assign cycle_next     = advance ? cycle + 2'd1 : cycle;
+  assign tags_shift     = advance && (cycle == 2'd3);
+  assign tap_index_next = cycle_next - 2'd2;
+
+  assign early_next = tags_shift ? step_back(stage_pass[4], stage_column[4], 7'd2)
+                                 : smooth_early;
+  assign late_next  = tags_shift ? step_back(stage_pass[5], stage_column[5], 7'd2)
+                                 : smooth_late;
+
+  assign early_valid_next = (tags_shift ? stage_valid[4] : stage_valid[5])
+                         && (early_next[14:7] >= 8'd2) && (early_next[14:7] <= 8'd129);
+  assign late_valid_next  = (tags_shift ? stage_valid[5] : stage_valid[6])
+                         && (late_next[14:7] >= 8'd2) && (late_next[14:7] <= 8'd129);
 
   always_comb begin
-    if (cycle[1]) begin
-      smooth_read     = advance && smooth_early_valid;
-      smooth_read_slot = 2'(clamp_row(smooth_early_pass, int'(tap_index) - 4));
-      smooth_column   = smooth_early[6:0];
+    if (cycle_next[1]) begin
+      read_next        = advance_next && early_valid_next;
+      read_slot_next   = 2'(clamp_row(early_next[14:7], int'(tap_index_next) - 4));
+      read_column_next = early_next[6:0];
     end else begin
-      smooth_read     = advance && smooth_late_valid;
-      smooth_read_slot = 2'(clamp_row(smooth_late_pass, int'(tap_index) - 4));
-      smooth_column   = smooth_late[6:0];
+      read_next        = advance_next && late_valid_next;
+      read_slot_next   = 2'(clamp_row(late_next[14:7], int'(tap_index_next) - 4));
+      read_column_next = late_next[6:0];
     end
   end
 
-  assign lb1_b_addr   = {smooth_read_slot, smooth_column};
-  assign lb1_a_addr   = {smooth_late_pass[1:0], smooth_late[6:0]};
-  assign lb1_a_ren    = 1'b0;
-  assign lb1_b_wen    = 1'b0;
-  assign smooth_write = advance && (cycle == 2'd2) && stage_valid[5] && (smooth_late_pass <= 8'd127);
+  assign write_next = advance_next && (cycle_next == 2'd2) && (tags_shift ? stage_valid[5] : stage_valid[6])
+                   && (late_next[14:7] <= 8'd127);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      smooth_read  <= 1'b0;
+      smooth_write <= 1'b0;
+    end else begin
+      smooth_read  <= read_next;
+      smooth_write <= write_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lb1_b_addr <= {read_slot_next, read_column_next};
+    lb1_a_addr <= {late_next[8:7], late_next[6:0]};
+  end
+
+  assign lb1_a_ren = 1'b0;
+  assign lb1_b_wen = 1'b0;
 
   sram_2p_512x32 u_lb1 (
     .a_clk  (clk),
@@ -939,7 +1053,7 @@ module guided_filter (
   assign final_a = column_a + 17'(signed'(smooth_word[13:0])) + 17'(extra_a);
   assign final_b = column_b + 21'(signed'(smooth_word[31:14])) + 21'(extra_b);
 
-  // ---- Second window (offsets 24-28) ---------------------------------------
+  // ---- Second window (offsets 28-32) ---------------------------------------
 
   logic [18:0] window_a;
   logic [22:0] window_b;
@@ -973,7 +1087,7 @@ module guided_filter (
     mean_offset          <= signed'(window_b);
   end
 
-  // ---- Output value (offsets 29-36) ----------------------------------------
+  // ---- Output value (offsets 33-40) ----------------------------------------
 
   logic signed [26:0] guide_term;
   logic signed [23:0] value_full;
@@ -981,10 +1095,10 @@ module guided_filter (
   logic               value_high;
   logic [1:0]         value_limits;
   logic [15:0]        value;
+  logic [15:0]        value_odd;
   logic [15:0]        value_even;
 
-  assign guide      = guide_word[8 * stage_column[7][1:0] +: 8];
-  assign guide_term = mean_slope_negative ? -signed'({1'b0, wide_result[25:0]}) : signed'({1'b0, wide_result[25:0]});
+    assign guide_term = mean_slope_negative ? -signed'({1'b0, wide_result[25:0]}) : signed'({1'b0, wide_result[25:0]});
   assign value_full = 24'(mean_offset) + 24'(guide_term >>> 5);
 
   always_ff @(posedge clk_phase[3]) begin
@@ -1005,7 +1119,8 @@ module guided_filter (
   end
 
   always_ff @(posedge clk_phase[2]) begin
-    value_even <= value;
+    value_odd  <= value;
+    value_even <= value_odd;
   end
 
   // ---- Output pair write and line count ------------------------------------
@@ -1014,17 +1129,31 @@ module guided_filter (
   logic [7:0]  output_pass;
   logic        output_valid;
 
-  assign output_element = step_back(stage_pass[9], stage_column[9], 7'd4);
+  assign output_element = step_back(stage_pass[10], stage_column[10], 7'd4);
   assign output_pass    = output_element[14:7];
-  assign output_valid   = stage_valid[9] && (output_pass >= 8'd2) && (output_pass <= 8'd129);
-  assign pair_write     = (cycle == 2'd2) && output_valid && output_element[0];
-  assign pair_address   = {2'b10, output_pass[0], output_element[6:1]};
-  assign pair_data      = {value, value_even};
+  assign output_valid   = stage_valid[10] && (output_pass >= 8'd2) && (output_pass <= 8'd129);
+  // An odd output pixel completes its pair, which is written in cycle 2 of
+  // the step after it, the even slot of the schedule
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      pair_pending <= 1'b0;
+    end else if (advance && (cycle == 2'd2)) begin
+      pair_pending <= output_valid && output_element[0];
+    end
+  end
+
+  always_ff @(posedge clk_phase[2]) begin
+    pair_address <= {2'b10, output_pass[0], output_element[6:1]};
+    pair_last    <= (output_element[6:0] == 7'd127);
+  end
+
+  assign pair_write = (cycle == 2'd2) && pair_pending;
+  assign pair_data  = {value_odd, value_even};
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       lines_done <= 8'd0;
-    end else if (advance && pair_write && (output_element[6:0] == 7'd127)) begin
+    end else if (advance && pair_write && pair_last) begin
       lines_done <= lines_done + 8'd1;
     end
   end
