@@ -581,6 +581,28 @@ module hist_quad_tb;
     if (figure != "") $display("FIGURE %s %0.2f", figure, permille());
   endtask
 
+  // Every byte lane of an intensity word saturates, in every bank
+  task automatic run_saturate();
+    int count;
+    run_case("quad_saturate", "");
+    cfg_write_word(8'h40, {4'h0, 12'd4095, 4'h0, 12'd0});
+    count = 0;
+    for (int bank = 0; bank < banks; bank++)
+      for (int k = 0; k < lanes; k++) begin
+        cfg_write_word(8'(8 * k + bank), 32'h0);
+        for (int i = 0; i < 260; i++) begin
+          case_events[count] = {6'(bank + 8 * k), 6'(8 * bank + k), 12'(bank * 37 + i)};
+          count++;
+        end
+      end
+    start_exposure();
+    send_events(count, 1'b1);
+    end_exposure();
+    expect_from_model();
+    check_banks("byte lanes at 255 in every bank");
+    check_counts("byte lanes at 255 in every bank");
+  endtask
+
   task automatic run_basic();
     run_case("quad_basic", "");
     check_banks_zero("second drain");
@@ -638,6 +660,8 @@ module hist_quad_tb;
     expect_from_model();
     check_counts("in exposure");
     if (model_drops == 0 || model_drops == model_events) error("counter stimulus has no mix of drops");
+    cfg_expect(8'h45, 32'h0, "CLEAR_COUNTS read");
+    check_counts("after a read of CLEAR_COUNTS");
     check_banks("random configuration");
 
     // counter clear
@@ -692,6 +716,7 @@ module hist_quad_tb;
       end
     end
 
+    // evt_ready follows the reset through the pin register and its own register
     rst_core_n  = 1'b0;
     since_reset = 0;
     repeat (reset_cycles()) begin
@@ -706,7 +731,8 @@ module hist_quad_tb;
     accept        = 1'b0;
     while (!accept && since_release < 4 * CLEAR_CYCLES) begin
       accept = evt_ready;
-      if (idle && since_release > IDLE_ALLOWANCE && since_release < CLEAR_CYCLES) error("idle high during the post-reset clear");
+      if (idle && since_release > IDLE_ALLOWANCE && since_release < CLEAR_CYCLES)
+        error("idle high during the post-reset clear");
       step();
       since_release++;
     end
@@ -831,18 +857,30 @@ module hist_quad_tb;
     int latency;
     int worst_histogram;
     int worst_both;
+    int best_histogram;
+    int best_both;
     worst_histogram = 0;
     worst_both      = 0;
+    best_histogram  = 99;
+    best_both       = 99;
 
     // gate 0..0 passes t = 0 only, so t = 5 is a histogram-only event
     cfg_write_word(8'h40, 32'h0);
     for (int bank = 0; bank < banks; bank++) begin
       measure_latency({6'd9, 6'(8 * bank + 1), 12'd5}, latency);
       if (latency > worst_histogram) worst_histogram = latency;
+      if (latency < best_histogram) best_histogram = latency;
       measure_latency({6'd9, 6'(8 * bank + 1), 12'd0}, latency);
       if (latency > worst_both) worst_both = latency;
+      if (latency < best_both) best_both = latency;
     end
     $display("latency histogram op %0d, with intensity op %0d", worst_histogram, worst_both);
+
+    // idle can't rise before the commit, so neither figure can be shorter than
+    // the pipeline's stages: 6 for the histogram op and 7 for the intensity op
+    if (best_histogram < 6 || best_both < 7)
+      error($sformatf("idle rose %0d and %0d cycles after the accepting edge, before the commit",
+                      best_histogram + 1, best_both + 1));
     expect_from_model();
     check_counts("latency events");
     check_banks("latency events");
@@ -851,6 +889,18 @@ module hist_quad_tb;
 
   // ---- Main -----------------------------------------------------------------------
 
+  // The clock stands in a process of its own, away from the long main sequence
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk_core = ~clk_core;
+  end
+
+  initial begin
+    #(WATCHDOG_NS);
+    $display("BENCH FAIL watchdog: run %s hung", test_name);
+    $finish;
+  end
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -858,21 +908,13 @@ module hist_quad_tb;
     void'($urandom(seed));
     $timeformat(-9, 1, " ns", 12);
     model_reset();
-    fork
-      forever #(period_ns / 2.0) clk_core = ~clk_core;
-      begin
-        #(WATCHDOG_NS);
-        $display("BENCH FAIL watchdog: run %s hung", test_name);
-        $finish;
-      end
-    join_none
 
     reset_partition();
     case (test_name)
       "basic":    run_basic();
       "collide":  run_case("quad_collide", "");
       "borrow":   run_case("quad_borrow", "");
-      "saturate": run_case("quad_saturate", "");
+      "saturate": run_saturate();
       "workload": run_case("quad_spread_uniform", "spread_permille");
       "runs8":    run_case("quad_spread_runs8", "runs8_permille");
       "hot":      run_case("quad_hot", "hot_permille");
