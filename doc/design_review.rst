@@ -4,9 +4,10 @@ Cabrera-HIST design review
 
 The plan was reviewed against the requirements by reviewers who had no part in it.
 Each finding below was shown with a failing case and led to the fix now in the
-specification. R15 and R16 were found later, when parts of the design changed, and had the same
-review.
-The findings are listed in the following table.
+specification. R15 and R16 were found later, when parts of the design changed, and had
+the same review. R14 is still open. The findings are listed in the following table,
+with the test or run that covers each. Top bench and partition bench runs are named
+by their ``+test`` argument, and model tests by their name in model/test_model.py.
 
 .. list-table::
    :header-rows: 1
@@ -23,7 +24,9 @@ The findings are listed in the following table.
      - serious
      - a signed 14 bits saturating, b signed 18 bits from the saturated a, both in
        one 32-bit word, saturated alike in the model (format as fixed by R16)
-     - model tests, top bench ``+test=review``
+     - model tests ``test_review_window`` and
+       ``test_coefficients_fit_line_buffer_word``, top bench run ``frame`` (case
+       ``top_review``)
    * - R2
      - An event accepted on the last exposure cycle is written after the drain has
        cleared its word, so the bin reads one short and the next exposure starts
@@ -31,100 +34,117 @@ The findings are listed in the following table.
      - serious
      - ``idle`` high only when the registered ``expo_on`` is low and the pipeline
        is empty
-     - top bench ``+test=review``, partition bench with an event on the last
-       exposure cycle
+     - partition bench run ``idle``, top bench run ``review``
    * - R3
      - ``rst_pix_n`` after 60 of 128 words makes the reader take word 76 as a line
        start, and ``rst_core_n`` clearing the Gray write pointer reads as 18 stale
        words. Every later line is shifted.
      - serious
-     - line-start and frame-start marks in 18-bit FIFO words, pointers cleared only
-       once the other end is seen held, reader discards to the next frame start
-     - top bench ``+test=reset_pix`` and ``+test=reset_core``, then
-       ``+test=frame``
+     - line-start and frame-start marks in 18-bit FIFO words, pointers cleared
+       only by the clear protocol, reader discards to the next frame start
+     - top bench runs ``reset_pix``, ``reset_core`` and ``reset_all``, each
+       followed by a whole frame
    * - R4
      - ``rst_core_n`` during an APB access resets the acknowledge flop, and
        ``apb_pready`` rises with ``apb_pslverr`` low and stale data.
      - serious
      - clk_core end of the handshake reset only by ``rst_apb_n``, one response
        with an error bit while clk_core's logic is in reset
-     - top bench ``+test=reset_core`` in each cycle of a read and a write,
-       ``+test=apb``
+     - top bench run ``reset_core`` (``rst_core_n`` in each cycle of a read and of
+       a write), run ``apb``
    * - R5
-     - eps = 0 in an empty patch gives 0/0, and next to an empty zone a wall
-       at 63000 can push q past 65535 (66,433 in the reviewed case), which wraps
-       to 897.
+     - eps = 0 in an empty patch gives 0/0, and next to an empty zone a wall at
+       63000 can push q past 65535 (66,433 in the reviewed case), which wraps to
+       897.
      - serious
      - eps at least 1, q saturating to 0 to 65535, code 0 only for an empty zone
-     - model tests, top bench ``+test=review``
+     - model tests ``test_eps_zero_stored_as_one``,
+       ``test_empty_zone_beside_wall_saturates_high`` and
+       ``test_empty_zone_beside_wall_saturates_low``, ``test_empty_zone`` and
+       ``test_depth_zero_coded_as_one``, top bench run ``frame`` (case
+       ``top_review`` writes eps 0)
    * - R6
      - The south banks' clock pins lie 1.4 mm from the partition clock pin, so a
-       1.5 ns register tree leaves too little for the macro branch and the
-       offset lands at -0.71 to -0.95 ns.
+       1.5 ns register tree leaves too little for the macro branch and the offset
+       lands at -0.71 to -0.95 ns.
      - serious
-     - macro branch about 0.9 ns, register tree about 1.9 ns, delay added only at
-       the register tree's root, insertion about 3.9 ns
-     - offset table of the first clock-tree run, at both corners
+     - register tree first, an H-shaped macro branch of ``sg13g2_buf_16`` from the
+       clk_core port, delay added only at the register tree's root (two
+       ``sg13g2_buf_8``)
+     - ``make clock-schedule``: bank offsets -1.033 to -1.038 ns at the slow
+       corner against -1.0 ns (see runs/)
    * - R7
      - A FIFO depth of 4 chosen for size gives 0.992 events per cycle on uniform
        events and 0.67 on runs of eight in one zone.
      - minor
-     - depth chosen nearest the size estimate among depths of 6 or more
-     - top bench ``+test=workload``, uniform and runs of eight
+     - depth chosen nearest the size estimate among depths of 6 or more,
+       ``FIFO_DEPTH`` = 16
+     - model/throughput.py, partition bench runs ``workload`` and ``runs8``
+       (1000.00 permille each), top bench run ``workload`` (1000.00)
    * - R8
      - The stated reason for four cycles a filter pixel was wrong, since both LB1
        ports can read and write.
      - minor
      - port B makes the four reads of a pixel and port A its write
-     - port-use assertions in the RTL, top bench ``+test=frame``
+     - port-use assertions in ``guided_filter``, top bench run ``frame``
    * - R9
      - A registered ``scan_en`` rises one edge late, so gated flops miss the first
        shift and gates stay open on the capture edge.
      - minor
      - ``clk_core`` and ``scan_*`` not registered at the partition boundary
-     - scan shift simulation
+     - ``make scan-sim`` on the stitched netlists of both levels, and on the final
+       netlists once they exist
    * - R10
      - time = 5 with offset = 10 gives t = 4091, which passes a gate of 0 to 4095.
      - minor
      - borrow bit on the corrected time, a borrow fails bin and gate
-     - model tests, top bench ``+test=review``
+     - model tests ``test_borrow_makes_no_update`` and ``test_borrow_limit``,
+       partition bench run ``borrow``, top bench run ``review``
    * - R11
      - Writing at 117.5 MHz and reading at 100 MHz, the writer leads by more than
        16 words near word 90 of a line.
      - minor
      - writer stalls on an almost-full flag that covers LB0's read latency
-     - top bench ``+test=frame`` with overflow and underflow assertions
+     - assertions ``fifo_overflow`` and ``fifo_underflow`` in ``pix_out``, top
+       bench runs ``frame`` and ``reset_pix`` (a reset in each cycle of a FIFO
+       transfer)
    * - R12
      - The readout run from ``u_quad0`` to LB0 is 2.6 to 3.2 mm, over the 2.5 mm
        between registers.
      - minor
      - top ends of all readout buses in one register group beside the corridor,
-       one more stage for ``u_quad0`` if needed
-     - placed timing of the readout paths
+       one more stage for ``u_quad0`` in ``frame_ctrl``
+     - placed timing of the readout paths, partition outputs +4.1 ns slack in the
+       placed top with ideal clocks (see runs/)
    * - R13
-     - The corridor's Metal1 rails are cut off and TopMetal2 runs parallel to them,
-       so cells in the corridor get no supply.
+     - The corridor's Metal1 rails are cut off and TopMetal2 runs parallel to
+       them, so cells in the corridor get no supply.
      - minor
      - one VDD and one VSS TopMetal1 strap in the corridor, about 24 of its 166
-       tracks
-     - top grid check and CI's unconnected-supply check
+       tracks, placed by flow/cabrera_hist/pdn.tcl
+     - the top's grid check in sign-off (``make signoff``)
    * - R14
      - An unshared filter takes 18,000 to 20,000 cells, past the top's 14,000.
      - minor
-     - divider retiring four bits a cycle and one multiplier set shared over the
-       four cycles of a pixel, about 8,000 cells
-     - cell count at first synthesis
+     - open. The filter shares its multipliers over the four cycles of a pixel but
+       takes 18,373 cells at the first synthesis, against 8,000 planned. The full-
+       precision 5x5 window sums of four quantities, the two-unit divider and the
+       pipelining for 8.51 ns take the difference. The top is 23,307 cells against
+       14,000, and the block 64,103 against 74,000.
+     - cell count by unit at the first synthesis (see runs/)
    * - R15
-     - ``rst_pix_n`` in the middle of a frame leaves the counts of the rows not yet
-       drained in the banks, and the next exposure adds to them.
+     - ``rst_pix_n`` in the middle of a frame leaves the counts of the rows not
+       yet drained in the banks, and the next exposure adds to them.
      - serious
      - ``frame_ctrl`` clears all bank words with op 2 and starts no exposure until
        that is done
-     - top bench ``+test=reset_pix``
+     - top bench runs ``reset_pix`` (a reset in the first histogram drain) and
+       ``review``
    * - R16
      - With a saturating at 32, a vertical boundary between depth 10000 at I = 50
        and 40000 at I = 200 (eps = 1) needs a = 200, and the last left column
        reads about 20,080 instead of about 10,000.
      - serious
      - a with 5 fraction bits, saturating at ±255.97
-     - model tests, top bench ``+test=review``
+     - model test ``test_zone_boundary_edge``, top bench run ``frame`` (case
+       ``top_review``)

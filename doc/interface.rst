@@ -11,8 +11,11 @@ clock arrival at the registers. The pixel port counts from ``clk_pix_fwd`` at it
 pin instead. Event port N (``evtN_*``, N = 0 to 3) sits under and feeds partition
 ``u_quadN``. ``byp_in`` enters in the center channel, between ``u_quad1`` and ``u_quad2``.
 The reset pins are asynchronous and bounded by a maximum delay to their
-synchronizers. In shift every clock has a period of 40 ns, and the scan ports take
-25% of it.
+synchronizers. Every reset must be held low at its pin for at least 320 ns. At
+power-up the chip's reset controller must hold ``rst_core_n`` and ``rst_pix_n`` low
+together for at least 320 ns with clk_core and clk_pix running, because the pixel
+FIFO's pointers are cleared only then (doc/spec.rst, section 5). In shift every
+clock has a period of 40 ns, and the scan ports take 25% of it.
 
 ==============================================  ===  =====  ==========  ====================  ==========================
 Port                                            Dir  Width  Clock       Side                  Budget
@@ -119,7 +122,8 @@ Bits not listed read 0 and ignore writes.
 The top sends a command as a one-cycle ``rdo_cmd_valid`` with ``rdo_cmd_op`` and
 ``rdo_cmd_arg``. The partition takes a command only while ``idle`` is high and
 ignores it otherwise. A command taken ends with one ``rdo_done`` pulse, in a cycle
-after its last ``rdo_valid``, and ``idle`` is high again by then. The top sends a
+after its last ``rdo_valid``, and ``idle`` rises in the same cycle as
+``rdo_done``. The top sends a
 command only while ``idle`` is high and only after the previous command's
 ``rdo_done``. The bus has no backpressure. The commands are listed in the following
 table.
@@ -192,11 +196,13 @@ The STATUS bits are defined in the following table.
      - ``expo_on`` to the partitions is high
    * - 1
      - readout busy
-     - from the end of an exposure to the last ``rdo_done`` of its readout, and
-       during the clear after a cut frame
+     - from the cycle after CTRL.EXPO is seen 0 until the filter has handed the
+       frame's last pixel to the pixel FIFO, and during the clear after a cut frame
    * - 2
      - ready
-     - all partitions are idle and their post-reset clear is done
+     - the post-reset clear is done and no exposure, readout or clear is running, so
+       a write of 1 to CTRL.EXPO starts an exposure at once. The filter may still be
+       working on the previous frame.
    * - 3
      - abandoned
      - set when a frame is cut, held until a write to STATUS with bit 3 set clears it
@@ -219,8 +225,9 @@ the number of wait states is not fixed. One access is in flight at a time, and
 accesses are performed in the order they are presented. A read returns the
 register's value at some cycle during the access.
 
-An access to a register while clk_core's logic is in reset ends with
-``apb_pslverr`` high and ``apb_prdata`` 0, and a write then has no effect. The window
+An access that reaches clk_core while its logic is in reset ends with
+``apb_pslverr`` high and ``apb_prdata`` 0, whatever its address, and a write then
+has no effect. The window
 after ``rst_core_n`` in which an access can still end this way is given in
 doc/spec.rst, section 5. While ``rst_apb_n`` holds clk_apb's logic in reset,
 ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are 0.
@@ -236,8 +243,8 @@ column order. ``pix_frame`` is high from the first pixel of row 0 to the last pi
 of row 127 and stays high across the gaps between rows. ``pix_data`` is 0 while
 ``pix_line`` is low.
 
-A reset of either side cuts a frame in progress, which lasts from the end of its
-exposure until its last word has left the port. The cut row ends early, and its
+A reset of either side cuts a frame in progress, which lasts from the start of its
+readout until its last word has left the port. The cut row ends early, and its
 pixels up to the cut are those of the frame in order. ``pix_line`` and ``pix_frame``
 are low by the time a reset of minimum length ends and stay low until the first row
 of the next complete frame.
@@ -248,7 +255,8 @@ of the next complete frame.
 ``byp_out`` equals ``byp_in`` delayed by exactly two clk_core cycles, in every mode
 and through every reset, because its registers have no reset. The scan chains are
 given in the following table. In RTL ``scan_out[23:16]`` are tied 0, and the
-partitions' ``scan_out`` likewise until the chains are stitched.
+partitions' ``scan_out`` likewise. The chains are stitched on the placed database
+of each level, and their lengths are given in doc/spec.rst, section 10.
 
 .. list-table::
    :header-rows: 1
@@ -307,15 +315,32 @@ the following table.
      - The bit stays set.
    * - CTRL.EXPO written 1 during a readout or clear
      - The exposure starts once it has finished, if CTRL.EXPO is still 1.
+   * - CTRL.EXPO written 1 while the filter finishes the previous frame
+     - The exposure starts at once. When it ends, its readout waits until the
+       filter has handed the previous frame's last pixel to the pixel FIFO.
+   * - EPS written during a frame
+     - The filter keeps the value that it sampled when the frame's readout started.
+       The new value applies from the next frame.
    * - APB access while clk_core's logic is in reset
      - Exactly one response, with ``apb_pslverr`` 1 and ``apb_prdata`` 0. A write
        has no effect.
    * - APB access cut by ``rst_apb_n``
      - No response. The access is performed in full or not at all.
-   * - ``rst_pix_n`` in the middle of a line
+   * - ``rst_pix_n`` during a readout
      - The frame is cut. The reader discards words to the next frame start.
-       ``frame_ctrl`` stops the filter, clears every bank word of all partitions
-       with op 2 and starts no exposure until that is complete. STATUS bit 3 is set.
+       ``frame_ctrl`` stops the filter, waits for the command in flight to end,
+       clears every bank word of all partitions with op 2 and starts no exposure
+       until every partition has sent ``rdo_done``. STATUS bit 3 is set.
+   * - ``rst_pix_n`` after the readout, while the filter finishes the frame
+     - The frame is cut and the filter stops. The banks are not cleared, and an
+       exposure in progress goes on. STATUS bit 3 is set.
+   * - ``rst_pix_n`` after the filter has handed the frame's last pixel to the pixel
+       FIFO, before it has left the port
+     - The rest of the frame is discarded at the port. FRAMES already counts the
+       frame, and STATUS bit 3 is not set.
+   * - ``rst_pix_n`` while an ended exposure waits for the filter
+     - The frame in the filter is cut. The waiting frame is read out once the
+       pixel side is out of reset, and it is sent in full.
    * - ``rst_core_n`` in the middle of a line
      - The frame is cut. The reader discards words to the next frame start. The
        partitions clear their banks after the reset, and every register takes its

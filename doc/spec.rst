@@ -45,8 +45,23 @@ The fixed names are listed in the following table.
      - ``FIFO_DEPTH``, entries of each bank input FIFO (section 6)
 
 The size estimate is 15,000 cells for a partition and 14,000 for the top, which
-gives 29,000 unique and 74,000 placed cells. Counts from synthesis are recorded in
-runs/.
+gives 29,000 unique and 74,000 placed cells. The first synthesis (OpenROAD flow
+scripts, hierarchical, area script, synthesis buffers removed, see runs/) gives the
+counts in the following table. The top is counted without its partitions.
+
+=================================  ========  ===============
+Level                              Estimate  First synthesis
+=================================  ========  ===============
+``hist_quad``                      15,000    10,199
+``cabrera_hist``                   14,000    23,307
+unique (one partition and top)     29,000    33,506
+placed (four partitions and top)   74,000    64,103
+=================================  ========  ===============
+
+The partition comes out smaller than its estimate, and section 6 sets
+``FIFO_DEPTH`` from that. The top comes out larger because the guided filter alone
+takes 18,373 cells against the 8,000 planned (section 3.5). The counts of each unit
+are given in sections 3.1 and 6.
 
 2. Partition hist_quad
 ======================
@@ -108,9 +123,11 @@ Words       Content     Word address                           Position in the w
 2.3 Read-modify-write pipeline
 ------------------------------
 
-Each bank has its own input FIFO (``bank_fifo``) of ``FIFO_DEPTH`` decoded events.
-An entry holds 17 bits, namely the zone within the bank (4), the bin (5), the pixel
-within the zone (6) and the two update flags. The bank controller ``bank_ctrl``
+Each bank has its own input FIFO (``bank_fifo``) of ``FIFO_DEPTH`` (16) decoded
+events. An entry holds 17 bits, namely the zone within the bank (4), the bin (5),
+the pixel within the zone (6) and the two update flags. An event that makes no
+update takes no entry. An event whose FIFO is full waits in the last decode stage
+and holds up the events behind it. The bank controller ``bank_ctrl``
 arbitrates between the histogram op, the intensity op and the drain op and issues
 at most one op a cycle. An event's histogram op is issued before its intensity op.
 Drain and clear ops run only while the partition is idle, so they never compete
@@ -157,8 +174,8 @@ has room.
 
 ``idle`` is high only when the registered ``expo_on`` is low and the skid buffer,
 decode stages, FIFOs and bank pipelines are empty. It is also low while a readout
-command or the post-reset clear runs, and it rises again no later than the cycle in
-which ``rdo_done`` is sent. ``idle`` can therefore never be high while the partition
+command or the post-reset clear runs, and it rises again in the same cycle as
+``rdo_done``. ``idle`` can therefore never be high while the partition
 still takes events or holds one. Without this rule an event accepted on the last
 exposure cycle could be written after the drain had cleared its word, and the next
 exposure would start with a count of 1.
@@ -208,36 +225,48 @@ three.
 3.1 Units
 ---------
 
-The top units are listed in the following table.
+The top units are listed in the following table, with their cells at the first
+synthesis (see runs/).
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 16 66
+   :widths: 18 16 54 12
 
    * - Unit
      - Clock
      - Function
+     - Cells
    * - ``apb_slave``
      - clk_apb
      - APB4 slave, register decode, request and acknowledge handshake to clk_core
+     - 181
    * - ``core_regs``
      - clk_core
      - control, status, gate, ``bin_shift``, ``eps``, counters, configuration bus to the partitions
+     - 794
    * - ``frame_ctrl``
      - clk_core
-     - exposure, quiesce, drains in frame order, clear after a cut frame
+     - exposure, quiesce, drains in frame order, clear after a cut frame, readout bus registers
+     - 814
    * - ``depth_extract``
      - clk_core
      - peak and centroid depth of each zone, sequential divider
+     - 1,753
    * - ``guided_filter``
      - clk_core
-     - two 5x5 box-sum passes, line buffers LB0 and LB1, output line sender
+     - two 5x5 box-sum passes, two-unit divider, line buffers LB0 and LB1, output line sender
+     - 18,373
    * - ``pix_out``
      - clk_core, clk_pix
      - asynchronous FIFO of 16 words with Gray pointers, line and frame flags, forwarded clock
+     - 1,163
    * - ``byp_pipe``
      - clk_core
      - exactly two register stages from ``byp_in`` to ``byp_out``, no reset
+     - 193
+
+The six reset synchronizers and crossings take 18 cells, and 18 more sit in the top
+module itself.
 
 Quadrant N of the image covers rows ``N[1] * 64 + row`` and columns
 ``N[0] * 64 + col``. The top's event port ``evtN`` feeds ``u_quadN`` directly.
@@ -249,28 +278,40 @@ Quadrant N of the image covers rows ``N[1] * 64 + row`` and columns
 
 1. After reset it waits until all four partitions are idle, which marks the end of
    their post-reset clear, and sets STATUS.ready.
-2. When CTRL.EXPO is 1, the partitions are ready and no readout or clear is running,
-   it raises ``expo_on`` to all partitions. A write of 1 during a readout therefore
-   starts the exposure once the readout has finished.
-3. When CTRL.EXPO is written 0 it lowers ``expo_on``. It samples ``idle`` no earlier
-   than the fourth cycle after that, which covers the registers on the path of
-   ``expo_on`` to the partition and of ``idle`` back, and waits until all four
-   partitions are idle.
-4. It starts the readout once the guided filter has finished the previous frame.
-   Histograms are drained one zone row ahead of intensity, in the order hist(0),
-   hist(1), intensity rows 0 to 7, hist(2), intensity rows 8 to 15, and so on to
-   hist(15), intensity rows 112 to 119, and intensity rows 120 to 127.
+2. When CTRL.EXPO is 1 and STATUS.ready is set, it raises ``expo_on`` to all
+   partitions. STATUS.ready is set whenever no exposure, readout or clear is
+   running. The guided filter may then still be working on the previous frame, so
+   an exposure can overlap the filtering and sending of the frame before it. A
+   write of 1 during a readout starts the exposure once the readout has finished.
+3. When CTRL.EXPO is written 0 it lowers ``expo_on``. It waits seven cycles, which
+   cover the registers on the path of ``expo_on`` to the partition and of ``idle``
+   back, and then waits until all four partitions are idle.
+4. It starts the readout once the guided filter has finished the previous frame and
+   the pixel port is neither in reset nor clearing its FIFO. Histograms are drained
+   one zone row ahead of intensity, in the order hist(0), hist(1), intensity rows 0
+   to 7, hist(2), intensity rows 8 to 15, and so on to hist(15), intensity rows 112
+   to 119, and intensity rows 120 to 127.
 5. hist(Z) drains image zone row Z with op 0 from the west quadrant and then the
    east one. These are ``u_quad0`` and ``u_quad1`` for Z below 8 and ``u_quad2`` and
    ``u_quad3`` otherwise, with partition zone row Z mod 8. Intensity row r is drained
    with op 1 in the same way, with partition pixel row r mod 64.
 6. Before each command it checks that the filter can take the whole row
-   (``depth_room`` or ``int_room``), and it sends the next command to a partition
-   only after that partition's ``rdo_done``.
+   (``depth_room`` or ``int_room``). It sends the next command to a partition only
+   after that partition's ``rdo_done`` and once its ``idle`` is seen high again.
+7. After the last intensity row it sets STATUS.ready again while the filter
+   finishes the frame.
 
 The depth codes of every row in a filter window are thus present when the last
 intensity row of that window arrives. Because rows arrive at the filter no faster
-than it can take them, the drains never need backpressure.
+than it can take them, the drains never need backpressure. The readout bus of
+``u_quad0`` passes one more register stage than the others on its way to the
+readout register group (section 7.2).
+
+STATUS bit 1 (readout busy) is set from the cycle after CTRL.EXPO is seen 0 until the filter has
+handed the last pixel of the frame to the pixel FIFO. It covers the wait for idle
+partitions, the wait for the filter, the readout and the filtering, and also the
+clear after a cut frame (section 5). STATUS bits 0 (exposing) and 1 can therefore
+both be set while an exposure overlaps the filtering of the previous frame.
 
 3.3 Depth extraction
 --------------------
@@ -344,18 +385,57 @@ patch with eps = 0 it would be 0/0. q saturates, because next to an empty zone
 then wrap to a small depth.
 The reference model saturates a and q in the same places.
 
-3.5 Line buffers
-----------------
+The filter samples ``eps`` from the EPS register when the readout of a frame starts.
+A write to EPS during a frame therefore applies from the next frame.
 
-The filter owns two 512x32 line buffers. LB0 holds the four previous intensity
-rows (128 words), the two-line output buffer (128 words) and the depth rows (8 words
-for each zone row). LB1 holds a and b of the four previous rows, one word for each
-pixel and row, which fills its 512 words. Port B of LB1 makes the four reads of each
-pixel and port A its one write, so the filter takes one pixel every four clk_core
-cycles. Port B of LB0 is kept for the line send, and port A serves the intensity
-rows, the output line writes and the depth rows. No word of a line buffer is read
-before the current frame has written it. Assertions in the RTL check these port
-rules.
+3.5 Filter pipeline and line buffers
+------------------------------------
+
+The filter takes one pixel every four clk_core cycles. Both passes run in one
+pipeline, in which pass R computes a and b of row R and the output of row R-2. Each
+shared unit, such as the multipliers and the window adders, is used in one fixed
+cycle of a pixel's four. Every intensity word or depth code written into LB0 stops
+the pipeline for that cycle.
+
+The slope a is a 13-bit quotient with its sign. Two radix-4 divider units take turns
+a pixel apart. Each loads in the first cycle of its pixel and then retires one
+radix-4 digit, two quotient bits, in each of the next seven cycles. The plan had a
+single unit retiring four bits a cycle. The first build of the filter, with that
+divider and unsliced products, had paths of about 11.6 ns at the slow corner before
+placement (see runs/), against the 8.51 ns period. The 16x23-bit product is
+therefore built from four slices, and every control pin of LB0 and LB1 is driven
+from a register.
+
+The filter takes 18,373 cells at the first synthesis (see runs/), against about
+8,000 in the plan. The difference lies in the full-precision 5x5 window sums of
+four quantities (I, P, I*I and I*P), the two divider units and the pipelining for
+the 8.51 ns period.
+
+The 16,384 pixels of a frame take 65,536 cycles at four cycles each. The second
+pass runs two rows behind the first, and the LB0 writes add one cycle each. In the
+frame and workload runs of the top bench a frame took 71,811 clk_core cycles
+(611 µs) from the start of its readout to its last pixel in the pixel FIFO.
+
+The filter owns two 512x32 line buffers. The map of LB0 is given in the following
+table.
+
+==========  =================  ==============================================================
+Words       Content            Word address
+==========  =================  ==============================================================
+0 to 255    intensity rows     ``(row mod 8) * 32 + column / 4``, pixel in byte ``column mod 4``
+256 to 383  output lines       ``256 + (line mod 2) * 64 + column / 2``, even column in [15:0],
+                               odd column in [31:16]
+384 to 447  depth zone rows    ``384 + (zone row mod 4) * 16 + zone column``, code in [15:0]
+448 to 511  unused
+==========  =================  ==============================================================
+
+LB1 holds a and b of the four previous rows at word
+``(row mod 4) * 128 + column``, as ``{b[17:0], a[13:0]}``, which fills its 512
+words. Port B of LB1 makes the four reads of each pixel and port A its one write, so
+the filter takes one pixel every four cycles. Port B of LB0 is kept for the line
+send. Port A of LB0 serves the intensity rows, the output line writes, the depth
+rows and the reads of the pipeline. No word of a line buffer is read before the
+current frame has written it. Assertions in the RTL check these port rules.
 
 3.6 Output line sequencing
 --------------------------
@@ -450,7 +530,7 @@ reset ends. What a reset of one domain alone does is given in the following tabl
      - Logic reset
      - Effect of this reset alone
    * - rst_core_n
-     - every clk_core register except the bypass and the clk_core end of the APB
+     - every clk_core register that has a reset, except the clk_core end of the APB
        handshake
      - Every register takes its reset value. An exposure in progress ends and its
        counts are lost. A frame in progress is cut at the pixel port. The partitions
@@ -462,38 +542,57 @@ reset ends. What a reset of one domain alone does is given in the following tabl
        their values, and exposures and frames go on. An access cut by the reset is
        performed in full or not at all.
    * - rst_pix_n
-     - pixel FIFO read side and output registers, pixel FIFO write pointer by crossing
-     - ``pix_line``, ``pix_frame`` and ``pix_data`` are 0. A frame in progress is cut,
-       the filter drops it, and ``frame_ctrl`` clears the banks with op 2 before it
-       starts another exposure. Registers keep their values.
+     - pixel FIFO read side and output registers
+     - ``pix_line``, ``pix_frame`` and ``pix_data`` are 0. A frame in progress is cut
+       and the filter drops it. If its readout was still running, ``frame_ctrl``
+       clears the banks with op 2 before it starts another exposure. An exposure in
+       progress goes on, and registers keep their values.
 
-The APB handshake and the pixel FIFO follow different rules, because a reset must
-never produce a false acknowledge or a false pointer.
+The bypass registers and the pointers of the pixel FIFO have no ordinary reset. The
+APB handshake and the pixel FIFO follow different rules, because a reset must never
+produce a false acknowledge or a false pointer.
 
 The clk_core end of the APB request and acknowledge handshake is reset only by
 ``rst_apb_n`` synchronized to clk_core, never by ``rst_core_n``. While clk_core's
-logic is in reset this end still answers each request once, with an error bit beside
-the acknowledge. The access then ends with ``apb_pslverr`` high and ``apb_prdata``
-0, and a write has no effect. The end counts clk_core's logic as in reset until one
-cycle after its synchronized reset rises, because the partitions register their
-reset once more. An access whose setup phase comes before ``rst_core_n`` rises at the
-pin, or within one clk_apb period after it, can end with an error. A later access
-completes normally, because its request reaches clk_core at least one clk_core
-period after the synchronized reset has risen.
+synchronized reset is low this end still answers each request once, with an error
+bit beside the acknowledge. The access then ends with ``apb_pslverr`` high and
+``apb_prdata`` 0, and a write has no effect. The request passes a two-flop
+synchronizer into clk_core and ``rst_core_n`` passes one of its own, so an access
+taken more than two clk_core periods (17.02 ns) after ``rst_core_n`` rises at its
+pin always completes normally. An access taken while ``rst_core_n`` is low, or
+within those two periods after it rises, can end with the error. An access in flight
+when ``rst_core_n`` falls ends either normally or with the error. The clk_apb edge
+at which an access is taken is defined in doc/interface.rst, section 6.
 
-Each end of the pixel FIFO freezes its pointer and outputs when its own reset
-arrives, and clears its pointer only once it sees the other end held in reset. The
-reader then holds ``pix_line`` and ``pix_frame`` low and discards words until the
-next frame-start mark, and the clk_core sender abandons the frame in progress. A
-reset of either side therefore cuts the current frame, and the next frame starts
-clean. A frame is in progress from the end of its exposure until its last word has
-left the pixel port. A reset of either side outside that time cuts nothing.
+The pointers of the pixel FIFO and its clear handshake are cleared by a protocol
+instead of a reset, so that a reset of one end never moves a pointer that the other
+end still reads. Each end stops and keeps its pointer while its own reset, or the
+other end's reset seen through a synchronizer, is low. The pointers are cleared only
+when the clk_core end sees both resets low at once. It then requests a clear, the
+clk_pix end zeroes its read pointer and acknowledges, and only then is the write
+pointer zeroed. The request is held until both resets have ended and for at least
+seven clk_core cycles after clk_core's own reset ends, so the reader sees the new
+write pointer before it reads again.
 
-After a frame cut by ``rst_pix_n`` the banks still hold the counts of the rows not
-yet drained. ``frame_ctrl`` therefore stops the filter, sends op 2 to all four
-partitions and waits for every ``rdo_done``. It starts no exposure until that is
-complete, and it sets STATUS.abandoned. After ``rst_core_n`` the partitions' own
-post-reset clear does the same.
+At power-up these pointers hold random values, and only the clear sets them. The
+chip's reset controller must therefore hold ``rst_core_n`` and ``rst_pix_n`` low
+together at power-up for at least the minimum reset length (320 ns), with clk_core
+and clk_pix running. Later resets of either pin alone need no overlap.
+
+After a reset of either side the reader holds ``pix_line`` and ``pix_frame`` low and
+discards words up to the next frame-start mark, and the clk_core sender abandons the
+frame in progress. A reset of either side therefore cuts the current frame, and the
+next frame starts clean. A frame is in progress from the start of its readout until
+its last word has left the pixel port. A reset of either side outside that time cuts
+nothing. A frame whose exposure has ended before its readout could start waits until
+the pixel side is out of reset, and it is then read out in full.
+
+After a cut during the readout the banks still hold the counts of the rows not yet
+drained. ``frame_ctrl`` therefore stops the filter, waits for the command in flight
+to end, sends op 2 to all four partitions and waits for every ``rdo_done``. It starts
+no exposure until that is complete. A cut while the filter finishes a frame whose
+readout is over stops the filter only. Both set STATUS bit 3 (abandoned). After
+``rst_core_n`` the partitions' own post-reset clear empties the banks.
 
 The minimum length of every reset at its pin is 8 clk_apb periods (320 ns). The
 longest chain that a reset must complete while its pin is low is the round trip of
@@ -527,22 +626,53 @@ on a single hot zone. A hot zone puts both ops of every gated event in one bank,
 which issues one op a cycle. Evenly spread events load each bank with at most half
 an op per cycle.
 
-``FIFO_DEPTH`` is 8, to be set at the first synthesis. It is then chosen within 4 to
-16 to come nearest the size estimate, among the depths that hold one event per
-cycle. A cycle model of the bank FIFOs gives the rates in the following table, so
-the depth is at least 6.
+``FIFO_DEPTH`` is 16. It was chosen within 4 to 16 to come nearest the size
+estimate, among the depths that hold one event per cycle. A first yosys count gave
+6,490 cells for the partition at depth 8 and 7,810 at depth 16, and the first
+synthesis gives 10,199 at depth 16. All of them lie far under the 15,000 estimate,
+so the largest depth is the nearest. The cells of each partition unit at the first
+synthesis (see runs/) are listed in the following table.
 
-==========  =====================  =========================
-Depth       Uniform random events  Runs of eight in one zone
-==========  =====================  =========================
-4           0.992                  0.67
-5           0.999                  0.80
-6 and more  1.0                    1.0
-==========  =====================  =========================
+=================================  =================  =============  =======
+Unit                               Instances          Cells each     Flops
+=================================  =================  =============  =======
+``zone_decode``                    ``u_decode``       2,822          826
+``bank_fifo``                      ``u_fifo0`` to 3   838            287
+``quad_cfg``                       ``u_cfg``          819            190
+``bank_ctrl``                      ``u_ctrl0`` to 3   647 to 674     176
+``readout_seq``                    ``u_readout``      381            84
+``evt_in``                         ``u_evt_in``       118            56
+``sram_2p_512x32``                 ``u_bank0`` to 3   3              0
+total                                                 10,199         3,009
+=================================  =================  =============  =======
 
-A hot zone absorbs ``FIFO_DEPTH`` events before backpressure. Event-to-commit
-latency without contention is planned at 6 cycles for the histogram op and 7 for the
-intensity op, counted from the accepting edge to the port A write. The
+The cycle model model/throughput.py gives the rates in the following table, in
+events per cycle over 40,000 events with three events in flight in the decode
+stages. It offers one event a cycle in order, and an event that must wait holds up
+every event behind it. Each bank issues one op a cycle, a gated event makes two ops
+and an ungated one makes one. An event is accepted only if its bank's FIFO entries
+plus the events already accepted for that bank and still in decode stay within the
+depth. The configuration is that of the partition case ``quad_spread_uniform``, in
+which about half of the events fall in the gate.
+
+=======  =====================  =========================  ========
+Depth    Uniform random events  Runs of eight in one zone  Hot zone
+=======  =====================  =========================  ========
+4        0.9977                 0.8216                     0.4999
+5        0.9998                 0.9408                     0.4999
+6 to 16  0.9999                 0.9998                     0.4999
+=======  =====================  =========================  ========
+
+From depth 6 on the model sees no stall on either spread workload, and the rates
+fall short of 1 only by the cycles in which the last events drain. The depth must
+therefore be at least 6, and 16 meets that. The model also counts 2 x
+``FIFO_DEPTH`` - 1 events, 31 at depth 16, accepted on a hot zone before the first
+stall when no events are in flight in decode. A hot zone thus absorbs about that
+many events before backpressure, because its bank empties the FIFO at half an event
+per cycle while the port fills it at one.
+
+Event-to-commit latency without contention is 6 cycles for the histogram op and 7
+for the intensity op, counted from the accepting edge to the port A write. The
 specification's limit is 8. The stages are listed in the following table.
 
 ===============  ====================================================  =============================
@@ -554,11 +684,25 @@ Unit             Step                                                  Cycles
 ``bank_ctrl``    issue, ``rd_q``, write through port A                 2, and 3 for the intensity op
 ===============  ====================================================  =============================
 
-The filter takes one pixel every four clk_core cycles, so a frame takes 65,536
-cycles (558 µs) of filter time. The partition drains take 8,192 words and the pixel
-port 16,384 clk_pix cycles (164 µs), and both are paced by the filter. The bench
-prints the measured figures as ``spread_permille``, ``hot_permille`` and
-``commit_latency``. They are recorded in runs/.
+The benches measure these figures as listed in the following table. A permille
+figure counts the events taken in every thousand cycles in which ``evt_valid`` is
+held high, and the top bench averages its four ports.
+
+===================  ==========  =============================  ==================
+Figure               Target      Run                            Result
+===================  ==========  =============================  ==================
+``spread_permille``  1000        partition bench, run workload  1000.00
+``runs8_permille``   1000        partition bench, run runs8     1000.00
+``spread_permille``  1000        top bench, run workload        1000.00
+``hot_permille``     500         partition bench, run hot       504.29
+``hot_permille``     500         top bench, run hot             504.29
+``commit_latency``   at most 8   partition bench, run latency   7 (6 histogram only)
+``commit_latency``   at most 8   top bench, run latency         7 (6 histogram only)
+===================  ==========  =============================  ==================
+
+The partition drains take 8,192 words and the pixel port 16,384 clk_pix cycles
+(164 µs) for a frame. Both are paced by the filter, which takes about 71,800
+clk_core cycles (611 µs) for a frame (section 3.5).
 
 7. Floorplan
 ============
@@ -570,21 +714,27 @@ logic and its macros lie to the north.
 7.1 Partition
 -------------
 
-The partition is a rectangle at 52% utilization at RTL freeze. Its sizes are derived
-in the following table.
+The partition is a rectangle at 52% utilization at RTL freeze. Utilization counts
+cells and macros over the core. flow/hist_quad/floorplan.tcl derives the outline
+from the synthesized netlist as listed in the following table (partition floorplan
+run, see runs/).
 
-=================================  ================================  ======================
-Item                               Derivation                        Value
-=================================  ================================  ======================
-Bank macro                         685.49 x 219.77 µm                150,650 µm²
-Macros                             4 x 150,650 µm²                   602,600 µm²
-Cells after scan, tree and repair  15,000 cells                      about 350,000 µm²
-Core area                          (602,600 + 350,000) / 0.52        1.83 mm²
-Core width                         2 x 685.49 + 110 µm mouth         1,481 µm
-Core height                        1.83 mm² / 1,481 µm               1,237 µm
-Logic band                         1,237 - 2 x 219.77                797 µm
-Outline                            core plus margins of about 10 µm  about 1,500 x 1,250 µm
-=================================  ================================  ======================
+=================================  ===============================================  ========================
+Item                               Derivation                                       Value
+=================================  ===============================================  ========================
+Bank macro                         685.49 x 219.77 µm                               150,650 µm²
+Macros                             4 x 150,650 µm²                                  602,600 µm²
+Cells at synthesis                 10,199 cells with 3,009 flops                    211,151 µm²
+Cells after scan, tree and repair  scan flops swapped in, then 20% added            305,792 µm²
+Core area                          (602,600 + 305,792) / 0.52                       1.747 mm²
+Core width                         2 x 685.49 + 110 µm mouth, on the 0.48 µm sites  1,481.28 µm
+Core height                        1.747 mm² / 1,481.28 µm, in whole 3.78 µm rows   1,179.36 µm (312 rows)
+Logic band                         1,179.36 - 2 x 219.77                            739.82 µm
+Die                                core plus 3.84 µm at each side, 3.78 µm at the   1,488.96 x 1,186.92 µm
+                                   top and bottom
+=================================  ===============================================  ========================
+
+After placement the utilization is 51.2% (partition placement run, see runs/).
 
 Two macros sit flush with the south corners, mirrored (MX) with their pins facing
 north. The other two sit flush with the north corners, in R0 with their pins facing
@@ -601,29 +751,37 @@ registered inside the partition next to its pin.
 7.2 Top
 -------
 
-The top's sizes are derived in the following table.
+flow/cabrera_hist/floorplan.tcl derives the top's sizes as listed in the following
+table (top floorplan run, see runs/). A channel is 40 µm rounded down to the 0.48 µm
+site grid, so that every partition pin lands on the top's tracks. The side strips west of
+``u_quad0`` and east of ``u_quad3`` are as wide as a channel.
 
-============  =====================================================================================  ==============
-Item          Derivation                                                                             Value
-============  =====================================================================================  ==============
-Die width     4 x 1,500 + 3 x 40 µm channels + 2 x 20 µm                                             about 6,160 µm
-Die height    1,250 + 400 µm top band + 2 x 25 µm                                                    about 1,700 µm
-Top band use  (301,300 µm² of line buffers + about 327,000 µm² for 14,000 cells) / (6,120 x 400 µm)  about 26%
-============  =====================================================================================  ==============
+============  ===============================================================  ===========
+Item          Derivation                                                       Value
+============  ===============================================================  ===========
+Channel       40 µm on the 0.48 µm site grid                                   39.84 µm
+Die width     4 x 1,488.96 + 3 channels + 2 side strips + 2 x 7.68 µm           6,170.40 µm
+Die height    1,186.92 + 400 µm band in whole 3.78 µm rows + 2 x 7.56 µm       1,602.72 µm
+Band use      664,008 µm² of top cells and line buffers at the first           about 27%
+              synthesis over 6,155.04 x 400.68 µm
+============  ===============================================================  ===========
 
-``u_quad0`` to ``u_quad3`` are placed west to east, all in R0, with 40 µm channels
-on the core's south boundary. Each ``evtN_*`` pin sits right under its partition's
-south mouth. The band north of the partitions holds the APB slave and registers at
-the west end, the frame processor and filter east of the corridor, LB0 and LB1 at
-the north edge east of the corridor (R0, pins facing south) and the pixel output at
-the east end. The band's height is set by the line-buffer row and the logic beneath
-it, not by area.
+``u_quad0`` to ``u_quad3`` are placed west to east, all in R0, with 39.84 µm
+channels on the core's south boundary. Each ``evtN_*`` pin sits right under its
+partition's south mouth. Beside the partitions only the corridor keeps standard-cell
+rows, and the plain channels and side strips carry wires only. The band north of the
+partitions holds the APB slave and registers at the west end, the frame processor
+and filter east of the corridor, LB0 and LB1 at the north edge east of the corridor
+(R0, pins facing south) and the pixel output at the east end. The band's height is
+set by the line-buffer row and the logic beneath it, not by area.
 
 The configuration and readout buses are registered at both ends. The top ends of the
 four readout buses sit in one register group beside the bypass corridor. A readout
 bus runs at most 2.5 mm between registers. The north mouth of ``u_quad0`` lies about
 2.3 mm from the corridor, and its intensity path on to LB0 makes 2.6 to 3.2 mm, so
-that bus gets one more register stage if its run exceeds the limit.
+its bus passes one more register stage in ``frame_ctrl``. The paths from the
+partition outputs into the top's registers kept 4.1 ns of slack in the placed top
+with ideal clocks (top placement run, see runs/).
 
 7.3 Bypass corridor
 -------------------
@@ -632,11 +790,12 @@ The bypass cannot cross over a partition. The macros block Metal1 to Metal4, Met
 runs east to west and the partitions own TopMetal1. The bus therefore runs up the
 channel between ``u_quad1`` and ``u_quad2`` and then straight north. The channel
 gives it Metal2 and Metal4 tracks and room for repeaters. At the 0.48 µm pitch of
-both layers the 40 µm channel holds 2 x 83 = 166 vertical tracks.
+both layers the 39.84 µm channel holds 2 x 83 = 166 vertical tracks.
 
 The corridor's Metal1 rails are cut off by the partitions on both sides, and
-TopMetal2 runs parallel to them. The grid script therefore places one VDD and one
-VSS TopMetal1 strap inside the corridor. They cost about 24 of the 166 tracks, which
+TopMetal2 runs parallel to them. flow/cabrera_hist/pdn.tcl therefore sets the
+TopMetal1 pitch so that exactly one VDD and one VSS strap fall inside the corridor,
+centred in it. They cost about 24 of the 166 tracks, which
 leaves about 142 for the 96 bits. ``byp_in`` enters in the south in the channel, on
 Metal2 and Metal4.
 
@@ -695,8 +854,8 @@ Bank macros         A_CLK and B_CLK of the 16 bank macros  -1.0 ns         read 
 Line-buffer macros  A_CLK and B_CLK of LB0 and LB1         -1.0 ns         read side of the filter line buffers
 ==================  =====================================  ==============  ====================================
 
-Each offset must land within 0.2 ns of plan at the slow corner. The achieved values
-at both corners are recorded in runs/.
+Each offset must land within 0.2 ns of plan at the slow corner. The values achieved
+in the partition are given below, and the runs are recorded in runs/.
 
 The macro clock pins are kept off the register tree, which is built first. Each macro
 group then gets its own branch from its level's clock root. The south banks' clock
@@ -720,6 +879,35 @@ the macro branch, until the register mean is at least the branch plus 1.0 ns. Th
 top's tree treats each partition clock pin as a sink with the latency that the
 partition's timing view gives, so that partition and top registers land within the
 0.8 ns skew limit outside the scheduled groups.
+
+flow/hist_quad/cts.tcl builds the partition's tree in three steps. The bank macros'
+clock pins are first taken off the clk_core net, and the register tree is built of
+``sg13g2_buf_4`` and ``sg13g2_buf_8`` with sink clusters of 8, which keeps the
+kit's fanout limit. The macro pins then get their own H-shaped branch of
+``sg13g2_buf_16`` from the clk_core port. It runs as a trunk south to the middle of
+the bank rows, arms to each bank column and legs to each bank's clock pins, with
+buffers at most 200 µm apart, so every bank sees the same buffer count and nearly the
+same wire. Last, ``sg13g2_buf_8`` cells are added one at a time at the register
+tree's root while each brings the offset nearer its target, and the run added two.
+The results at placement parasitics are listed in the following table (partition
+clock-tree run and ``make clock-schedule``, see runs/).
+
+===============================  ===============  ================  ================  ================
+Item                             Plan or limit    Slow corner       Fast corner       Typical
+===============================  ===============  ================  ================  ================
+mean register arrival            about 1.9 ns     1.978 ns          0.897 ns          1.281 ns
+bank macro clock pin offsets     -1.0 +/- 0.2 ns  -1.033 to -1.038  -0.425 to -0.429  -0.641 to -0.646
+register arrival spread          at most 0.8 ns   0.361 ns          0.164 ns          0.238 ns
+insertion delay from the pin     at most 5.1 ns   2.257 ns          1.014 ns          1.455 ns
+clock pin slew                   at most 0.150    0.100 ns          0.060 ns          0.074 ns
+hold buffers                     under 10%        0.27% of cell     -                 -
+                                                  area, 53 buffers
+===============================  ===============  ================  ================  ================
+
+The offsets are set at the slow corner only, and at the fast corner every delay of
+the branch and the tree shrinks with it. The top's tree is not built yet, so the
+line-buffer offsets and the block's insertion delay from the top's clk_core port
+have no result so far.
 
 Every offset is hold exposure at the fast corner. The early macro clock helps the
 macros' input hold and costs the ``rd_q`` hold nothing, because the macro's fastest
@@ -758,39 +946,90 @@ total                  3%     36 mV
 
 The design has full scan and clock gating. Clock gates are ``clock_gate`` cells with
 ``scan_en`` as their test enable. ``scan_en`` must reach every scan flop and clock
-gate in the same cycle, so it is not registered at the partition boundary. The
-chains are stitched after synthesis by location within one level and one clock, and
-are listed in the following table.
+gate in the same cycle, so it is not registered at the partition boundary.
 
-==========  ==================================================================
-Chains      Flops
-==========  ==================================================================
-4N to 4N+3  ``u_quadN`` (N = 0 to 3), through its ``scan_in`` and ``scan_out``
-16 to 21    top clk_core registers
-22          clk_apb registers
-23          clk_pix registers
-==========  ==================================================================
+flow/scan_stitch.tcl stitches the chains on the placed database of each level,
+before the clock tree. It splits the flops of each clock into stripes of equal count
+from west to east and walks each stripe as a snake that starts and ends at the north
+edge, where the scan ports are. A chain never mixes clocks. The partition is
+stitched first, and the top's chains 0 to 15 pass through the partitions' chains.
+The chains are listed in the following table with their lengths from the stitching
+runs (see runs/).
+
+==========  ==================================================================  ===============
+Chains      Flops                                                               Length
+==========  ==================================================================  ===============
+4N to 4N+3  ``u_quadN`` (N = 0 to 3), through its ``scan_in`` and ``scan_out``  752, 752, 752
+                                                                                and 753
+16 to 21    top clk_core registers                                              562, and 563 in
+                                                                                chain 21
+22          clk_apb registers                                                   83
+23          clk_pix registers                                                   61
+==========  ==================================================================  ===============
+
+``make scan-sim`` shifts a pattern through every chain of the stitched netlists of
+both levels and checks that each bit leaves after exactly the chain's length.
 
 11. Targets
 ===========
 
-The specification's targets are listed in the following table. Measured results are
-recorded in runs/.
+The specification's targets are listed in the following table with the results so
+far. No level is signed off yet.
 
-======================================  =====================================================  =======================
-Target                                  Limit                                                  Measured by
-======================================  =====================================================  =======================
-clk_core frequency                      117.5 MHz at the slow corner with OCV                  sign-off timing
-setup and hold                          slow corner, hold also at the fast corner, both modes  sign-off timing
-clk_core skew outside scheduled groups  0.8 ns                                                 clock-tree run
-scheduled offsets                       within 0.2 ns of plan at the slow corner               clock-tree run
-clk_core insertion delay from the port  at most 5.1 ns                                         clock-tree run
-hold buffers                            under 10% of standard-cell area                        repair run
-static IR drop                          3% per rail, 1.5% for each level                       sign-off grid check
-partition utilization at RTL freeze     52%                                                    floorplan check
-plain channels between partitions       at most 40 µm                                          floorplan check
-event-to-commit latency                 at most 8 cycles without contention                    ``commit_latency``
-evenly spread events                    one per cycle                                          ``spread_permille``
-single hot zone                         one per two cycles                                     ``hot_permille``
-size                                    about 74,000 cells and 18 SRAMs placed                 synthesis and placement
-======================================  =====================================================  =======================
+.. list-table::
+   :header-rows: 1
+   :widths: 24 26 26 24
+
+   * - Target
+     - Limit
+     - Result so far
+     - Source
+   * - clk_core frequency, setup and hold
+     - 117.5 MHz, slow corner with OCV, hold also at the fast corner, both modes
+     - partition after its tree: setup +0.016 ns slow, hold +0.048 ns fast, at
+       placement parasitics
+     - ``make clock-schedule``, see runs/
+   * - clk_core skew outside scheduled groups
+     - 0.8 ns
+     - partition registers 0.361 ns at the slow corner
+     - ``make clock-schedule``, see runs/
+   * - scheduled offsets
+     - within 0.2 ns of plan at the slow corner
+     - bank macros -1.033 to -1.038 ns against -1.0 ns, line buffers not built
+     - ``make clock-schedule``, see runs/
+   * - clk_core insertion delay from the port
+     - at most 5.1 ns
+     - partition alone 2.257 ns from its pin, top not built
+     - ``make clock-schedule``, see runs/
+   * - hold buffers
+     - under 10% of standard-cell area
+     - partition 0.27%
+     - ``make clock-schedule``, see runs/
+   * - static IR drop
+     - 3% per rail, 1.5% for each level
+     - not yet measured
+     - sign-off grid check
+   * - partition utilization at RTL freeze
+     - 52%
+     - 51.2% after placement
+     - partition placement run, scripts/check_floorplan.py in CI
+   * - plain channels between partitions
+     - at most 40 µm
+     - 39.84 µm
+     - top floorplan run
+   * - event-to-commit latency
+     - at most 8 cycles without contention
+     - 7, and 6 for the histogram op alone
+     - ``commit_latency``, both benches
+   * - evenly spread events
+     - one per cycle
+     - 1000.00 permille, uniform and runs of eight
+     - ``spread_permille`` and ``runs8_permille``
+   * - single hot zone
+     - one per two cycles
+     - 504.29 permille
+     - ``hot_permille``, both benches
+   * - size
+     - about 74,000 cells and 18 SRAMs placed
+     - 64,103 cells at the first synthesis, 18 SRAMs
+     - first synthesis, see runs/

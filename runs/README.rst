@@ -1,0 +1,22 @@
+=================
+Cabrera-HIST runs
+=================
+
+Each layout run that decided something has a record in this folder. The table
+below lists every such run with the stage it reached and its figures. Slack is at
+the slow corner (1.08 V, 125 C) with the SDC's 5% derates and uncertainty, and hold
+at the fast corner (1.32 V, -40 C). Placement figures use placement parasitics and
+ideal clocks. Area is standard-cell area without the SRAM macros.
+
+======  ============  ===========  ==========  ==========  ========  ========  =====  ============  ==============================
+Run     Level         Stage        WNS (ns)    TNS (ns)    Hold      Overflow  DRC    Area (um2)    Record
+======  ============  ===========  ==========  ==========  ========  ========  =====  ============  ==============================
+r01     hist_quad     placement    -0.024      n/a         n/a       n/a       n/a    n/a           r01_quad_placement.rst
+r02     cabrera_hist  placement    -4.914      -450.634    n/a       n/a       n/a    n/a           r02_top_divider.rst
+r03     hist_quad     placement    +0.723      0           n/a       n/a       n/a    n/a           r01_quad_placement.rst
+r04     cabrera_hist  placement    -0.005      -0.005      n/a       n/a       n/a    n/a           r04_top_pipelined.rst
+r05     hist_quad     clock tree   +0.016      0           +0.048    n/a       n/a    322,882       r05_quad_schedule.rst
+======  ============  ===========  ==========  ==========  ========  ========  =====  ============  ==============================
+
+"n/a" marks a figure that the stage does not produce or that the run did not
+report. No run has reached detailed routing or DRC yet.
