@@ -1565,6 +1565,20 @@ module cabrera_hist_tb;
     run_frame_case("top_frame");
   endtask
 
+  // rst_pix_n a given number of clk_core cycles after the write that ends an
+  // empty exposure, which lands in the first histogram drain. The frame is in
+  // progress there, so it is cut, and the next frame must still reach the port.
+  task automatic pix_reset_in_drain(input int delay, input real extra_ns);
+    apb_write(CTRL, 32'h1);
+    wait_status(EXPOSING, EXPOSING, "empty exposure");
+    apb_write(CTRL, 32'h0);
+    core_step(delay);
+    #(extra_ns);
+    pulse_resets(1'b0, 1'b0, 1'b1);
+    wait_status(BUSY | ABANDONED, ABANDONED, $sformatf("clear after a cut %0d cycles into the readout", delay));
+    apb_write(STATUS, ABANDONED);
+  endtask
+
   // rst_pix_n at a given number of clk_pix cycles after the first pixel of an
   // empty frame, while words cross the pixel FIFO.
   task automatic pix_reset_in_transfer(input int offset);
@@ -1575,11 +1589,11 @@ module cabrera_hist_tb;
     wait_status(EXPOSING, EXPOSING, "empty exposure");
     apb_write(CTRL, 32'h0);
     waited = 0;
-    while (!(in_frame && (offset >= 0 ? line_length >= 1 : line_index == 2 && line_length == 0)) && waited < 200000) begin
+    while (!(in_frame && (offset >= 0 ? line_length >= 1 : line_index == 2 && line_length == 0)) && waited < 20000) begin
       @(posedge clk_pix);
       waited++;
     end
-    if (waited >= 200000) error("empty frame never reached the pixel port");
+    if (waited >= 20000) error("empty frame never reached the pixel port");
     repeat (offset > 0 ? offset : 0) @(posedge clk_pix);
     #(2.0);
     previous_count = frames_cut;
@@ -1592,12 +1606,16 @@ module cabrera_hist_tb;
   endtask
 
   task automatic run_reset_pix();
-    int waited;
-    int previous_count;
+    int          waited;
+    int          previous_count;
+    logic [31:0] status;
 
-    // in each cycle of a FIFO transfer, and in the gap between rows
-    for (int offset = 0; offset < transfer_offsets; offset++) pix_reset_in_transfer(offset);
-    pix_reset_in_transfer(-1);
+    // in the first histogram drain, stepping across the end of a zone's words,
+    // each followed by a frame cut in a FIFO transfer or in the gap between rows
+    for (int offset = -1; offset < transfer_offsets; offset++) begin
+      pix_reset_in_drain(14 + (offset + 1) / 3, 2.13 * real'((offset + 1) % 3));
+      pix_reset_in_transfer(offset);
+    end
 
     // in the middle of a row of a full frame, then the same exposure again
     load_top_case("top_frame");
@@ -1619,7 +1637,9 @@ module cabrera_hist_tb;
     wait_status(BUSY | ABANDONED, ABANDONED, "clear after the cut");
     apb_write(STATUS, ABANDONED);
 
-    // rst_pix_n during the next exposure cuts nothing
+    // rst_pix_n during the next exposure cuts nothing. The frame is still in
+    // progress in its last row, after the filter has handed over every pixel,
+    // so a cut there sets STATUS.abandoned too.
     apb_write(COUNT_CLEAR, 32'h0);
     start_exposure();
     fork
@@ -1630,10 +1650,22 @@ module cabrera_hist_tb;
       end
     join
     end_exposure();
-    wait_frame("top_frame after the cut");
-    compare_frame(PIXELS, "top_frame after the cut");
+    waited = 0;
+    while (!(line_index == image_size - 1 && line_length >= image_size - 4 && in_frame) && waited < 300000) begin
+      @(posedge clk_pix);
+      waited++;
+    end
+    if (waited >= 300000) error("top_frame after the cut never reached its last row");
+    previous_count = frames_cut;
+    pulse_resets(1'b0, 1'b0, 1'b1);
+    if (frames_cut != previous_count + 1) error("rst_pix_n in the last row did not cut the frame");
+    compare_frame(cut_pixels, "top_frame after the cut, up to the cut in its last row");
     check_top_counts("top_frame after the cut");
-    apb_expect(STATUS, READY, "STATUS after rst_pix_n outside a frame");
+    wait_status(BUSY, 0, "end of the frame cut in its last row");
+    apb_read(STATUS, status);
+    if (!status[3]) error($sformatf("STATUS 0x%08h after a cut in the last row, abandoned not set", status));
+    apb_write(STATUS, ABANDONED);
+    apb_expect(STATUS, READY, "STATUS after clearing abandoned");
   endtask
 
   // rst_apb_n pulsed a given number of clk_apb edges after the setup phase of

@@ -307,6 +307,7 @@ module cabrera_hist (
   logic        filter_busy;
   logic        filter_frame_done;
   logic        frame_cut;
+  logic        pix_drained;
   logic        out_valid;
   logic [15:0] out_data;
   logic        out_line_start;
@@ -342,7 +343,8 @@ module cabrera_hist (
     .int_room           (int_room),
     .filter_busy        (filter_busy),
     .filter_frame_done  (filter_frame_done),
-    .frame_cut          (frame_cut)
+    .frame_cut          (frame_cut),
+    .pix_drained        (pix_drained)
   );
 
   depth_extract u_depth (
@@ -392,6 +394,7 @@ module cabrera_hist (
     .wr_frame_start (out_frame_start),
     .wr_ready       (out_ready),
     .frame_cut      (frame_cut),
+    .drained        (pix_drained),
     .clk_pix        (clk_pix),
     .rst_pix_n      (pix_rst_n),
     .rst_core_pix_n (core_rst_pix_n),

@@ -37,7 +37,8 @@ module frame_ctrl (
   input  logic         filter_busy,
   input  logic         filter_frame_done,
 
-  input  logic         frame_cut
+  input  logic         frame_cut,
+  input  logic         pix_drained
 );
 
   localparam logic [1:0] OP_HIST  = 2'd0;
@@ -78,6 +79,7 @@ module frame_ctrl (
   logic [3:0]   outstanding_q;
   logic [3:0]   done_mask_q;
   logic         cut_q;
+  logic         tail_q;
   logic         abort_q;
   logic         abandoned_q;
   logic         frame_start_q;
@@ -216,12 +218,14 @@ module frame_ctrl (
       int_row_q     <= 8'd0;
       done_mask_q   <= 4'd0;
       cut_q         <= 1'b0;
+      tail_q        <= 1'b0;
       abort_q       <= 1'b0;
       abandoned_q   <= 1'b0;
       frame_start_q <= 1'b0;
       frame_sent_q  <= 1'b0;
     end else begin
       cut_q         <= frame_cut;
+      tail_q        <= filter_frame_done || (tail_q && !pix_drained);
       cmd_valid_q   <= 4'd0;
       abort_q       <= 1'b0;
       abandoned_q   <= 1'b0;
@@ -254,8 +258,9 @@ module frame_ctrl (
 
       // A cut at the pixel port abandons the frame in the filter. A frame
       // still being read out also leaves words in the partitions, which are
-      // then cleared before the next exposure.
-      if (cut_start && (in_readout || filter_busy)) begin
+      // then cleared before the next exposure. The frame stays in progress
+      // until its last word has left the pixel FIFO.
+      if (cut_start && (in_readout || filter_busy || tail_q)) begin
         abort_q     <= 1'b1;
         abandoned_q <= 1'b1;
       end

@@ -14,6 +14,7 @@ module pix_out (
   input  logic        wr_frame_start,
   output logic        wr_ready,
   output logic        frame_cut,
+  output logic        drained,
 
   input  logic        clk_pix,
   input  logic        rst_pix_n,
@@ -165,6 +166,7 @@ module pix_out (
 
   assign wr_ready  = ready_q && !writer_held;
   assign frame_cut = cut_q;
+  assign drained   = fill == 5'd0;
 
   always @(posedge clk_core) begin
     if (write) begin
