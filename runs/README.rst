@@ -16,6 +16,7 @@ r02     cabrera_hist  placement    -4.914      -450.634    n/a       n/a       n
 r03     hist_quad     placement    +0.723      0           n/a       n/a       n/a    n/a           r01_quad_placement.rst
 r04     cabrera_hist  placement    -0.005      -0.005      n/a       n/a       n/a    n/a           r04_top_pipelined.rst
 r05     hist_quad     clock tree   +0.016      0           +0.048    n/a       n/a    322,882       r05_quad_schedule.rst
+r06     both          mutants      n/a         n/a         n/a       n/a       n/a    n/a           r06_mutants.rst
 ======  ============  ===========  ==========  ==========  ========  ========  =====  ============  ==============================
 
 "n/a" marks a figure that the stage does not produce or that the run did not
