@@ -284,6 +284,10 @@ module cabrera_hist_tb;
   bit          previous_line  = 1'b0;
   bit          previous_frame = 1'b0;
   real         cut_until      = 0.0;
+  int          lines_started  = 0;
+  real         line_rise_ns   = 0.0;
+
+  always @(posedge pix_line) line_rise_ns = $realtime;
 
   // Sampled at the rising edge of the forwarded clock, as the receiver does
   always @(posedge clk_pix_fwd) begin
@@ -301,6 +305,8 @@ module cabrera_hist_tb;
         line_index  = 0;
         line_length = 0;
       end
+
+      if (pix_line && !previous_line) lines_started++;
 
       if (pix_line) begin
         if (!in_frame) error("row sent outside a frame");
@@ -1452,6 +1458,114 @@ module cabrera_hist_tb;
     else $display("rst_core_n at clk_apb edge %0d of a read: pslverr %0b", offset, response_error);
   endtask
 
+  // ---- Resets at the start of a frame ---------------------------------------------
+
+  // A reset of either side alone that lands after the first words of a frame
+  // have entered the pixel FIFO, but before the reader has begun the first row,
+  // must not leave that frame's start at the FIFO head. The leads are measured
+  // back from the time at which the frame's first row would rise.
+  real start_leads [4] = '{600.0, 110.0, 80.0, 50.0};
+  int  start_points    = 4;
+  real first_row_ns    = 0.0;
+  int  start_rows_mark = 0;
+  int  start_cuts_mark = 0;
+
+  function automatic string reset_name(input bit core);
+    return core ? "rst_core_n" : "rst_pix_n";
+  endfunction
+
+  task automatic recover_from_cut(input bit core, input string what);
+    if (core) wait_status(READY, READY, what);
+    else begin
+      wait_status(BUSY | ABANDONED, ABANDONED, what);
+      apb_write(STATUS, ABANDONED);
+    end
+  endtask
+
+  // The write of CTRL = 0 is presented just after a clk_apb edge, so the slave
+  // takes it on the next edge and the first row follows it by the same time
+  // in every empty frame, to within a clk_core and a clk_pix period.
+  task automatic end_empty_exposure(output real end_ns);
+    apb_write(CTRL, 32'h1);
+    wait_status(EXPOSING, EXPOSING, "empty exposure");
+    @(posedge clk_apb);
+    #(DRIVE_NS);
+    end_ns = $realtime;
+    apb_write(CTRL, 32'h0);
+  endtask
+
+  // Time from the end of an empty exposure to its first row
+  task automatic measure_first_row(input bit core);
+    real end_ns;
+    int  rows;
+    int  waited;
+    rows = lines_started;
+    end_empty_exposure(end_ns);
+    waited = 0;
+    while (lines_started == rows && waited < 200000) begin
+      @(posedge clk_pix);
+      waited++;
+    end
+    if (lines_started == rows) error("empty frame never reached the pixel port");
+    first_row_ns = line_rise_ns - end_ns;
+    $display("first row %0.1f ns after the write that ends an empty exposure", first_row_ns);
+    pulse_resets(core, 1'b0, !core);
+    recover_from_cut(core, {"clear after ", reset_name(core), " in the first row"});
+  endtask
+
+  // Nothing may reach the port from the end of this reset until the first row
+  // of the next frame, which the caller checks.
+  task automatic reset_at_frame_start(input bit core, input real lead_ns);
+    real end_ns;
+    real wait_ns;
+    int  rows;
+    end_empty_exposure(end_ns);
+    wait_ns = first_row_ns - lead_ns - ($realtime - end_ns);
+    if (wait_ns < 0.0) error($sformatf("CTRL write too slow for a reset %0.0f ns before the first row", lead_ns));
+    else #(wait_ns);
+    rows = lines_started;
+    pulse_resets(core, 1'b0, !core);
+    start_rows_mark = lines_started;
+    start_cuts_mark = frames_cut;
+    $display("%s %0.0f ns before the first row of an empty frame: %0d rows begun", reset_name(core), lead_ns,
+             start_rows_mark - rows);
+    recover_from_cut(core, $sformatf("clear after %s %0.0f ns before the first row", reset_name(core), lead_ns));
+  endtask
+
+  // top_frame's exposure, cut by one reset alone in the middle of a row. Its
+  // rows up to the cut must be the only rows at the port since the reset that
+  // reset_at_frame_start applied.
+  task automatic top_frame_cut_in_row(input bit core, input int row, input string what);
+    int waited;
+    if (core) apply_top_config();
+    apb_write(COUNT_CLEAR, 32'h0);
+    start_exposure();
+    stream_events();
+    end_exposure();
+    waited = 0;
+    while (!(line_index == row && line_length >= 60 && in_frame) && waited < 200000) begin
+      @(posedge clk_pix);
+      waited++;
+    end
+    if (waited >= 200000) error($sformatf("%s: frame never reached row %0d", what, row));
+    if (lines_started != start_rows_mark + row + 1 || frames_cut != start_cuts_mark)
+      error($sformatf("%s: %0d rows and %0d cut frames at the port up to row %0d of top_frame, expected %0d and 0",
+                      what, lines_started - start_rows_mark, frames_cut - start_cuts_mark, row, row + 1));
+    pulse_resets(core, 1'b0, !core);
+    if (frames_cut != start_cuts_mark + 1) error({what, ": ", reset_name(core), " in mid-row did not cut the frame"});
+    compare_frame(cut_pixels, {what, ": pixels before the cut by ", reset_name(core)});
+    recover_from_cut(core, {what, ": clear after the cut"});
+  endtask
+
+  task automatic sweep_frame_start(input bit core, input int row);
+    measure_first_row(core);
+    for (int k = 0; k < start_points; k++) begin
+      reset_at_frame_start(core, start_leads[k]);
+      top_frame_cut_in_row(core, row, $sformatf("top_frame after %s %0.0f ns before the first row",
+                                                reset_name(core), start_leads[k]));
+    end
+  endtask
+
   task automatic run_reset_core();
     int          since;
     int          first_accept [4];
@@ -1546,22 +1660,10 @@ module cabrera_hist_tb;
     wait_status(READY, READY, "ready after rst_core_n");
     apb_expect(GATE, data[0] ? 32'h0 : 32'h0456_0789, "GATE written in the first cycle after rst_core_n");
 
-    // rst_core_n in the middle of a row at the pixel port, then a clean frame
-    apply_top_config();
-    start_exposure();
-    stream_events();
-    end_exposure();
-    since = 0;
-    while (!(line_index == 2 && line_length >= 60 && in_frame) && since < 200000) begin
-      @(posedge clk_pix);
-      since++;
-    end
-    if (since >= 200000) error("frame never reached row 2");
-    since = frames_cut;
-    pulse_resets(1'b1, 1'b0, 1'b0);
-    if (frames_cut != since + 1) error("rst_core_n in mid-row did not cut the frame");
-    compare_frame(cut_pixels, "pixels before the cut by rst_core_n");
-    wait_status(READY, READY, "ready after rst_core_n");
+    // rst_core_n around the first words of a frame entering the pixel FIFO,
+    // each followed by a frame cut by rst_core_n in the middle of a row, then
+    // a clean frame
+    sweep_frame_start(1'b1, 2);
     run_frame_case("top_frame");
   endtask
 
@@ -1617,25 +1719,11 @@ module cabrera_hist_tb;
       pix_reset_in_transfer(offset);
     end
 
-    // in the middle of a row of a full frame, then the same exposure again
+    // around the first words of a frame entering the pixel FIFO, each followed
+    // by a full frame cut in the middle of a row, then the same exposure again
     load_top_case("top_frame");
     apply_top_config();
-    apb_write(COUNT_CLEAR, 32'h0);
-    start_exposure();
-    stream_events();
-    end_exposure();
-    waited = 0;
-    while (!(line_index == 3 && line_length >= 60 && in_frame) && waited < 200000) begin
-      @(posedge clk_pix);
-      waited++;
-    end
-    if (waited >= 200000) error("frame never reached row 3");
-    previous_count = frames_cut;
-    pulse_resets(1'b0, 1'b0, 1'b1);
-    if (frames_cut != previous_count + 1) error("rst_pix_n in mid-row did not cut the frame");
-    compare_frame(cut_pixels, "pixels before the cut by rst_pix_n");
-    wait_status(BUSY | ABANDONED, ABANDONED, "clear after the cut");
-    apb_write(STATUS, ABANDONED);
+    sweep_frame_start(1'b0, 3);
 
     // rst_pix_n during the next exposure cuts nothing. The frame is still in
     // progress in its last row, after the filter has handed over every pixel,

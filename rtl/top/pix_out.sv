@@ -109,16 +109,17 @@ module pix_out (
   assign fill_next   = fill + {4'd0, write};
   assign wr_bin_next = wr_bin_q + 5'd1;
 
-  // Reset protocol. An end in its own reset keeps its pointer. Only when
-  // this end, in reset, sees the reader in reset too does it request a
-  // clear. The reader follows the request whatever its own state, zeroes
-  // its pointer and acknowledges, and only then is the write pointer zeroed.
-  // The request is held for seven more cycles after this end leaves reset,
-  // so the reader sees the new write pointer before it may read again.
+  // Reset protocol. An end in its own reset keeps its pointer. A reset of
+  // either side makes this end request a clear, so that no word of the cut
+  // frame, its frame-start mark included, survives into the next one. The
+  // reader follows the request whatever its own state, zeroes its pointer
+  // and acknowledges, and only then is the write pointer zeroed. The request
+  // is held for seven more cycles after both sides leave reset, so the
+  // reader sees the new write pointer before it may read again.
   assign release_clear = clear_ack_seen && (clear_count_q == 3'd7) && rst_core_n && rst_pix_core_n;
 
   always_ff @(posedge clk_core) begin
-    clear_req_q <= (!rst_core_n && !rst_pix_core_n) || (clear_req_q && !release_clear);
+    clear_req_q <= !rst_core_n || !rst_pix_core_n || (clear_req_q && !release_clear);
     if (!clear_req_q || !clear_ack_seen || !rst_core_n) begin
       clear_count_q <= 3'd0;
     end else if (clear_count_q != 3'd7) begin
