@@ -122,7 +122,8 @@ by their ``+test`` argument, and model tests by their name in model/test_model.p
      - minor
      - one VDD and one VSS TopMetal1 strap in the corridor, about 24 of its 166
        tracks, placed by flow/cabrera_hist/pdn.tcl
-     - the top's grid check in sign-off (``make signoff``)
+     - ``check_power_grid`` in the top's grid stage (``flow/cabrera_hist/pdn.tcl``,
+       run by ``make``), and the grid check of the top's sign-off run once it is routed
    * - R14
      - An unshared filter takes 18,000 to 20,000 cells, past the top's 14,000.
      - minor
@@ -148,3 +149,19 @@ by their ``+test`` argument, and model tests by their name in model/test_model.p
      - a with 5 fraction bits, saturating at ±255.97
      - model test ``test_zone_boundary_edge``, top bench run ``frame`` (case
        ``top_review``)
+   * - R17
+     - A reset of one side alone kept both pixel FIFO pointers. A reset just before
+       the first row left the cut frame's frame-start word at the head, and the
+       next frame came out shifted by up to eight stale words.
+     - serious
+     - the clk_core end requests a clear on a reset of either side, so the FIFO is
+       empty when the reader leaves reset
+     - top bench runs ``reset_pix`` and ``reset_core`` (resets swept across the
+       start of a frame)
+   * - R18
+     - A pixel-side reset after the filter had handed out the last pixel of row
+       127, but before it left the port, cut the frame without setting STATUS
+       bit 3.
+     - minor
+     - the frame counts as in progress until the pixel FIFO has drained
+     - top bench run ``reset_pix`` (a cut in the last row)

@@ -11,10 +11,8 @@ clock arrival at the registers. The pixel port counts from ``clk_pix_fwd`` at it
 pin instead. Event port N (``evtN_*``, N = 0 to 3) sits under and feeds partition
 ``u_quadN``. ``byp_in`` enters in the center channel, between ``u_quad1`` and ``u_quad2``.
 The reset pins are asynchronous and bounded by a maximum delay to their
-synchronizers. Every reset must be held low at its pin for at least 320 ns. At
-power-up the chip's reset controller must hold ``rst_core_n`` and ``rst_pix_n`` low
-together for at least 320 ns with clk_core and clk_pix running, because the pixel
-FIFO's pointers are cleared only then (doc/spec.rst, section 5). In shift every
+synchronizers. Every reset must be held low at its pin for at least 320 ns, with
+the clocks that it clears running. In shift every
 clock has a period of 40 ns, and the scan ports take 25% of it.
 
 ==============================================  ===  =====  ==========  ====================  ==========================
@@ -337,7 +335,7 @@ the following table.
    * - ``rst_pix_n`` after the filter has handed the frame's last pixel to the pixel
        FIFO, before it has left the port
      - The rest of the frame is discarded at the port. FRAMES already counts the
-       frame, and STATUS bit 3 is not set.
+       frame, and STATUS bit 3 is set.
    * - ``rst_pix_n`` while an ended exposure waits for the filter
      - The frame in the filter is cut. The waiting frame is read out once the
        pixel side is out of reset, and it is sent in full.

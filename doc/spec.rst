@@ -567,17 +567,17 @@ at which an access is taken is defined in doc/interface.rst, section 6.
 The pointers of the pixel FIFO and its clear handshake are cleared by a protocol
 instead of a reset, so that a reset of one end never moves a pointer that the other
 end still reads. Each end stops and keeps its pointer while its own reset, or the
-other end's reset seen through a synchronizer, is low. The pointers are cleared only
-when the clk_core end sees both resets low at once. It then requests a clear, the
-clk_pix end zeroes its read pointer and acknowledges, and only then is the write
-pointer zeroed. The request is held until both resets have ended and for at least
-seven clk_core cycles after clk_core's own reset ends, so the reader sees the new
-write pointer before it reads again.
+other end's reset seen through a synchronizer, is low. The clk_core end requests a
+clear whenever it sees either reset low. The clk_pix end then zeroes its read
+pointer and acknowledges, whatever its own state, and only then is the write
+pointer zeroed. The request is held until both resets have ended and for seven
+more clk_core cycles, so the reader sees the new write pointer before it reads
+again. No word of a cut frame survives the clear, so a reset just before the first
+row cannot leave a stale frame-start mark at the head of the FIFO.
 
-At power-up these pointers hold random values, and only the clear sets them. The
-chip's reset controller must therefore hold ``rst_core_n`` and ``rst_pix_n`` low
-together at power-up for at least the minimum reset length (320 ns), with clk_core
-and clk_pix running. Later resets of either pin alone need no overlap.
+At power-up these pointers hold random values, and only the clear sets them. A
+reset of either pin for the minimum length with clk_core and clk_pix running
+clears them.
 
 After a reset of either side the reader holds ``pix_line`` and ``pix_frame`` low and
 discards words up to the next frame-start mark, and the clk_core sender abandons the
