@@ -109,7 +109,7 @@ endef
 
 # ---- Partition --------------------------------------------------------------
 
-hist_quad: $(QUAD)/6_cts.odb $(QUAD)/hist_quad.lef $(QUAD)/hist_quad_typ.lib $(QUAD)/hist_quad_fast.lib
+hist_quad: $(QUAD)/6_final.gds $(QUAD)/hist_quad.lef $(QUAD)/hist_quad_typ.lib $(QUAD)/hist_quad_fast.lib
 
 hist_quad_LEFS      := $(SRAM_DIR)/lef/$(SRAM).lef
 hist_quad_LIBS_SLOW := $(CELL_SLOW) $(SRAM_SLOW)
@@ -142,16 +142,37 @@ $(QUAD)/6_cts.odb $(QUAD)/6_cts_pre_hold.odb &: $(QUAD)/5_1_scan.odb flow/hist_q
 	  SDC_FILE=$(QUAD_SDC) LIBS_SLOW="$(hist_quad_LIBS_SLOW)" LIBS_FAST="$(hist_quad_LIBS_FAST)" \
 	  $(OPENROAD) $(FLOW_DIR)/hist_quad/cts.tcl 2>&1 | tee $(QUAD)/logs/cts.log
 
+# Global and detailed routing with antenna repair, fill and extraction
+$(QUAD)/7_1_grt.odb $(QUAD)/6_final.odb $(QUAD)/6_final.def $(QUAD)/6_final.spef &: \
+                     $(QUAD)/6_cts.odb flow/hist_quad/route.tcl flow/buffer_chains.tcl $(QUAD_COMMON)
+	@mkdir -p $(QUAD)/logs $(QUAD)/reports
+	cd $(QUAD) && LEVEL_DIR=$(QUAD) SDC_FILE=$(QUAD_SDC) \
+	  LIBS_SLOW="$(hist_quad_LIBS_SLOW)" LIBS_FAST="$(hist_quad_LIBS_FAST)" \
+	  IN_DB=$(QUAD)/6_cts.odb GRT_DB=$(QUAD)/7_1_grt.odb OUT_DB=$(QUAD)/6_final.odb \
+	  OUT_DEF=$(QUAD)/6_final.def OUT_SPEF=$(QUAD)/6_final.spef \
+	  $(OPENROAD) $(FLOW_DIR)/hist_quad/route.tcl 2>&1 | tee $(QUAD)/logs/route.log
+
 # Each corner's timing view is written in a session of its own, so that no
-# other corner's clock-to-output leaks into it
-$(QUAD)/hist_quad.lef $(QUAD)/hist_quad_slow.lib &: $(QUAD)/5_1_scan.odb flow/hist_quad/abstract.tcl $(QUAD_SDC)
-	$(call stage,hist_quad,abstract,$(QUAD_SDC),slow)
+# other corner's clock-to-output leaks into it. The slow session also writes
+# the LEF, the netlist and the GDS.
+define quad_final
+	@mkdir -p $(QUAD)/logs
+	cd $(QUAD) && LEVEL_DIR=$(QUAD) SDC_FILE=$(QUAD_SDC) CORNER=$(1) MACRO_LEFS="$(hist_quad_LEFS)" \
+	  LIBS_SLOW="$(hist_quad_LIBS_SLOW)" LIBS_TYP="$(hist_quad_LIBS_TYP)" LIBS_FAST="$(hist_quad_LIBS_FAST)" \
+	  IN_DB=$(QUAD)/6_final.odb IN_DEF=$(QUAD)/6_final.def IN_SPEF=$(QUAD)/6_final.spef \
+	  OUT_GDS=$(QUAD)/6_final.gds OUT_VERILOG=$(QUAD)/6_final.v \
+	  $(OPENROAD) $(FLOW_DIR)/hist_quad/final.tcl 2>&1 | tee $(QUAD)/logs/final_$(1).log
+endef
 
-$(QUAD)/hist_quad_typ.lib: $(QUAD)/5_1_scan.odb flow/hist_quad/abstract.tcl $(QUAD_SDC)
-	$(call stage,hist_quad,abstract,$(QUAD_SDC),typ)
+$(QUAD)/6_final.gds $(QUAD)/6_final.v $(QUAD)/hist_quad.lef $(QUAD)/hist_quad_slow.lib &: \
+                     $(QUAD)/6_final.odb flow/hist_quad/final.tcl $(QUAD_SDC)
+	$(call quad_final,slow)
 
-$(QUAD)/hist_quad_fast.lib: $(QUAD)/5_1_scan.odb flow/hist_quad/abstract.tcl $(QUAD_SDC)
-	$(call stage,hist_quad,abstract,$(QUAD_SDC),fast)
+$(QUAD)/hist_quad_typ.lib: $(QUAD)/6_final.odb flow/hist_quad/final.tcl $(QUAD_SDC)
+	$(call quad_final,typ)
+
+$(QUAD)/hist_quad_fast.lib: $(QUAD)/6_final.odb flow/hist_quad/final.tcl $(QUAD_SDC)
+	$(call quad_final,fast)
 
 # ---- Top --------------------------------------------------------------------
 

@@ -38,11 +38,18 @@ proc report_corners {stage} {
   report_checks -path_delay max -scenes slow -fields {slew cap fanout} >> $::reports/${stage}_setup.rpt
 }
 
+# ---- Port buffers -----------------------------------------------------------
+
+# Every switching port gets a buffer of its own. Scan chains also hang shift
+# inputs on the output registers' nets, and without the buffer those gates
+# share the long wire to the pin, which breaks the antenna ratio.
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
+
 # ---- Port diodes ------------------------------------------------------------
 
-# The partition's abstract carries no antenna area, so the top's wires on an
-# input pin are judged against no gate. Each gate that an input port drives
-# gets a diode beside it, which the top's check cannot ask for.
+# The partition's abstract carries no antenna area, so the top's check sees
+# no gate behind an input pin. Each gate that an input port drives gets a
+# diode beside it instead.
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
 set diodes 0
 foreach bterm [$block getBTerms] {
@@ -59,9 +66,9 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+puts "Port diodes: $diodes"
 global_connect
 detailed_placement
-puts "Port diodes: $diodes"
 check_placement -verbose
 
 # ---- Global route -----------------------------------------------------------
@@ -80,9 +87,9 @@ report_corners global_route
 
 # ---- Repair at global route -------------------------------------------------
 
-# Global-route parasitics read setup several tenths of a nanosecond worse
-# than extraction here, and sign-off's maximum RC about that much worse too,
-# so paths repaired to zero at this stage keep their margin at sign-off
+# Global-route parasitics make the long paths here about 0.8 ns slower than
+# extraction does, and sign-off's maximum RC about 0.4 ns slower, so paths
+# repaired to zero at this stage keep a margin at sign-off
 global_route -start_incremental
 repair_timing -setup -skip_last_gasp
 remove_buffer_chains
@@ -107,23 +114,21 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
-detailed_route \
-  -output_drc $reports/route_drc.rpt \
-  -save_guide_updates \
-  -verbose    1
+set route_arguments [list -output_drc $reports/route_drc.rpt -save_guide_updates -verbose 1]
+detailed_route {*}$route_arguments
 
 # Detailed routes run longer than the global ones and can break the ratio
-# again. The fill makes room for the new diodes and goes back afterwards.
-remove_fillers
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-
-detailed_route \
-  -output_drc $reports/route_drc.rpt \
-  -save_guide_updates \
-  -verbose    1
+# again, and each reroute can push another net past it. The fill makes room
+# for the new diodes and goes back before each round.
+set rounds 0
+while {[check_antennas] > 0 && [incr rounds] <= 3} {
+  remove_fillers
+  repair_antennas sg13g2_antennanp -ratio_margin 30
+  filler_placement $fill_cells
+  global_connect
+  check_placement -verbose
+  detailed_route {*}$route_arguments
+}
 
 check_antennas -report_file $reports/route_antennas.rpt
 
