@@ -17,7 +17,9 @@ r03     hist_quad     placement    +0.723      0           n/a       n/a       n
 r04     cabrera_hist  placement    -0.005      -0.005      n/a       n/a       n/a    n/a           r04_top_pipelined.rst
 r05     hist_quad     clock tree   +0.016      0           +0.048    n/a       n/a    322,882       r05_quad_schedule.rst
 r06     both          mutants      n/a         n/a         n/a       n/a       n/a    n/a           r06_mutants.rst
+r07     hist_quad     sign-off     +0.574      0           +0.045    0         0      324,003       r07_quad_signoff.rst
+r08     cabrera_hist  placement    -0.145      -0.615        n/a       n/a       n/a    483,695       r08_top_routed_views.rst
 ======  ============  ===========  ==========  ==========  ========  ========  =====  ============  ==============================
 
 "n/a" marks a figure that the stage does not produce or that the run did not
-report. No run has reached detailed routing or DRC yet.
+report. The top has not reached its clock tree yet.
