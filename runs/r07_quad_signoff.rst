@@ -8,7 +8,9 @@ signoff/hist_quad.toml`` then judged it whole. Every check passed except two.
 ``structure`` listed the eight reserved bits of the configuration word
 (``cfg_wdata[15:12]`` and ``cfg_wdata[31:28]``) as unread inputs, which are now
 listed under ``[[allow]]`` with that reason. ``record`` had no row yet. The run with
-``--record`` that followed is the one recorded in ``signoff.csv``.
+``--record`` that followed ended with SIGNOFF PASS, 28 checks passed and the
+rest not applicable. Its verdict lines are in ``r07_hist_quad_signoff.txt`` and its
+figures in ``signoff.csv``.
 
 Routing needed no more than the stage's own rounds. Global route ended without
 overflow (Metal2 36% used, Metal3 25%), and repair at global route left setup at
