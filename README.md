@@ -13,7 +13,7 @@ are in `doc/interface.rst`, and the review table is `doc/design_review.rst`.
 ![hist_quad routed: four bank macros at the corners, logic in the band between them, pins in the two mouths](doc/images/hist_quad_routed.png)
 
 The design is not signed off. The partition `hist_quad` is routed and its own
-sign-off run passes (r07). The top is placed at full size on the routed
+sign-off run ends with SIGNOFF PASS (r07). The top is placed at full size on the routed
 partition's views (r08) and has no clock tree or routing yet.
 
 ## Targets
@@ -55,7 +55,8 @@ register arrival.
 
 Each level is judged by the installed `signoff` command, configured in
 `signoff/hist_quad.toml` and `signoff/cabrera_hist.toml`. The partition's whole
-run passes every check (r07, recorded in `runs/signoff.csv`). At the top, lock,
+run ends with SIGNOFF PASS (r07, verdict lines in `runs/r07_hist_quad_signoff.txt`,
+figures in `runs/signoff.csv`). At the top, lock,
 design, bench and mutants pass, and `--early` passes on its netlist. Its remaining
 checks need a routed top, which does not exist yet. `signoff/pending` is empty
 because no whole run of the top has listed a miss yet.
