@@ -244,7 +244,7 @@ def write_quad_case(folder, config, words):
     return quad.counts()
 
 
-# ---- Top case helpers -------------------------------------------------------
+# ---- Top case builders ------------------------------------------------------
 
 def offset_address(quad, zone):
     return model.APB_OFFSETS + 0x100 * quad + 4 * zone

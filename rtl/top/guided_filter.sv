@@ -43,7 +43,7 @@ module guided_filter (
   localparam logic [22:0] OFFSET_BIAS = 23'd1638400;
   localparam logic [12:0] EPS_SCALE   = 13'd625;
 
-  // ---- Helpers -------------------------------------------------------------
+  // ---- Functions -----------------------------------------------------------
 
   function automatic logic [6:0] clamp_row(input logic [7:0] pass, input int offset);
     int row;
