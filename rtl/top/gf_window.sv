@@ -13,7 +13,8 @@ module gf_window #(
   input  logic [IN_WIDTH-1:0]  column,
   input  logic [3:0]           column_edge,
   input  logic [1:0]           term,
-  output logic [SUM_WIDTH-1:0] sum
+  output logic [SUM_WIDTH-1:0] sum,
+  output logic [SUM_WIDTH-1:0] sum_next
 );
 
   // column_edge marks the newest column: bit 0 column 0, bit 1 column 1,
@@ -70,12 +71,16 @@ module gf_window #(
 
   // ---- Accumulate ----------------------------------------------------------
 
-  always_ff @(posedge clk_step) begin
+  always_comb begin
     if (term == 2'd0) begin
-      sum <= centre_wide + first_wide;
+      sum_next = centre_wide + first_wide;
     end else begin
-      sum <= sum + next_wide;
+      sum_next = sum + next_wide;
     end
+  end
+
+  always_ff @(posedge clk_step) begin
+    sum <= sum_next;
   end
 
 endmodule

@@ -609,6 +609,7 @@ module guided_filter (
   logic [7:0]  tap [5];
   logic [4:0]  far_tap;
   logic [6:0]  near_zone;
+  logic [7:0]  square_next [2];
   logic [7:0]  square_in [2];
   logic [15:0] square [2];
   logic [9:0]  near_add;
@@ -617,7 +618,8 @@ module guided_filter (
   logic [10:0] near_sum;
   logic [10:0] near_total;
   logic [10:0] far_sum;
-  logic [18:0] square_sum;
+  logic [17:0] square_sum;
+  logic [18:0] square_column;
   logic [18:0] depth_sum;
   logic [18:0] depth_column;
   logic [10:0] intensity_column;
@@ -635,22 +637,22 @@ module guided_filter (
   always_comb begin
     unique case (cycle)
       2'd0: begin
-        square_in[0] = tap[0];
-        square_in[1] = tap[1];
-        near_add     = (far_tap[0] ? 10'd0 : 10'(tap[0])) + (far_tap[1] ? 10'd0 : 10'(tap[1]));
-        far_add      = (far_tap[0] ? 10'(tap[0]) : 10'd0) + (far_tap[1] ? 10'(tap[1]) : 10'd0);
+        square_next[0] = tap[0];
+        square_next[1] = tap[1];
+        near_add       = (far_tap[0] ? 10'd0 : 10'(tap[0])) + (far_tap[1] ? 10'd0 : 10'(tap[1]));
+        far_add        = (far_tap[0] ? 10'(tap[0]) : 10'd0) + (far_tap[1] ? 10'(tap[1]) : 10'd0);
       end
       2'd1: begin
-        square_in[0] = tap[2];
-        square_in[1] = tap[3];
-        near_add     = (far_tap[2] ? 10'd0 : 10'(tap[2])) + (far_tap[3] ? 10'd0 : 10'(tap[3]));
-        far_add      = (far_tap[2] ? 10'(tap[2]) : 10'd0) + (far_tap[3] ? 10'(tap[3]) : 10'd0);
+        square_next[0] = tap[2];
+        square_next[1] = tap[3];
+        near_add       = (far_tap[2] ? 10'd0 : 10'(tap[2])) + (far_tap[3] ? 10'd0 : 10'(tap[3]));
+        far_add        = (far_tap[2] ? 10'(tap[2]) : 10'd0) + (far_tap[3] ? 10'(tap[3]) : 10'd0);
       end
       default: begin
-        square_in[0] = tap[4];
-        square_in[1] = 8'd0;
-        near_add     = far_tap[4] ? 10'd0 : 10'(tap[4]);
-        far_add      = far_tap[4] ? 10'(tap[4]) : 10'd0;
+        square_next[0] = tap[4];
+        square_next[1] = tap[3];
+        near_add       = far_tap[4] ? 10'd0 : 10'(tap[4]);
+        far_add        = far_tap[4] ? 10'(tap[4]) : 10'd0;
       end
     endcase
 
@@ -661,20 +663,15 @@ module guided_filter (
     end
   end
 
-  assign square[0] = square_in[0] * square_in[0];
-  assign square[1] = square_in[1] * square_in[1];
-
   // Cycles 0 to 2 only: the sums must hold through the next element's
   // cycle 0, where the far product still reads them
   always_ff @(posedge clk_column) begin
     if (cycle == 2'd0) begin
-      near_sum   <= 11'(near_add);
-      far_sum    <= 11'(far_add);
-      square_sum <= 19'(square[0]) + 19'(square[1]);
+      near_sum <= 11'(near_add);
+      far_sum  <= 11'(far_add);
     end else begin
-      near_sum   <= near_total;
-      far_sum    <= far_sum + 11'(far_add);
-      square_sum <= square_sum + 19'(square[0]) + 19'(square[1]);
+      near_sum <= near_total;
+      far_sum  <= far_sum + 11'(far_add);
     end
 
     if (cycle == 2'd2) begin
@@ -688,6 +685,24 @@ module guided_filter (
   assign depth_column     = depth_sum + 19'(far_tap[4] ? far_code : near_code);
   assign intensity_column = near_sum + far_sum;
 
+  // Squares run one cycle behind the other column sums, from operands loaded
+  // on the edge where those sums take their taps. The square of tap 4 is
+  // added on the way into the window in cycle 3, and the sum made from the
+  // operands of cycle 3 is overwritten before use.
+  always_ff @(posedge clk_column) begin
+    square_in[0] <= square_next[0];
+    square_in[1] <= square_next[1];
+    if (cycle == 2'd2) begin
+      square_sum <= square_sum + 18'(square[0]) + 18'(square[1]);
+    end else begin
+      square_sum <= 18'(square[0]) + 18'(square[1]);
+    end
+  end
+
+  assign square[0]     = square_in[0] * square_in[0];
+  assign square[1]     = square_in[1] * square_in[1];
+  assign square_column = 19'(square_sum) + 19'(square[0]);
+
   always_ff @(posedge clk_phase[0]) begin
     product_first <= multiply_result[26:0];
   end
@@ -697,8 +712,10 @@ module guided_filter (
   // ---- First window (offsets 4-9) ------------------------------------------
 
   logic [12:0] window_i;
+  logic [12:0] window_i_next;
   logic [20:0] window_ii;
   logic [20:0] window_p;
+  logic [20:0] window_p_next;
   logic [28:0] window_ip;
   logic [3:0]  column_edge;
 
@@ -710,16 +727,18 @@ module guided_filter (
     .column      (intensity_column),
     .column_edge (column_edge),
     .term        (cycle),
-    .sum         (window_i)
+    .sum         (window_i),
+    .sum_next    (window_i_next)
   );
 
   gf_window #(.IN_WIDTH(19), .SUM_WIDTH(21)) u_window_ii (
     .clk_push    (clk_push_column),
     .clk_step    (clk_advance),
-    .column      (square_sum),
+    .column      (square_column),
     .column_edge (column_edge),
     .term        (cycle),
-    .sum         (window_ii)
+    .sum         (window_ii),
+    .sum_next    ()
   );
 
   gf_window #(.IN_WIDTH(19), .SUM_WIDTH(21)) u_window_p (
@@ -728,7 +747,8 @@ module guided_filter (
     .column      (depth_column),
     .column_edge (column_edge),
     .term        (cycle),
-    .sum         (window_p)
+    .sum         (window_p),
+    .sum_next    (window_p_next)
   );
 
   gf_window #(.IN_WIDTH(27), .SUM_WIDTH(29)) u_window_ip (
@@ -737,7 +757,8 @@ module guided_filter (
     .column      (product_column),
     .column_edge (edge_of(stage_column[1])),
     .term        (cycle - 2'd2),
-    .sum         (window_ip)
+    .sum         (window_ip),
+    .sum_next    ()
   );
 
   // ---- Window copies -------------------------------------------------------
@@ -748,7 +769,7 @@ module guided_filter (
   logic [20:0] sum_p_first;
   logic [20:0] sum_p_second;
   logic [20:0] sum_p_third;
-  logic [20:0] sum_p_fourth;
+  logic [22:0] sum_p_fourth;
   logic [20:0] sum_ii_first;
 
   always_ff @(posedge clk_phase[0]) begin
@@ -758,7 +779,7 @@ module guided_filter (
     sum_p_first  <= window_p;
     sum_p_second <= sum_p_first;
     sum_p_third  <= sum_p_second;
-    sum_p_fourth <= sum_p_third;
+    sum_p_fourth <= 23'(sum_p_third) + OFFSET_BIAS;
     sum_ii_first <= window_ii;
   end
 
@@ -777,7 +798,7 @@ module guided_filter (
   logic [17:0] mean_slope_magnitude;
   logic [22:0] offset_index;
   logic [22:0] value_index;
-  logic [7:0]  guide;
+  logic [7:0]  guide_next;
   logic [31:0] guide_hold;
 
   // The guide word of a group is read before the last output of the group
@@ -786,26 +807,29 @@ module guided_filter (
     guide_hold <= guide_word;
   end
 
-  assign guide = guide_hold[8 * stage_column[8][1:0] +: 8];
+  assign guide_next = (position == 4'd0) ? guide_word[8 * stage_column[8][1:0] +: 8]
+                                          : guide_hold[8 * stage_column[8][1:0] +: 8];
 
-  // Wide: 16 x 23 in four slices of six bits, then one sum
-  always_comb begin
+  // Wide: 16 x 23 in four slices of six bits, then one sum. Its operands
+  // are registers loaded a cycle ahead, each from the value its source takes
+  // on that same edge, so the operand select stays off the multiplier path.
+  always_ff @(posedge clk_advance) begin
     unique case (cycle)
+      2'd3: begin
+        wide_x <= {3'd0, window_i_next};
+        wide_y <= {2'd0, window_p_next};
+      end
       2'd0: begin
-        wide_x = {3'd0, window_i};
-        wide_y = {2'd0, window_p};
+        wide_x <= {8'd0, guide_next};
+        wide_y <= {5'd0, mean_slope_magnitude};
       end
       2'd1: begin
-        wide_x = {8'd0, guide};
-        wide_y = {5'd0, mean_slope_magnitude};
-      end
-      2'd2: begin
-        wide_x = DIVIDE_25;
-        wide_y = value_index;
+        wide_x <= DIVIDE_25;
+        wide_y <= value_index;
       end
       default: begin
-        wide_x = DIVIDE_25;
-        wide_y = offset_index;
+        wide_x <= DIVIDE_25;
+        wide_y <= offset_index;
       end
     endcase
   end
@@ -899,7 +923,8 @@ module guided_filter (
   logic               slope_negative;
   logic signed [13:0] slope;
   logic signed [17:0] offset;
-  logic signed [26:0] slope_term;
+  logic        [22:0] slope_share;
+  logic               slope_round;
 
   always_ff @(posedge clk_phase[0]) begin
     slope_magnitude <= quotient;
@@ -907,12 +932,13 @@ module guided_filter (
     slope           <= slope_negative ? -signed'({1'b0, slope_magnitude}) : signed'({1'b0, slope_magnitude});
   end
 
-  // floor((32*SP - a*SI) / 32) + bias, with the bias keeping it positive
-  assign slope_term = slope_negative ? signed'({1'b0, multiply_result[25:0]}) : -signed'({1'b0, multiply_result[25:0]});
-
-  always_ff @(posedge clk_phase[2]) begin
-    offset_index <= 23'(sum_p_fourth) + OFFSET_BIAS + 23'(slope_term >>> 5);
-  end
+  // floor((32*SP - a*SI) / 32) + bias, with the bias keeping it positive.
+  // The bias is already in the last copy of SP. For a positive slope,
+  // floor(-a*SI / 32) is taken as the inverted quotient, plus one when no
+  // fraction bit is set, to save a negation.
+  assign slope_share  = slope_negative ? 23'(multiply_result[25:5]) : ~23'(multiply_result[25:5]);
+  assign slope_round  = !slope_negative && (multiply_result[4:0] == 5'd0);
+  assign offset_index = sum_p_fourth + slope_share + 23'(slope_round);
 
   logic [18:0] divided;
 
@@ -1060,6 +1086,7 @@ module guided_filter (
   logic [3:0]  smooth_edge;
   logic signed [22:0] mean_offset;
   logic        mean_slope_negative;
+  logic [17:0] slope_low_set;
 
   assign smooth_edge = edge_of(smooth_late[6:0]);
 
@@ -1069,7 +1096,8 @@ module guided_filter (
     .column      (final_a),
     .column_edge (smooth_edge),
     .term        (cycle),
-    .sum         (window_a)
+    .sum         (window_a),
+    .sum_next    ()
   );
 
   gf_window #(.IN_WIDTH(21), .SUM_WIDTH(23), .SIGNED(1'b1)) u_window_b (
@@ -1078,13 +1106,24 @@ module guided_filter (
     .column      (final_b),
     .column_edge (smooth_edge),
     .term        (cycle),
-    .sum         (window_b)
+    .sum         (window_b),
+    .sum_next    ()
   );
 
+  // Magnitude without a carry chain: a bit of a negative sum flips when any
+  // bit below it is set
+  always_comb begin
+    slope_low_set[0] = 1'b0;
+    for (int k = 1; k < 18; k++) begin
+      slope_low_set[k] = slope_low_set[k - 1] || window_a[k - 1];
+    end
+  end
+
+  assign mean_slope_magnitude = window_a[17:0] ^ ({18{window_a[18]}} & slope_low_set);
+
   always_ff @(posedge clk_phase[0]) begin
-    mean_slope_negative  <= window_a[18];
-    mean_slope_magnitude <= window_a[18] ? 18'(-window_a) : window_a[17:0];
-    mean_offset          <= signed'(window_b);
+    mean_slope_negative <= window_a[18];
+    mean_offset         <= signed'(window_b);
   end
 
   // ---- Output value (offsets 33-40) ----------------------------------------
@@ -1098,7 +1137,7 @@ module guided_filter (
   logic [15:0]        value_odd;
   logic [15:0]        value_even;
 
-    assign guide_term = mean_slope_negative ? -signed'({1'b0, wide_result[25:0]}) : signed'({1'b0, wide_result[25:0]});
+  assign guide_term = mean_slope_negative ? -signed'({1'b0, wide_result[25:0]}) : signed'({1'b0, wide_result[25:0]});
   assign value_full = 24'(mean_offset) + 24'(guide_term >>> 5);
 
   always_ff @(posedge clk_phase[3]) begin
