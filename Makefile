@@ -176,7 +176,7 @@ $(QUAD)/hist_quad_fast.lib: $(QUAD)/6_final.odb flow/hist_quad/final.tcl $(QUAD_
 
 # ---- Top --------------------------------------------------------------------
 
-cabrera_hist: $(TOP)/5_1_scan.odb
+cabrera_hist: $(TOP)/6_final.gds $(TOP)/6_final.v
 
 cabrera_hist_LEFS      := $(SRAM_DIR)/lef/$(SRAM).lef $(QUAD)/hist_quad.lef
 cabrera_hist_LIBS_SLOW := $(CELL_SLOW) $(SRAM_SLOW) $(QUAD)/hist_quad_slow.lib
@@ -204,16 +204,44 @@ $(TOP)/5_place.odb: $(TOP)/4_pdn.odb flow/cabrera_hist/place.tcl flow/buffer_cha
 $(TOP)/5_1_scan.odb $(TOP)/5_1_scan.v $(TOP)/scan_chains.txt &: $(TOP)/5_place.odb $(QUAD)/scan_chains.txt flow/scan_stitch.tcl $(TOP_COMMON)
 	$(call stitch,cabrera_hist,clk_core 16 21 clk_apb 22 22 clk_pix 23 23,hist_quad $(QUAD)/scan_chains.txt,$(TOP_SDC))
 
+# Register trees first, then the partitions' H branch from the port, and the
+# line buffers 1.0 ns ahead of the top's registers
+$(TOP)/6_cts.odb $(TOP)/6_cts_pre_hold.odb &: $(TOP)/5_1_scan.odb flow/cabrera_hist/cts.tcl flow/clock_branch.tcl \
+                    flow/buffer_chains.tcl $(TOP_COMMON)
+	@mkdir -p $(TOP)/logs
+	cd $(TOP) && IN_DB=$(TOP)/5_1_scan.odb OUT_DB=$(TOP)/6_cts.odb PRE_HOLD_DB=$(TOP)/6_cts_pre_hold.odb \
+	  SDC_FILE=$(TOP_SDC) LIBS_SLOW="$(cabrera_hist_LIBS_SLOW)" LIBS_FAST="$(cabrera_hist_LIBS_FAST)" \
+	  $(OPENROAD) $(FLOW_DIR)/cabrera_hist/cts.tcl 2>&1 | tee $(TOP)/logs/cts.log
+
+# Global and detailed routing with port buffers, edge diodes, fill and extraction
+$(TOP)/7_1_grt.odb $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.spef &: \
+                    $(TOP)/6_cts.odb flow/cabrera_hist/route.tcl flow/buffer_chains.tcl $(TOP_COMMON)
+	@mkdir -p $(TOP)/logs $(TOP)/reports
+	cd $(TOP) && LEVEL_DIR=$(TOP) SDC_FILE=$(TOP_SDC) \
+	  LIBS_SLOW="$(cabrera_hist_LIBS_SLOW)" LIBS_FAST="$(cabrera_hist_LIBS_FAST)" \
+	  IN_DB=$(TOP)/6_cts.odb GRT_DB=$(TOP)/7_1_grt.odb OUT_DB=$(TOP)/6_final.odb \
+	  OUT_DEF=$(TOP)/6_final.def OUT_SPEF=$(TOP)/6_final.spef \
+	  $(OPENROAD) $(FLOW_DIR)/cabrera_hist/route.tcl 2>&1 | tee $(TOP)/logs/route.log
+
+# The GDS takes the partition's own GDS in place of its abstract
+$(TOP)/6_final.gds $(TOP)/6_final.v &: $(TOP)/6_final.odb $(TOP)/6_final.def $(QUAD)/6_final.gds flow/cabrera_hist/final.tcl
+	@mkdir -p $(TOP)/logs
+	cd $(TOP) && LEVEL_DIR=$(TOP) MACRO_LEFS="$(cabrera_hist_LEFS)" QUAD_GDS=$(QUAD)/6_final.gds \
+	  IN_DB=$(TOP)/6_final.odb IN_DEF=$(TOP)/6_final.def \
+	  OUT_GDS=$(TOP)/6_final.gds OUT_VERILOG=$(TOP)/6_final.v \
+	  $(OPENROAD) $(FLOW_DIR)/cabrera_hist/final.tcl 2>&1 | tee $(TOP)/logs/final.log
+
 # ---- Checks -------------------------------------------------------------------
 
-.PHONY: scan-sim scan-sim-broken clock-schedule clock-schedule-broken
+.PHONY: scan-sim scan-sim-broken clock-schedule clock-schedule-broken reset-sim reset-sim-broken flat-timing
 
-scan-sim: $(QUAD)/5_1_scan.v $(QUAD)/scan_chains.txt $(TOP)/5_1_scan.v $(TOP)/scan_chains.txt scan-sim-broken
+# Every chain of both levels' final netlists
+scan-sim: $(QUAD)/6_final.v $(QUAD)/scan_chains.txt $(TOP)/6_final.v $(TOP)/scan_chains.txt scan-sim-broken
 	python3 scripts/scan_shift_sim.py --top hist_quad \
-	  --netlist $(QUAD)/5_1_scan.v \
+	  --netlist $(QUAD)/6_final.v \
 	  --chains $(QUAD)/scan_chains.txt --work $(QUAD)/scan_sim
 	python3 scripts/scan_shift_sim.py --top cabrera_hist \
-	  --netlist $(TOP)/5_1_scan.v --netlist $(QUAD)/5_1_scan.v \
+	  --netlist $(TOP)/6_final.v --netlist $(QUAD)/6_final.v \
 	  --chains $(TOP)/scan_chains.txt --work $(TOP)/scan_sim
 
 # The broken case must fail on its second chain and pass its first
@@ -239,6 +267,47 @@ clock-schedule-broken: $(QUAD)/5_1_scan.odb
 	! SCHEDULE_DB=$(QUAD)/5_1_scan.odb SDC_FILE=$(QUAD_SDC) \
 	  LIBS_SLOW="$(hist_quad_LIBS_SLOW)" LIBS_FAST="$(hist_quad_LIBS_FAST)" LIBS_TYP="$(hist_quad_LIBS_TYP)" \
 	  openroad -no_init -exit scripts/clock_schedule.tcl > $(QUAD)/reports/clock_schedule_broken.txt
+
+# Four-state reset of the top's final netlist: no control output unknown
+reset-sim: $(TOP)/6_final.v $(QUAD)/6_final.v $(TOP)/scan_chains.txt reset-sim-broken
+	python3 scripts/reset_sim.py \
+	  --netlist $(TOP)/6_final.v --netlist $(QUAD)/6_final.v \
+	  --chains $(TOP)/scan_chains.txt --work $(TOP)/reset_sim
+
+# The pixel line flop cut from its reset must fail
+reset-sim-broken: $(TOP)/6_final.v $(QUAD)/6_final.v
+	mkdir -p $(BUILD)/reset_broken
+	python3 tests/cases/reset_broken/cut_reset.py $(TOP)/6_final.v $(BUILD)/reset_broken/cabrera_hist.v
+	python3 scripts/reset_sim.py \
+	  --netlist $(BUILD)/reset_broken/cabrera_hist.v --netlist $(QUAD)/6_final.v \
+	  --work $(BUILD)/reset_broken > $(BUILD)/reset_broken/result.txt; test $$? -eq 1
+	cat $(BUILD)/reset_broken/result.txt
+	grep -q '^ERROR pix_line unknown from' $(BUILD)/reset_broken/result.txt
+	grep -q '^RESET FAIL' $(BUILD)/reset_broken/result.txt
+
+# Flat timing of both levels' final netlists on sign-off's extraction of
+# each, one corner and one mode a session
+SIGNOFF_DIR    := $(BUILD)/signoff
+FLAT           := $(BUILD)/flat_timing
+SLOW_SPEF      := parasitics/slow_1p08V_125C.spef
+FAST_SPEF      := parasitics/fast_1p32V_m40C.spef
+
+define flat_timing
+	@mkdir -p $(FLAT)
+	CORNER=$(1) MODE=$(2) LIBS_SLOW="$(CELL_SLOW) $(SRAM_SLOW)" LIBS_FAST="$(CELL_FAST) $(SRAM_FAST)" \
+	  PARTITION_NETLIST=$(QUAD)/6_final.v TOP_NETLIST=$(TOP)/6_final.v \
+	  PARTITION_SPEF=$(SIGNOFF_DIR)/hist_quad/$($(3)) TOP_SPEF=$(SIGNOFF_DIR)/cabrera_hist/$($(3)) \
+	  SDC_FILE=$(PROJECT)/flow/sdc/cabrera_hist_$(2).sdc \
+	  sta -no_init -exit scripts/flat_timing.tcl > $(FLAT)/$(1)_$(2).txt; \
+	  status=$$?; tail -1 $(FLAT)/$(1)_$(2).txt; exit $$status
+endef
+
+flat-timing: $(QUAD)/6_final.v $(TOP)/6_final.v
+	-$(call flat_timing,slow,func,SLOW_SPEF)
+	-$(call flat_timing,fast,func,FAST_SPEF)
+	-$(call flat_timing,slow,shift,SLOW_SPEF)
+	-$(call flat_timing,fast,shift,FAST_SPEF)
+	for run in slow_func fast_func slow_shift fast_shift; do grep -q '^FLAT PASS' $(FLAT)/$$run.txt || exit 1; done
 
 # ---- Continuous integration -------------------------------------------------
 

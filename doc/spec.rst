@@ -761,15 +761,18 @@ Item          Derivation                                                       V
 ============  ===============================================================  ===========
 Channel       40 µm on the 0.48 µm site grid                                   39.84 µm
 Die width     4 x 1,488.96 + 3 channels + 2 side strips + 2 x 7.68 µm           6,170.40 µm
-Die height    1,186.92 + 400 µm band in whole 3.78 µm rows + 2 x 7.56 µm       1,602.72 µm
+Die height    15.12 µm strip + 1,186.92 + 400 µm band in whole 3.78 µm rows    1,617.84 µm
+              + 2 x 7.56 µm
 Band use      664,008 µm² of top cells and line buffers at the first           about 27%
               synthesis over 6,155.04 x 400.68 µm
 ============  ===============================================================  ===========
 
 ``u_quad0`` to ``u_quad3`` are placed west to east, all in R0, with 39.84 µm
-channels on the core's south boundary. Each ``evtN_*`` pin sits right under its
-partition's south mouth. Beside the partitions only the corridor keeps standard-cell
-rows, and the plain channels and side strips carry wires only. The band north of the
+channels, above a strip of four rows on the core's south boundary. Each ``evtN_*``
+pin sits right under its partition's south mouth, and its port buffer in the strip's
+two lower rows between the two; the partitions' keep-out takes the upper two.
+Beside the partitions only the corridor keeps standard-cell rows, and the plain
+channels and side strips carry wires only. The band north of the
 partitions holds the APB slave and registers at the west end, the frame processor
 and filter east of the corridor, LB0 and LB1 at the north edge east of the corridor
 (R0, pins facing south) and the pixel output at the east end. The band's height is
@@ -851,8 +854,21 @@ its level's registers, at the slow corner.
 Group               Pins                                   Planned offset  Reason
 ==================  =====================================  ==============  ====================================
 Bank macros         A_CLK and B_CLK of the 16 bank macros  -1.0 ns         read side of the bank pipeline
-Line-buffer macros  A_CLK and B_CLK of LB0 and LB1         -1.0 ns         read side of the filter line buffers
+Line-buffer macros  A_CLK and B_CLK of LB0 and LB1         -2.0 ns         read side of the filter line
+                                                                           buffers; the top's register tree
+                                                                           is about 2 ns longer than their
+                                                                           branch
 ==================  =====================================  ==============  ====================================
+
+The line buffers' plan was -1.0 ns until the top's first clock trees (runs r09).
+LB0 and LB1 sit 0.9 to 1.2 mm from the top's trunk, a branch of about 0.8 ns, while
+the top's balanced register tree spans the 6 mm band and took 2.5 to 3.2 ns in
+those runs. Their branch takes no delay of its own, so they land 1.4 to 2.1 ns
+ahead, and delay at the register tree's root can only move them further. The plan
+is set at -2.0 ns, where the root delay can reach it from every tree seen so far
+but the slowest. The write side of the line buffers keeps 6.1 ns of slack at
+placement with ideal clocks, so the earlier clock costs nothing that is needed, and
+their read side gains.
 
 Each offset must land within 0.2 ns of plan at the slow corner. The values achieved
 in the partition are given below, and the runs are recorded in runs/.
@@ -870,7 +886,7 @@ partition clock pins (top root to partition pins)  about 2.0 ns
 bank macro clock pins (macro branch about 0.9 ns)  about 2.9 ns
 partition registers (register tree about 1.9 ns)   about 3.9 ns
 top registers                                      about 3.9 ns
-LB0 and LB1 clock pins                             about 2.9 ns
+LB0 and LB1 clock pins                             about 2.0 ns
 =================================================  ==============================
 
 The insertion delay is thus about 3.9 ns against the specification's limit of

@@ -12,7 +12,8 @@ set failures   {}
 
 # ---- Limits -----------------------------------------------------------------
 
-set offset_plan         -1.000
+set bank_plan           -1.000
+set buffer_plan         -2.000
 set offset_tolerance     0.200
 set spread_limit         0.800
 set insertion_limit      5.100
@@ -302,12 +303,25 @@ row "insertion delay" [format "<= %.3f" $insertion_limit] [ns $insertion] \
 row "unclocked registers" 0 $unclocked \
   [judge [expr {$unclocked == 0}] "$unclocked registers have no clock"]
 
-# A group's offset is its latest clock pin against the register mean. The
-# plan binds at the slow corner, and the earliest pin is held to it as well.
+# A group's offset is its latest clock pin against the mean arrival at its
+# own level's registers. The plan binds at the slow corner, and the earliest
+# pin is held to it as well.
 foreach group [lsort -dictionary [dict keys $groups]] {
   set times    [dict get $groups $group]
-  set latest   [expr {[tcl::mathfunc::max {*}$times] - $mean}]
-  set earliest [expr {[tcl::mathfunc::min {*}$times] - $mean}]
+  set level    [lindex $group 0]
+  if {$level eq "top"} {
+    set offset_plan $buffer_plan
+  } else {
+    set offset_plan $bank_plan
+  }
+  if {![dict exists $level_times $level]} {
+    fail "$group: no register at its level"
+    continue
+  }
+  set level_arrivals [dict get $level_times $level]
+  set level_mean     [expr {[tcl::mathop::+ {*}$level_arrivals] / [llength $level_arrivals]}]
+  set latest   [expr {[tcl::mathfunc::max {*}$times] - $level_mean}]
+  set earliest [expr {[tcl::mathfunc::min {*}$times] - $level_mean}]
   set within   -
   if {$corner eq "slow"} {
     set pass   [expr {abs($latest * 1e9 - $offset_plan) <= $offset_tolerance &&

@@ -56,12 +56,18 @@ set side        $channel
 set band        400.0
 set margin_x    [expr {16 * $site_width}]
 set margin_y    [expr {2 * $row_height}]
+set halo        6.0
+
+# The event ports' buffers stand in two rows under the partitions, right
+# below the pins they feed. The partitions' keep-out takes the rows above.
+set strip_rows  2
+set strip       [expr {($strip_rows + ceil($halo / $row_height)) * $row_height}]
 
 set row_width   [expr {[llength $quads] * $quad_width + ([llength $quads] - 1) * $channel}]
 set core_x0     $margin_x
 set core_y0     $margin_y
 set core_x1     [expr {$core_x0 + $side + $row_width + $side}]
-set core_y1     [expr {$core_y0 + ceil(($quad_height + $band) / $row_height) * $row_height}]
+set core_y1     [expr {$core_y0 + ceil(($strip + $quad_height + $band) / $row_height) * $row_height}]
 set die_x1      [expr {$core_x1 + $margin_x}]
 set die_y1      [expr {$core_y1 + $margin_y}]
 
@@ -84,18 +90,20 @@ set_routing_layers -signal Metal2-TopMetal2 -clock Metal2-TopMetal2
 
 # ---- Partitions -------------------------------------------------------------
 
-# West to east on the core's south edge, so that each evtN port sits right
+# West to east above the buffer strip, so that each evtN port sits right
 # under its partition's south mouth
-set x [expr {$core_x0 + $side}]
+set quad_y [expr {$core_y0 + $strip}]
+set x      [expr {$core_x0 + $side}]
 foreach name $quads {
-  place_macro -macro_name $name -location [list $x $core_y0] -orientation R0 -exact
+  place_macro -macro_name $name -location [list $x $quad_y] -orientation R0 -exact
   set x [expr {$x + $quad_width + $channel}]
 }
 
 # The bypass corridor is the channel between the second and third partition
 set corridor_x0 [expr {$core_x0 + $side + 2 * $quad_width + $channel}]
 set corridor_x1 [expr {$corridor_x0 + $channel}]
-set row_top     [expr {$core_y0 + $quad_height}]
+set row_top     [expr {$quad_y + $quad_height}]
+set strip_top   [expr {$core_y0 + $strip_rows * $row_height}]
 
 # ---- Line buffers -----------------------------------------------------------
 
@@ -113,20 +121,27 @@ check_macros
 
 # ---- Rows and keep-outs -----------------------------------------------------
 
-set halo 6.0
 cut_rows -halo_width_x 2.0 -halo_width_y $halo
 
-# Beside the partitions only the corridor keeps rows. The plain channels and
-# the side strips carry wires only and have no supply rails.
+# Beside the partitions only the corridor and the buffer strip keep rows. The
+# plain channels and the side strips carry wires only.
 foreach row [$block getRows] {
   set box [$row getBBox]
   set x0  [ord::dbu_to_microns [$box xMin]]
   set x1  [ord::dbu_to_microns [$box xMax]]
   set y0  [ord::dbu_to_microns [$box yMin]]
-  if {$y0 < $row_top + $halo && ($x0 < $corridor_x0 || $x1 > $corridor_x1)} {
+  if {$y0 >= $strip_top && $y0 < $row_top + $halo && ($x0 < $corridor_x0 || $x1 > $corridor_x1)} {
     odb::dbRow_destroy $row
   }
 }
+
+# The gap between the two line buffers opens only to the south, and cells
+# placed in it overflowed global routing over the macros' edges
+set west_buffer [[$block findInst [lindex $line_buffers 0]] getBBox]
+set east_buffer [[$block findInst [lindex $line_buffers 1]] getBBox]
+create_blockage -region [list \
+  [ord::dbu_to_microns [$west_buffer xMax]] [expr {[ord::dbu_to_microns [$west_buffer yMin]] - $halo}] \
+  [ord::dbu_to_microns [$east_buffer xMin]] $core_y1]
 
 # Half density along the line buffers' pin edges
 set pin_strip 20.0

@@ -14,12 +14,15 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 
 # The second pass is timing-driven. At the top it ended 0.8 ns better than
 # placement for wire length followed by the same repair, with scan flops in.
-set density 0.60
+# At a density of 0.60 the filter packed the band's middle so tightly that
+# global routing overflowed there by 13,700 and spilled over the partitions;
+# at 0.40 and routability-driven it overflowed by 575 after ten rounds.
+set density 0.40
 
 global_placement -skip_io -density $density
 place_pins -hor_layers {Metal3 Metal5} -ver_layers {Metal2 Metal4} \
   -min_distance 1 -min_distance_in_tracks
-global_placement -density $density -timing_driven
+global_placement -density $density -timing_driven -routability_driven
 
 # ---- Repair -----------------------------------------------------------------
 

@@ -1,0 +1,182 @@
+# -----------------------------------------------------------------------------
+# route.tcl
+# Top global and detailed routing, fill and extraction
+# -----------------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/libraries.tcl
+source $::env(FLOW_DIR)/buffer_chains.tcl
+
+read_db  $::env(IN_DB)
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Hold repair sees the shift paths as well, as at the clock tree
+unset_case_analysis [get_ports scan_en]
+
+set block   [ord::get_db_block]
+set reports $::env(LEVEL_DIR)/reports
+file mkdir $reports
+
+# A net named like an instance loses its inner nodes when the SPEF is read
+# back (name:node reads as an instance pin), so such nets are renamed
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_net
+  }
+}
+
+# Setup at the slow corner and hold at the fast one, in ns
+proc report_corners {stage} {
+  set slow [sta::find_scene slow]
+  set fast [sta::find_scene fast]
+  puts [format "%s: setup WNS %.3f TNS %.3f (slow), hold WNS %.3f TNS %.3f (fast)" $stage \
+    [expr {[sta::worst_slack_scene $slow max] * 1e9}] \
+    [expr {[sta::total_negative_slack_scene_cmd $slow max] * 1e9}] \
+    [expr {[sta::worst_slack_scene $fast min] * 1e9}] \
+    [expr {[sta::total_negative_slack_scene_cmd $fast min] * 1e9}]]
+  report_checks -path_delay max -scenes slow -format end -group_path_count 20 > $::reports/${stage}_setup.rpt
+  report_checks -path_delay min -scenes fast -format end -group_path_count 20 > $::reports/${stage}_hold.rpt
+  report_checks -path_delay max -scenes slow -fields {slew cap fanout} >> $::reports/${stage}_setup.rpt
+}
+
+# ---- Port buffers -----------------------------------------------------------
+
+# Every switching port gets a buffer of its own. The event ports' buffers
+# land in the strip of rows under the partitions.
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
+
+# ---- Diodes -----------------------------------------------------------------
+
+# Neither the chip's abstract of this block nor the partition's abstract
+# here carries antenna area, so a gate behind either edge can see a long
+# wire that the check never counts. Each gate that an input port or a
+# partition output drives gets a diode beside it. The partition's own
+# inputs have their diodes inside it.
+set diode   [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes  0
+set sources {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] eq "INPUT" && [[$bterm getNet] getSigType] ne "CLOCK"} {
+    lappend sources [$bterm getNet]
+  }
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "hist_quad"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} {
+      lappend sources [$iterm getNet]
+    }
+  }
+}
+foreach net $sources {
+  foreach iterm [$net getITerms] {
+    set sink [$iterm getInst]
+    if {![$iterm isInputSignal] || [[$sink getMaster] isBlock]} {
+      continue
+    }
+    set inst [odb::dbInst_create $block $diode edge_diode_[incr diodes]]
+    lassign [$sink getLocation] x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $net
+  }
+}
+
+puts "Edge diodes: $diodes"
+global_connect
+detailed_placement
+check_placement -verbose
+
+# ---- Global route -----------------------------------------------------------
+
+# The partitions own TopMetal1 and the grid TopMetal2, so signals and clocks
+# keep to Metal2 to Metal5 as in the partitions
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+
+# Metal2 is kept loose because its congestion slows detailed routing most.
+# The partitions' 0.65 and 0.50 on Metal2 and Metal3 left the band's middle
+# short of horizontal tracks for the buses that meet beside the corridor.
+set_global_routing_layer_adjustment Metal2        0.50
+set_global_routing_layer_adjustment Metal3        0.30
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+
+# The corridor carries the 96 bypass inputs on its 2 x 83 vertical tracks
+# less the two straps' vias, which Metal2 at 0.65 would not leave
+set corridor_x0 [ord::dbu_to_microns [[[$block findInst u_quad1] getBBox] xMax]]
+set corridor_x1 [ord::dbu_to_microns [[[$block findInst u_quad2] getBBox] xMin]]
+set corridor_y1 [ord::dbu_to_microns [[[$block findInst u_quad1] getBBox] yMax]]
+set_global_routing_region_adjustment [list $corridor_x0 0 $corridor_x1 $corridor_y1] \
+  -layer Metal2 -adjustment 0.15
+
+# At the corridor's north mouth the four partitions' buses meet their register
+# group beside the filter, and the last 30 overflows of the band's global
+# route lay there on the horizontal layers
+set mouth [list [expr {$corridor_x0 - 100.0}] $corridor_y1 [expr {$corridor_x1 + 200.0}] [expr {$corridor_y1 + 200.0}]]
+set_global_routing_region_adjustment $mouth -layer Metal3 -adjustment 0.10
+set_global_routing_region_adjustment $mouth -layer Metal5 -adjustment 0.05
+
+global_route -congestion_report_file $reports/route_congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+report_corners global_route
+
+# ---- Repair at global route -------------------------------------------------
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -skip_last_gasp
+remove_buffer_chains
+repair_timing -hold -hold_margin 0.05
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
+
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+check_placement -verbose
+
+write_db $::env(GRT_DB)
+
+estimate_parasitics -global_routing
+report_corners global_route_repair
+
+# ---- Detailed route ---------------------------------------------------------
+
+# Fill goes in ahead of the router, which then sees the finished rows. Decap
+# cells are left out because they break Metal1 spacing in this kit.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+set route_arguments [list -output_drc $reports/route_drc.rpt -save_guide_updates -verbose 1]
+detailed_route {*}$route_arguments
+
+# Detailed routes run longer than the global ones and can break the ratio
+# again, and each reroute can push another net past it. The fill makes room
+# for the new diodes and goes back before each round.
+set rounds 0
+while {[check_antennas] > 0 && [incr rounds] <= 3} {
+  remove_fillers
+  repair_antennas sg13g2_antennanp -ratio_margin 30
+  filler_placement $fill_cells
+  global_connect
+  check_placement -verbose
+  detailed_route {*}$route_arguments
+}
+
+check_antennas -report_file $reports/route_antennas.rpt
+
+# Extraction drops the router's patches, so both views are written first
+write_db  $::env(OUT_DB)
+write_def $::env(OUT_DEF)
+
+# ---- Extraction -------------------------------------------------------------
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(OUT_SPEF)
+read_spef  $::env(OUT_SPEF)
+
+report_corners detailed_route
