@@ -214,14 +214,30 @@ $(TOP)/6_cts.odb $(TOP)/6_cts_pre_hold.odb &: $(TOP)/5_1_scan.odb flow/cabrera_h
 	  $(OPENROAD) $(FLOW_DIR)/cabrera_hist/cts.tcl 2>&1 | tee $(TOP)/logs/cts.log
 
 # Global and detailed routing with port buffers, edge diodes, fill and extraction
-$(TOP)/7_1_grt.odb $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.spef &: \
+$(TOP)/7_1_grt.odb $(TOP)/6_route.odb $(TOP)/6_route.def $(TOP)/6_route.spef &: \
                     $(TOP)/6_cts.odb flow/cabrera_hist/route.tcl flow/buffer_chains.tcl $(TOP_COMMON)
 	@mkdir -p $(TOP)/logs $(TOP)/reports
 	cd $(TOP) && LEVEL_DIR=$(TOP) SDC_FILE=$(TOP_SDC) \
 	  LIBS_SLOW="$(cabrera_hist_LIBS_SLOW)" LIBS_FAST="$(cabrera_hist_LIBS_FAST)" \
-	  IN_DB=$(TOP)/6_cts.odb GRT_DB=$(TOP)/7_1_grt.odb OUT_DB=$(TOP)/6_final.odb \
-	  OUT_DEF=$(TOP)/6_final.def OUT_SPEF=$(TOP)/6_final.spef \
+	  IN_DB=$(TOP)/6_cts.odb GRT_DB=$(TOP)/7_1_grt.odb OUT_DB=$(TOP)/6_route.odb \
+	  OUT_DEF=$(TOP)/6_route.def OUT_SPEF=$(TOP)/6_route.spef \
 	  $(OPENROAD) $(FLOW_DIR)/cabrera_hist/route.tcl 2>&1 | tee $(TOP)/logs/route.log
+
+# Sign-off's own extraction of the routed database, at each corner
+ECO_SPEF       := $(TOP)/eco_extraction/parasitics
+$(ECO_SPEF)/slow_1p08V_125C.spef $(ECO_SPEF)/fast_1p32V_m40C.spef &: $(TOP)/6_route.odb $(TOP)/6_route.def
+	signoff run signoff/cabrera_hist.toml -D stage=6_route --only parasitics --out $(TOP)/eco_extraction
+
+# One repair round on the routed database against that extraction
+$(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.spef &: $(TOP)/6_route.odb \
+                    $(ECO_SPEF)/slow_1p08V_125C.spef $(ECO_SPEF)/fast_1p32V_m40C.spef \
+                    flow/cabrera_hist/eco.tcl flow/buffer_chains.tcl $(TOP_COMMON)
+	cd $(TOP) && LEVEL_DIR=$(TOP) SDC_FILE=$(TOP_SDC) \
+	  LIBS_SLOW="$(cabrera_hist_LIBS_SLOW)" LIBS_FAST="$(cabrera_hist_LIBS_FAST)" \
+	  IN_DB=$(TOP)/6_route.odb IN_SPEF_SLOW=$(ECO_SPEF)/slow_1p08V_125C.spef \
+	  IN_SPEF_FAST=$(ECO_SPEF)/fast_1p32V_m40C.spef OUT_DB=$(TOP)/6_final.odb \
+	  OUT_DEF=$(TOP)/6_final.def OUT_SPEF=$(TOP)/6_final.spef \
+	  $(OPENROAD) $(FLOW_DIR)/cabrera_hist/eco.tcl 2>&1 | tee $(TOP)/logs/eco.log
 
 # The GDS takes the partition's own GDS in place of its abstract
 $(TOP)/6_final.gds $(TOP)/6_final.v &: $(TOP)/6_final.odb $(TOP)/6_final.def $(QUAD)/6_final.gds flow/cabrera_hist/final.tcl
@@ -308,6 +324,14 @@ flat-timing: $(QUAD)/6_final.v $(TOP)/6_final.v
 	-$(call flat_timing,slow,shift,SLOW_SPEF)
 	-$(call flat_timing,fast,shift,FAST_SPEF)
 	for run in slow_func fast_func slow_shift fast_shift; do grep -q '^FLAT PASS' $(FLAT)/$$run.txt || exit 1; done
+
+# Pictures of both routed levels, for doc/images
+.PHONY: pictures
+pictures: $(QUAD)/6_final.odb $(TOP)/6_final.odb
+	IN_DB=$(QUAD)/6_final.odb OUT_PNG=$(QUAD)/reports/routed.png \
+	  openroad -no_init -exit $(FLOW_DIR)/routed_picture.tcl
+	IN_DB=$(TOP)/6_final.odb OUT_PNG=$(TOP)/reports/routed.png \
+	  openroad -no_init -exit $(FLOW_DIR)/routed_picture.tcl
 
 # ---- Continuous integration -------------------------------------------------
 

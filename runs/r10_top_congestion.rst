@@ -45,3 +45,12 @@ over the line buffers' edges at x 3,750 to 4,000 um and along LB0's north-west
 corner: the placer had put filter cells in the 40 um gap between LB0 and LB1, which
 opens only to the south. flow/cabrera_hist/floorplan.tcl now blocks placement in
 that gap.
+
+With the gap blocked, the route overflowed by 30 after 50 rounds, all on the
+horizontal layers at the corridor's north mouth (x 3,000 to 3,250 um, y 1,200 to
+1,400 um), where the four partitions' buses meet their register group. A region
+adjustment there (Metal3 0.10, Metal5 0.05 by
+``set_global_routing_region_adjustment``) made it worse, not better: the router's
+resource count for Metal3 rose from 565,089 to 2,265,111 and the overflow to
+26,226 after 50 rounds, so that command is not used for horizontal layers. The
+global adjustments of Metal3 and Metal5 went down to 0.25 and 0.10 instead.

@@ -18,6 +18,7 @@ set offset_tolerance     0.200
 set spread_limit         0.800
 set insertion_limit      5.100
 set unannotated_limit   10
+set hold_share_limit    10.0
 set path_count           5
 
 proc fail {reason} {
@@ -341,6 +342,36 @@ foreach {key pin} [array get ::clock_arrival::chosen] {
     set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
     set time  [lindex [dict values [dict get $found $clock_name]] 0]
     puts "Port budget reference $label, [ns [expr {$time - $mean}]] ns from the mean"
+  }
+}
+
+# ---- Hold buffers -----------------------------------------------------------
+
+# Hold repair names its buffers hold<N>, at both levels. Their share is of
+# the standard-cell area over the hierarchy, each partition counted as placed.
+set cell_area 0.0
+set hold_area 0.0
+set hold_count 0
+foreach instance [get_cells -hierarchical *] {
+  if {![$instance is_leaf] || [get_property $instance is_memory]} {
+    continue
+  }
+  set area [get_property [$instance liberty_cell] area]
+  set cell_area [expr {$cell_area + $area}]
+  if {[regexp {^hold[0-9]+$} [get_name $instance]]} {
+    set hold_area [expr {$hold_area + $area}]
+    incr hold_count
+  }
+}
+if {$cell_area <= 0.0} {
+  fail "no standard-cell area found"
+} else {
+  set hold_share [expr {100.0 * $hold_area / $cell_area}]
+  puts ""
+  puts [format "Hold buffers: %d, %.0f of %.0f um2 of standard cells, %.2f%% (limit %.1f%%)" \
+    $hold_count $hold_area $cell_area $hold_share $hold_share_limit]
+  if {$hold_share >= $hold_share_limit} {
+    fail [format "hold buffers take %.2f%% of standard-cell area" $hold_share]
   }
 }
 

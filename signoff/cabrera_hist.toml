@@ -7,9 +7,14 @@ include  = "signoff/cabrera_hist.limits.toml"
 design   = "designs/cabrera_hist.json"
 patience = 4
 
+# The repair round on the routed database reads this configuration's
+# extraction of stage 6_route
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/cabrera_hist/1_2_yosys.v"
-odb   = "build/cabrera_hist/6_final.odb"
+odb   = "build/cabrera_hist/$stage.odb"
 gds   = "build/cabrera_hist/6_final.gds"
 
 # ---- Modes ------------------------------------------------------------------
@@ -32,6 +37,18 @@ name = "hist_quad"
 lef  = "build/hist_quad/hist_quad.lef"
 gds  = "build/hist_quad/6_final.gds"
 lib  = { slow = "build/hist_quad/hist_quad_slow.lib", typical = "build/hist_quad/hist_quad_typ.lib", fast = "build/hist_quad/hist_quad_fast.lib" }
+
+# ---- Unread inputs ----------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]", "apb_pprot[0]", "apb_pprot[1]", "apb_pprot[2]"]
+reason = "every register is a word at a word-aligned address, and the protection type carries no meaning here (interface, APB register map)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_penable"]
+reason = "an access is taken in its setup phase and its response crosses to clk_core and back, at least four clk_apb cycles, so pready always falls in the access phase (apb_slave, top bench run apb)"
 
 # ---- Scan -------------------------------------------------------------------
 

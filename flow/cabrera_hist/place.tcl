@@ -19,10 +19,23 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # at 0.40 and routability-driven it overflowed by 575 after ten rounds.
 set density 0.40
 
+# The corridor's rows below the band are kept for the bypass repeaters. At
+# this density the placer spread filter and bypass registers down into it,
+# and their wires to the band and the north pins then detoured by millimetres
+# through its crowded tracks. Repair places its repeaters after the
+# blockage is gone.
+set block       [ord::get_db_block]
+set corridor_x0 [[[$block findInst u_quad1] getBBox] xMax]
+set corridor_x1 [[[$block findInst u_quad2] getBBox] xMin]
+set corridor_y1 [[[$block findInst u_quad1] getBBox] yMax]
+set corridor    [odb::dbBlockage_create $block $corridor_x0 0 $corridor_x1 $corridor_y1]
+
 global_placement -skip_io -density $density
 place_pins -hor_layers {Metal3 Metal5} -ver_layers {Metal2 Metal4} \
   -min_distance 1 -min_distance_in_tracks
 global_placement -density $density -timing_driven -routability_driven
+
+odb::dbBlockage_destroy $corridor
 
 # ---- Repair -----------------------------------------------------------------
 

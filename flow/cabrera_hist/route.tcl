@@ -98,10 +98,12 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
 # Metal2 is kept loose because its congestion slows detailed routing most.
 # The partitions' 0.65 and 0.50 on Metal2 and Metal3 left the band's middle
-# short of horizontal tracks for the buses that meet beside the corridor.
+# short of horizontal tracks for the buses that meet beside the corridor,
+# and 0.30 and 0.15 on Metal3 and Metal5 still left 30 overflows there.
 set_global_routing_layer_adjustment Metal2        0.50
-set_global_routing_layer_adjustment Metal3        0.30
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
+set_global_routing_layer_adjustment Metal3        0.25
+set_global_routing_layer_adjustment Metal4        0.15
+set_global_routing_layer_adjustment Metal5        0.10
 
 # The corridor carries the 96 bypass inputs on its 2 x 83 vertical tracks
 # less the two straps' vias, which Metal2 at 0.65 would not leave
@@ -111,12 +113,6 @@ set corridor_y1 [ord::dbu_to_microns [[[$block findInst u_quad1] getBBox] yMax]]
 set_global_routing_region_adjustment [list $corridor_x0 0 $corridor_x1 $corridor_y1] \
   -layer Metal2 -adjustment 0.15
 
-# At the corridor's north mouth the four partitions' buses meet their register
-# group beside the filter, and the last 30 overflows of the band's global
-# route lay there on the horizontal layers
-set mouth [list [expr {$corridor_x0 - 100.0}] $corridor_y1 [expr {$corridor_x1 + 200.0}] [expr {$corridor_y1 + 200.0}]]
-set_global_routing_region_adjustment $mouth -layer Metal3 -adjustment 0.10
-set_global_routing_region_adjustment $mouth -layer Metal5 -adjustment 0.05
 
 global_route -congestion_report_file $reports/route_congestion.rpt -verbose
 
@@ -125,13 +121,14 @@ report_corners global_route
 
 # ---- Repair at global route -------------------------------------------------
 
-global_route -start_incremental
+# The band converges only after 30 or more rounds of rip-up, which the
+# incremental route does not run, so the repaired design is routed afresh
 repair_design
 repair_timing -setup -skip_last_gasp
 remove_buffer_chains
 repair_timing -hold -hold_margin 0.05
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
+global_route -congestion_report_file $reports/route_congestion_repair.rpt -verbose
 
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
 check_placement -verbose

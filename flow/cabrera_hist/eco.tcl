@@ -1,0 +1,126 @@
+# -----------------------------------------------------------------------------
+# eco.tcl
+# Top repair round on the routed database
+# -----------------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/libraries.tcl
+source $::env(FLOW_DIR)/buffer_chains.tcl
+
+read_db  $::env(IN_DB)
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Hold repair sees the shift paths as well, as at the clock tree
+unset_case_analysis [get_ports scan_en]
+
+set block   [ord::get_db_block]
+set reports $::env(LEVEL_DIR)/reports
+
+# Sign-off's own extraction of the routed top at each corner: the flow's
+# single extraction read 0.57 ns less setup miss than sign-off did
+read_spef -corner slow $::env(IN_SPEF_SLOW)
+read_spef -corner fast $::env(IN_SPEF_FAST)
+
+proc report_corners {stage} {
+  set slow [sta::find_scene slow]
+  set fast [sta::find_scene fast]
+  puts [format "%s: setup WNS %.3f TNS %.3f (slow), hold WNS %.3f (slow) %.3f (fast)" $stage \
+    [expr {[sta::worst_slack_scene $slow max] * 1e9}] \
+    [expr {[sta::total_negative_slack_scene_cmd $slow max] * 1e9}] \
+    [expr {[sta::worst_slack_scene $slow min] * 1e9}] \
+    [expr {[sta::worst_slack_scene $fast min] * 1e9}]]
+  report_checks -path_delay max -scenes slow -format end -group_path_count 20 > $::reports/${stage}_setup.rpt
+  report_checks -path_delay min -format end -group_path_count 20 > $::reports/${stage}_hold.rpt
+}
+report_corners eco_before
+
+# ---- Repair -----------------------------------------------------------------
+
+# Every cell that the round does not add or resize keeps its place
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
+remove_fillers
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.50
+set_global_routing_layer_adjustment Metal3 0.25
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.10
+global_route -start_incremental
+
+# The routing stage repaired hold at the fast corner on global-route wires.
+# Sign-off also holds the slow and typical corners, where the scan paths
+# between the filter's registers missed by up to 0.11 ns, and the SRAM
+# outputs' and long nets' loads went over their limits once extracted.
+repair_design
+repair_timing -setup -skip_last_gasp
+remove_buffer_chains
+repair_timing -hold -hold_margin 0.05
+
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Nets whose pins were added or moved are routed again
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getWire] ne "NULL" && ![$net isSpecial]} {
+        odb::dbWire_destroy [$net getWire]
+        incr changed
+      }
+    }
+  }
+}
+puts "ECO nets rerouted: $changed"
+
+# The round moves few nets, and the detailed router settles the little
+# overflow that an incremental route without rip-up rounds can leave
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_congestion.rpt
+
+# ---- Detailed route ---------------------------------------------------------
+
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+detailed_route -output_drc $reports/eco_drc.rpt -save_guide_updates -verbose 1
+
+set rounds 0
+while {[check_antennas] > 0 && [incr rounds] <= 3} {
+  remove_fillers
+  repair_antennas sg13g2_antennanp -ratio_margin 30
+  filler_placement $fill_cells
+  global_connect
+  check_placement -verbose
+  detailed_route -output_drc $reports/eco_drc.rpt -save_guide_updates -verbose 1
+}
+check_antennas -report_file $reports/eco_antennas.rpt
+
+write_db  $::env(OUT_DB)
+write_def $::env(OUT_DEF)
+
+# ---- Extraction -------------------------------------------------------------
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(OUT_SPEF)
+read_spef  $::env(OUT_SPEF)
+
+report_corners eco
