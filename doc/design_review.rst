@@ -72,7 +72,10 @@ by their ``+test`` argument, and model tests by their name in model/test_model.p
        clk_core port, delay added only at the register tree's root (two
        ``sg13g2_buf_8``)
      - ``make clock-schedule``: bank offsets -1.033 to -1.038 ns at the slow
-       corner against -1.0 ns (see runs/)
+       corner against -1.0 ns; ``make flat-timing`` on the routed top: -1.105 to
+       -1.111 ns slow, -0.445 ns fast. At the top the line buffers' branch is too
+       short rather than too long (plan moved to -2.0 ns, r09), and lands at -1.75
+       ns, 0.25 ns off plan (r12, open)
    * - R7
      - A FIFO depth of 4 chosen for size gives 0.992 events per cycle on uniform
        events and 0.67 on runs of eight in one zone.
@@ -92,8 +95,8 @@ by their ``+test`` argument, and model tests by their name in model/test_model.p
        shift and gates stay open on the capture edge.
      - minor
      - ``clk_core`` and ``scan_*`` not registered at the partition boundary
-     - ``make scan-sim`` on the stitched netlists of both levels, and on the final
-       netlists once they exist
+     - ``make scan-sim`` on the final netlists of both levels: 4 partition chains
+       and 24 top chains pass (r12)
    * - R10
      - time = 5 with offset = 10 gives t = 4091, which passes a gate of 0 to 4095.
      - minor
@@ -115,7 +118,9 @@ by their ``+test`` argument, and model tests by their name in model/test_model.p
      - top ends of all readout buses in one register group beside the corridor,
        one more stage for ``u_quad0`` in ``frame_ctrl``
      - placed timing of the readout paths, partition outputs +4.1 ns slack in the
-       placed top with ideal clocks (see runs/)
+       placed top with ideal clocks (see runs/); in the routed top the worst setup
+       path runs from ``u_quad2/cfg_rvalid`` into that register group, -0.365 ns
+       after the repair round (r12, open)
    * - R13
      - The corridor's Metal1 rails are cut off and TopMetal2 runs parallel to
        them, so cells in the corridor get no supply.
@@ -123,15 +128,17 @@ by their ``+test`` argument, and model tests by their name in model/test_model.p
      - one VDD and one VSS TopMetal1 strap in the corridor, about 24 of its 166
        tracks, placed by flow/cabrera_hist/pdn.tcl
      - ``check_power_grid`` in the top's grid stage (``flow/cabrera_hist/pdn.tcl``,
-       run by ``make``), and the grid check of the top's sign-off run once it is routed
+       run by ``make``), and the grid and ir checks of the top's sign-off run, both
+       passed (r12)
    * - R14
      - An unshared filter takes 18,000 to 20,000 cells, past the top's 14,000.
      - minor
      - open. The filter shares its multipliers over the four cycles of a pixel but
-       takes 18,373 cells at the first synthesis, against 8,000 planned. The full-
+       takes 18,373 cells at the first synthesis and 18,922 at RTL freeze, against
+       8,000 planned. The full-
        precision 5x5 window sums of four quantities, the two-unit divider and the
-       pipelining for 8.51 ns take the difference. The top is 23,307 cells against
-       14,000, and the block 64,103 against 74,000.
+       pipelining for 8.51 ns take the difference. The top is 23,848 cells against
+       14,000, and the block 64,644 against 74,000.
      - cell count by unit at the first synthesis (see runs/)
    * - R15
      - ``rst_pix_n`` in the middle of a frame leaves the counts of the rows not

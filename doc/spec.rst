@@ -49,18 +49,19 @@ gives 29,000 unique and 74,000 placed cells. The first synthesis (OpenROAD flow
 scripts, hierarchical, area script, synthesis buffers removed, see runs/) gives the
 counts in the following table. The top is counted without its partitions.
 
-=================================  ========  ===============
-Level                              Estimate  First synthesis
-=================================  ========  ===============
-``hist_quad``                      15,000    10,199
-``cabrera_hist``                   14,000    23,307
-unique (one partition and top)     29,000    33,506
-placed (four partitions and top)   74,000    64,103
-=================================  ========  ===============
+=================================  ========  ===============  ===============
+Level                              Estimate  First synthesis  At RTL freeze
+=================================  ========  ===============  ===============
+``hist_quad``                      15,000    10,199           10,199
+``cabrera_hist``                   14,000    23,307           23,848
+unique (one partition and top)     29,000    33,506           34,047
+placed (four partitions and top)   74,000    64,103           64,644
+=================================  ========  ===============  ===============
+
 
 The partition comes out smaller than its estimate, and section 6 sets
 ``FIFO_DEPTH`` from that. The top comes out larger because the guided filter alone
-takes 18,373 cells against the 8,000 planned (section 3.5). The counts of each unit
+takes 18,922 cells at RTL freeze against the 8,000 planned (section 3.5). The counts of each unit
 are given in sections 3.1 and 6.
 
 2. Partition hist_quad
@@ -406,8 +407,9 @@ placement (see runs/), against the 8.51 ns period. The 16x23-bit product is
 therefore built from four slices, and every control pin of LB0 and LB1 is driven
 from a register.
 
-The filter takes 18,373 cells at the first synthesis (see runs/), against about
-8,000 in the plan. The difference lies in the full-precision 5x5 window sums of
+The filter takes 18,373 cells at the first synthesis and 18,922 at RTL freeze,
+after its shared operands became registers (see runs/), against about 8,000 in
+the plan. The difference lies in the full-precision 5x5 window sums of
 four quantities (I, P, I*I and I*P), the two divider units and the pipelining for
 the 8.51 ns period.
 
@@ -921,9 +923,51 @@ hold buffers                     under 10%        0.27% of cell     -           
 ===============================  ===============  ================  ================  ================
 
 The offsets are set at the slow corner only, and at the fast corner every delay of
-the branch and the tree shrinks with it. The top's tree is not built yet, so the
-line-buffer offsets and the block's insertion delay from the top's clk_core port
-have no result so far.
+the branch and the tree shrinks with it.
+
+flow/cabrera_hist/cts.tcl builds the top's trees in five steps (runs r09).
+
+1. The clock pins of LB0, LB1 and the four partitions, and the input of the
+   clk_pix forwarding inverter, are taken off their nets.
+2. The register trees of clk_core, clk_apb and clk_pix are built of
+   ``sg13g2_buf_4`` to ``sg13g2_buf_16`` with buffers up to 400 µm apart and sink
+   clusters of 8, without the tree builder's own balancing of gated against free
+   registers. Branch points over the fanout limit of 8 are split. The registers
+   behind each clock gate, and the free registers behind each net of the gates'
+   tree, then form groups, and each group is delayed at its entry pin until its
+   mean arrival meets the latest group's (``balance_gates`` in
+   flow/clock_branch.tcl). A gate takes no more delay than the least that any group
+   below it still needs.
+3. The forwarding inverter takes the nearest leaf net of the pixel tree.
+4. The partitions' clock pins get an H of ``sg13g2_buf_16`` from the clk_core port:
+   a trunk to the middle of the partition row's north edge, an arm to the middle of
+   each pair and a leg to each pin, with buffers at most 200 µm apart.
+5. The top's registers and LB0 and LB1 hang from a trunk of their own. Delay at the
+   register trees' root sets the line buffers' offset, and delay on the trunk
+   aligns the top's mean register arrival with the partitions', which is the mean
+   arrival at their clock pins plus the 1.988 ns that the partition's slow view
+   gives as its latency (``max_clock_tree_path``).
+
+The results across the hierarchy, on both levels' final netlists with sign-off's
+extraction of each (``make flat-timing``, run r12), are listed in the following
+table. An offset is taken against the mean at the group's own level.
+
+=====================================  ===============  ================  ================
+Item                                   Plan or limit    Slow corner       Fast corner
+=====================================  ===============  ================  ================
+partition clock pins from the port     about 2.0 ns     1.96 ns (placed)  -
+mean register arrival, top             about 3.9 ns     3.825 ns          -
+mean register arrival, partitions      about 3.9 ns     3.948 to 3.980    -
+register spread, whole hierarchy       at most 0.8 ns   0.941 ns          0.380 ns
+insertion delay from the port          at most 5.1 ns   4.410 ns          1.968 ns
+bank macro offsets                     -1.0 +/- 0.2 ns  -1.105 to -1.111  -0.445 to -0.447
+LB0 and LB1 offsets                    -2.0 +/- 0.2 ns  -1.745 to -1.753  -0.770 to -0.772
+hold buffers, both levels              under 10%        0.90%             -
+=====================================  ===============  ================  ================
+
+The spread and the line buffers' offset are missed. The earliest register is a
+pixel FIFO entry and the latest the filter's divisor, and the line buffers' offset
+moved from -1.94 ns at placement parasitics to -1.75 ns once routed.
 
 Every offset is hold exposure at the fast corner. The early macro clock helps the
 macros' input hold and costs the ``rd_q`` hold nothing, because the macro's fastest
@@ -983,14 +1027,14 @@ Chains      Flops                                                               
 23          clk_pix registers                                                   61
 ==========  ==================================================================  ===============
 
-``make scan-sim`` shifts a pattern through every chain of the stitched netlists of
+``make scan-sim`` shifts a pattern through every chain of the final netlists of
 both levels and checks that each bit leaves after exactly the chain's length.
 
 11. Targets
 ===========
 
 The specification's targets are listed in the following table with the results so
-far. No level is signed off yet.
+far. The partition is signed off (run r07); the top is not (run r12).
 
 .. list-table::
    :header-rows: 1
@@ -1002,29 +1046,32 @@ far. No level is signed off yet.
      - Source
    * - clk_core frequency, setup and hold
      - 117.5 MHz, slow corner with OCV, hold also at the fast corner, both modes
-     - partition after its tree: setup +0.016 ns slow, hold +0.048 ns fast, at
-       placement parasitics
-     - ``make clock-schedule``, see runs/
+     - partition: setup +0.574 ns, hold +0.045 ns; top: setup -0.365 ns (7
+       endpoints), hold -0.003 ns at fast (one port path); flat: setup -0.454 ns,
+       hold +0.006 ns
+     - sign-off runs r07 and r12, ``make flat-timing``
    * - clk_core skew outside scheduled groups
      - 0.8 ns
-     - partition registers 0.361 ns at the slow corner
-     - ``make clock-schedule``, see runs/
+     - 0.941 ns at the slow corner and 0.380 ns at the fast corner across the
+       hierarchy (missed at slow)
+     - ``make flat-timing``, r12
    * - scheduled offsets
      - within 0.2 ns of plan at the slow corner
-     - bank macros -1.033 to -1.038 ns against -1.0 ns, line buffers not built
-     - ``make clock-schedule``, see runs/
+     - bank macros -1.105 to -1.111 ns against -1.0 ns; line buffers -1.745 to
+       -1.753 ns against -2.0 ns (missed)
+     - ``make flat-timing``, r12
    * - clk_core insertion delay from the port
      - at most 5.1 ns
-     - partition alone 2.257 ns from its pin, top not built
-     - ``make clock-schedule``, see runs/
+     - 4.410 ns at slow, 1.968 ns at fast
+     - ``make flat-timing``, r12
    * - hold buffers
      - under 10% of standard-cell area
-     - partition 0.27%
-     - ``make clock-schedule``, see runs/
+     - 0.90% over both levels, 1,030 buffers
+     - ``make flat-timing``, r12
    * - static IR drop
      - 3% per rail, 1.5% for each level
-     - not yet measured
-     - sign-off grid check
+     - partition 0.061%; top within its limit at its TopMetal2 pins
+     - sign-off ir check, r07 and r12
    * - partition utilization at RTL freeze
      - 52%
      - 51.2% after placement
@@ -1047,5 +1094,29 @@ far. No level is signed off yet.
      - ``hot_permille``, both benches
    * - size
      - about 74,000 cells and 18 SRAMs placed
-     - 64,103 cells at the first synthesis, 18 SRAMs
+     - 64,644 cells at RTL freeze, 18 SRAMs
      - first synthesis, see runs/
+
+12. RTL freeze
+==============
+
+The RTL is frozen at the commit that adds this section. The partition's RTL has not
+changed since its sign-off run r07, and the top's last change loaded the filter's
+shared multiplier and squarer operands a cycle ahead. Coverage of the benches is
+100% of lines and branches in the partition and 99.3% of lines and 98.9% of
+branches over the whole design (``signoff run --only coverage``), and coverage is
+part of CI from here on. A later RTL change needs a reason from a report, a review
+finding or a failing test.
+
+The outlines that follow are listed below. The partition's utilization is measured
+by scripts/check_floorplan.py on the placed partition, cells and macros over the
+core.
+
+=========================  ==========================  ================  ==========
+Outline                    Size                        Area              Source
+=========================  ==========================  ================  ==========
+partition die              1,488.96 x 1,186.92 µm      1.767 mm²         section 7.1
+partition utilization      51.2% placed, 53.0% routed  52% planned       r01, r07
+top die                    6,170.40 x 1,617.84 µm      9.983 mm²         section 7.2
+=========================  ==========================  ================  ==========
+

@@ -19,7 +19,13 @@ r05     hist_quad     clock tree   +0.016      0           +0.048    n/a       n
 r06     both          mutants      n/a         n/a         n/a       n/a       n/a    n/a           r06_mutants.rst
 r07     hist_quad     sign-off     +0.574      0           +0.045    0         0      324,003       r07_quad_signoff.rst
 r08     cabrera_hist  placement    -0.145      -0.615        n/a       n/a       n/a    483,695       r08_top_routed_views.rst
+r09     cabrera_hist  clock tree   -0.06       -0.06       +0.04     n/a       n/a    n/a           r09_top_clock_tree.rst
+r10     cabrera_hist  global rte   n/a         n/a         n/a       13,664    n/a    n/a           r10_top_congestion.rst
+r11     cabrera_hist  det. route   -4.400      -124.984    -0.042    0         0      n/a           r11_top_first_route.rst
+r12     cabrera_hist  sign-off     -0.365      -1.14       -0.003    0         see    see record    r12_top_signoff.rst
 ======  ============  ===========  ==========  ==========  ========  ========  =====  ============  ==============================
 
 "n/a" marks a figure that the stage does not produce or that the run did not
-report. The top has not reached its clock tree yet.
+report. r09's figures are the clock-tree stage's own report at placement
+parasitics, r10's overflow is that of the first global route, and r11's figures
+are the flow's own extraction after detailed route.

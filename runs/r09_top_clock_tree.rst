@@ -1,6 +1,6 @@
-=====================================
+======================================
 r09: the top's register tree and gates
-=====================================
+======================================
 
 The first trees of the top were built on the placed top of the strip floorplan
 (section 7.2 of the specification) with the netlist before the filter's operand

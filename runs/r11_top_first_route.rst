@@ -1,6 +1,6 @@
-=============================
+===============================
 r11: the top's first full route
-=============================
+===============================
 
 ``make THREADS=12`` took the top from its clock tree (r09's schedule) through global
 route, repair, a fresh global route, antenna repair, fill and detailed route, with

@@ -358,7 +358,8 @@ foreach instance [get_cells -hierarchical *] {
   }
   set area [get_property [$instance liberty_cell] area]
   set cell_area [expr {$cell_area + $area}]
-  if {[regexp {^hold[0-9]+$} [get_name $instance]]} {
+  # The top's netlist is flat, with the hierarchy in its escaped names
+  if {[regexp {^hold[0-9]+$} [lindex [split [get_name $instance] /] end]]} {
     set hold_area [expr {$hold_area + $area}]
     incr hold_count
   }
