@@ -22,7 +22,7 @@ r08     cabrera_hist  placement    -0.145      -0.615        n/a       n/a      
 r09     cabrera_hist  clock tree   -0.06       -0.06       +0.04     n/a       n/a    n/a           r09_top_clock_tree.rst
 r10     cabrera_hist  global rte   n/a         n/a         n/a       13,664    n/a    n/a           r10_top_congestion.rst
 r11     cabrera_hist  det. route   -4.400      -124.984    -0.042    0         0      n/a           r11_top_first_route.rst
-r12     cabrera_hist  sign-off     -0.365      -1.14       -0.003    0         see    see record    r12_top_signoff.rst
+r12     cabrera_hist  sign-off     -0.365      -1.14       -0.003    0         0      572,990       r12_top_signoff.rst
 ======  ============  ===========  ==========  ==========  ========  ========  =====  ============  ==============================
 
 "n/a" marks a figure that the stage does not produce or that the run did not

@@ -49,7 +49,10 @@ electrical            slew over on 4 pins (``output17448/A`` 2.94 ns), load over
                       at 96 fF against 64 fF)
 clocks                one scan-out register 0.513 ns from the clk_core mean (0.5 ns
                       allowed)
-lvs, ir, power, grid  pass
+drc                   pass, 54 minutes, each partition and SRAM as its own checked
+                      cell, density not checked
+lvs, ir, power, grid  pass; power 103.28 mW
+verdict               SIGNOFF FAIL, 27 passed, failed slack, clocks and electrical
 ====================  ==============================================================
 
 Flat timing (``make flat-timing``, both final netlists with sign-off's extraction

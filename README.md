@@ -17,9 +17,12 @@ are in `doc/interface.rst`, and the review table is `doc/design_review.rst`.
 The design is not signed off. The partition `hist_quad` is routed and its own
 sign-off run ends with SIGNOFF PASS (r07). The top is routed with four partition
 instances, repaired once on its routed database, and streamed to GDS (r12). Its
-whole sign-off run leaves the items in `signoff/pending` open: setup at the slow
-corner, hold at the fast corner on one bypass input, slew and load on a few nets,
-and one scan-out register's clock arrival (see below). The RTL is frozen
+whole sign-off run ends with SIGNOFF FAIL: 27 checks pass, among them DRC, LVS,
+IR, power, gatesim, equivalence, mutants, coverage and levels, and slack, clocks
+and electrical fail. Those items now stand in `signoff/pending` with their
+figures: setup at the slow corner, hold at the fast corner on one bypass input,
+slew and load on a few nets, and one scan-out register's clock arrival (see
+below). The RTL is frozen
 (specification section 12).
 
 ## Targets
@@ -41,6 +44,8 @@ timer session, one corner and mode at a time).
 | Insertion delay from the block port | 5.1 ns | 4.410 ns slow, 1.968 ns fast | r12 |
 | Hold buffers | under 10% of cell area | 0.90% over both levels (1,030 buffers, 16,819 um2) | r12 |
 | Static IR drop | 1.5% per level | partition 0.061%; top passes its sign-off check (ideal supplies at its TopMetal2 pins) | r07, r12 |
+| DRC, LVS | clean | partition and top clean (the top with each partition as its own checked cell) | r07, r12 |
+| Power | - | top 103.28 mW with each partition at the 15.5 mW of its own run | r12 |
 | Partition utilization at RTL freeze | 52% | 51.2% placed, 53.0% routed | r01, r07 |
 | Plain channels between partitions | 40 um | 39.84 um | r04 |
 | Event-to-commit latency | 8 cycles | 7 (6 for a histogram-only event) | bench, run latency |
