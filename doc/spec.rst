@@ -1021,7 +1021,7 @@ Chains      Flops                                                               
 ==========  ==================================================================  ===============
 4N to 4N+3  ``u_quadN`` (N = 0 to 3), through its ``scan_in`` and ``scan_out``  752, 752, 752
                                                                                 and 753
-16 to 21    top clk_core registers                                              622, and 623 in
+16 to 21    top clk_core registers                                              624, and 625 in
                                                                                 chain 21
 22          clk_apb registers                                                   83
 23          clk_pix registers                                                   61

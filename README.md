@@ -32,7 +32,9 @@ measured figures. Run names refer to `runs/README.rst`. Bench figures come from
 `signoff run --only bench`, partition figures from its sign-off run r07, and top
 figures from the top's sign-off run and `make flat-timing` on r12, which read
 sign-off's extraction of both levels (flat: both final netlists linked in one
-timer session, one corner and mode at a time).
+timer session, one corner and mode at a time). r12 was built from commit fe93709
+(the RTL as frozen at 610c653), and r07 from commit 6fcd382, whose partition flow
+and RTL are unchanged since.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
