@@ -7,14 +7,13 @@
 import argparse
 import os
 import re
-import shutil
 import subprocess
 import sys
 import time
 
-CLOCK_TO_Q_NS = 0.1
+import gate_netlist
+
 BENCH_TOP = "cabrera_hist_reset_tb"
-SRAM = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 BENCH = os.path.join(ROOT, "tb", f"{BENCH_TOP}.sv")
 
@@ -34,29 +33,8 @@ parser.add_argument("--chains", help="chain report of the top, to name the flop 
 parser.add_argument("--timeout", type=float, default=600.0, help="seconds for compile and for simulation")
 arguments = parser.parse_args()
 
-for tool in ("iverilog", "vvp"):
-    if shutil.which(tool) is None:
-        fail(f"{tool} is not on PATH")
-
-# Icarus 12 leaves the delayed signals of the models' timing checks undriven,
-# so every flop holds X. Version 13 copies the clock and data into them.
-version = subprocess.run(["iverilog", "-V"], capture_output=True, text=True).stdout
-match = re.search(r"version (\d+)", version)
-if not match or int(match.group(1)) < 13:
-    fail(f"{shutil.which('iverilog')} is older than Icarus 13")
-
-pdk = os.environ.get("PDK_ROOT")
-if not pdk:
-    fail("PDK_ROOT is not set")
-cell_models = [
-    f"{pdk}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v",
-    f"{pdk}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v",
-]
-sram_models = [
-    f"{pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/{SRAM}.v",
-    f"{pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v",
-]
-inputs = cell_models + sram_models + arguments.netlist + [BENCH]
+models = gate_netlist.kit_models(fail)
+inputs = models + arguments.netlist + [BENCH]
 if arguments.chains:
     inputs.append(arguments.chains)
 for path in inputs:
@@ -64,12 +42,6 @@ for path in inputs:
         fail(f"{path} not found")
 
 # ---- Netlists ---------------------------------------------------------------
-
-# The kit's flop models switch Q in the same time step as their clock. A flop
-# behind a clock buffer or gate sees its edge a few events later and would
-# take the new value of a flop on an earlier branch, so every flop's Q is
-# delayed by a fixed clock-to-output time.
-flop_output = re.compile(r"(\bsg13g2_\w*df\w*\s+(?:\\\S+|\w+)\s*\([^;]*?\.Q\()\s*([^()]*?)\s*\)")
 
 os.makedirs(arguments.work, exist_ok=True)
 sources = []
@@ -79,33 +51,19 @@ for index, path in enumerate(arguments.netlist):
     if text.count("endmodule") != 1:
         fail(f"{path} does not hold exactly one module")
 
-    delayed = []
-
-    def rename(match):
-        if not match.group(2):
-            return match.group(0)
-        wire = f"reset_q_{index}_{len(delayed)}"
-        delayed.append((wire, match.group(2)))
-        return f"{match.group(1)}{wire})"
-
-    text = flop_output.sub(rename, text)
-    header_end = text.index(");", text.index("module")) + 2
-    ending = text.rindex("endmodule")
-    wires = "".join(f" wire {wire};\n" for wire, _ in delayed)
-    assigns = "".join(f" assign #{CLOCK_TO_Q_NS} {net} = {wire};\n" for wire, net in delayed)
-    text = text[:header_end] + "\n" + wires + text[header_end:ending] + assigns + text[ending:]
+    text, count = gate_netlist.delay_flop_outputs(text, f"reset_q_{index}")
 
     source = os.path.join(arguments.work, f"netlist_{index}.v")
     with open(source, "w") as netlist:
         netlist.write("`timescale 1ns/10ps\n" + text)
     sources.append(source)
-    print(f"{path}: {len(delayed)} flops")
+    print(f"{path}: {count} flops")
 
 # ---- Run --------------------------------------------------------------------
 
 binary = os.path.abspath(os.path.join(arguments.work, f"{BENCH_TOP}.vvp"))
 compile_command = ["iverilog", "-g2012", "-DFUNCTIONAL", "-s", BENCH_TOP, "-o", binary,
-                   BENCH, *sources, *cell_models, *sram_models]
+                   BENCH, *sources, *models]
 started = time.time()
 try:
     compiled = subprocess.run(compile_command, capture_output=True, text=True, timeout=arguments.timeout)

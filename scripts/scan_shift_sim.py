@@ -7,15 +7,14 @@
 import argparse
 import os
 import re
-import shutil
 import subprocess
 import sys
 import time
 
+import gate_netlist
+
 SHIFT_PERIOD_NS = 40
 WINDOW_BITS = 64
-CLOCK_TO_Q_NS = 0.1
-SRAM = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
 
 def fail(message):
@@ -33,29 +32,8 @@ parser.add_argument("--chains", required=True, help="chain report of the top mod
 parser.add_argument("--work", required=True, help="folder for the bench and its outputs")
 arguments = parser.parse_args()
 
-for tool in ("iverilog", "vvp"):
-    if shutil.which(tool) is None:
-        fail(f"{tool} is not on PATH")
-
-# Icarus 12 leaves the delayed signals of the models' timing checks undriven,
-# so every flop holds X. Version 13 copies the clock and data into them.
-version = subprocess.run(["iverilog", "-V"], capture_output=True, text=True).stdout
-match = re.search(r"version (\d+)", version)
-if not match or int(match.group(1)) < 13:
-    fail(f"{shutil.which('iverilog')} is older than Icarus 13")
-
-pdk = os.environ.get("PDK_ROOT")
-if not pdk:
-    fail("PDK_ROOT is not set")
-cell_models = [
-    f"{pdk}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v",
-    f"{pdk}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v",
-]
-sram_models = [
-    f"{pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/{SRAM}.v",
-    f"{pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v",
-]
-for path in cell_models + sram_models + arguments.netlist + [arguments.chains]:
+models = gate_netlist.kit_models(fail)
+for path in models + arguments.netlist + [arguments.chains]:
     if not os.path.isfile(path):
         fail(f"{path} not found")
 
@@ -70,12 +48,6 @@ if not chains:
 
 # ---- Netlists ---------------------------------------------------------------
 
-# The kit's flop models switch Q in the same time step as their clock. A flop
-# whose clock comes through a gate or buffer sees its edge a few events later
-# and would take the bit that its neighbour has just shifted, so every flop's
-# Q is delayed by a fixed clock-to-output time.
-flop_output = re.compile(r"(\bsg13g2_\w*df\w*\s+(?:\\\S+|\w+)\s*\([^;]*?\.Q\()\s*([^()]*?)\s*\)")
-
 os.makedirs(arguments.work, exist_ok=True)
 sources = []
 ports = None
@@ -83,23 +55,9 @@ for index, path in enumerate(arguments.netlist):
     with open(path) as netlist:
         text = netlist.read()
 
-    delayed = []
-
-    def rename(match):
-        if not match.group(2):
-            return match.group(0)
-        wire = f"scan_q_{index}_{len(delayed)}"
-        delayed.append((wire, match.group(2)))
-        return f"{match.group(1)}{wire})"
-
-    text = flop_output.sub(rename, text)
-    if text.count("endmodule") > 1 and delayed:
+    if text.count("endmodule") > 1 and gate_netlist.FLOP_OUTPUT.search(text):
         fail(f"{path} holds more than one module")
-    header_end = text.index(");", text.index("module")) + 2
-    ending = text.rindex("endmodule")
-    wires = "".join(f" wire {wire};\n" for wire, _ in delayed)
-    assigns = "".join(f" assign #{CLOCK_TO_Q_NS} {net} = {wire};\n" for wire, net in delayed)
-    text = text[:header_end] + "\n" + wires + text[header_end:ending] + assigns + text[ending:]
+    text, _ = gate_netlist.delay_flop_outputs(text, f"scan_q_{index}")
 
     source = os.path.join(arguments.work, f"netlist_{index}.v")
     with open(source, "w") as netlist:
@@ -201,7 +159,7 @@ with open(bench_path, "w") as source:
 
 binary = os.path.join(arguments.work, "scan_shift_bench.vvp")
 compile_command = ["iverilog", "-DFUNCTIONAL", "-s", "scan_shift_bench", "-o", binary,
-                   bench_path, *sources, *cell_models, *sram_models]
+                   bench_path, *sources, *models]
 started = time.time()
 compiled = subprocess.run(compile_command, capture_output=True, text=True)
 if compiled.returncode != 0:
