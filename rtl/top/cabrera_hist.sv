@@ -103,6 +103,8 @@ module cabrera_hist (
   logic [31:0]  cfg_wdata;
   logic [3:0]   cfg_rvalid;
   logic [127:0] cfg_rdata;
+  logic [3:0]   return_valid;
+  logic [127:0] return_data;
   logic         expo_on;
   logic [3:0]   idle;
   logic [3:0]   rdo_cmd_valid;
@@ -288,9 +290,29 @@ module cabrera_hist (
     .cfg_write        (cfg_write),
     .cfg_addr         (cfg_addr),
     .cfg_wdata        (cfg_wdata),
-    .cfg_rvalid       (cfg_rvalid),
-    .cfg_rdata        (cfg_rdata)
+    .cfg_rvalid       (return_valid),
+    .cfg_rdata        (return_data)
   );
+
+  // ---- Configuration return stage ---------------------------------------------
+
+  // Each partition's read return is registered beside its north edge before
+  // it crosses the band to the registers. Unstaged, the return from the far
+  // partitions missed setup at the slow corner. A partition drives zero data
+  // outside its valid cycle, so the data stage needs no enable.
+  for (genvar n = 0; n < 4; n++) begin : g_return
+    always_ff @(posedge clk_core) begin
+      if (!core_rst_n) begin
+        return_valid[n] <= 1'b0;
+      end else begin
+        return_valid[n] <= cfg_rvalid[n];
+      end
+    end
+
+    always_ff @(posedge clk_core) begin
+      return_data[32*n +: 32] <= cfg_rdata[32*n +: 32];
+    end
+  end
 
   // ---- Frame processing -------------------------------------------------------
 

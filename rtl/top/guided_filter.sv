@@ -210,6 +210,7 @@ module guided_filter (
   // ---- Step and group sequencing -------------------------------------------
 
   logic [1:0] cycle;
+  logic [3:0] at_cycle;
   logic [1:0] step;
   logic [3:0] position;
   logic       step_end;
@@ -227,7 +228,7 @@ module guided_filter (
   logic       pass_ready;
 
   assign position    = {step, cycle};
-  assign step_end    = advance && (cycle == 2'd3);
+  assign step_end    = advance && at_cycle[3];
 
   // Pass R needs intensity rows to R+2, their depth zone rows, and the
   // output line that row R-2 overwrites already sent
@@ -240,6 +241,7 @@ module guided_filter (
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       cycle           <= 2'd0;
+      at_cycle        <= 4'b0001;
       step            <= 2'd0;
       current_valid   <= 1'b0;
       current_pass    <= 8'd0;
@@ -252,12 +254,13 @@ module guided_filter (
       previous_group  <= 5'd0;
       next_pass       <= 8'd0;
     end else if (advance) begin
-      cycle <= cycle + 2'd1;
-      if (cycle == 2'd3) begin
+      cycle    <= cycle + 2'd1;
+      at_cycle <= {at_cycle[2:0], at_cycle[3]};
+      if (at_cycle[3]) begin
         step <= step + 2'd1;
       end
 
-      if (position == 4'd0) begin
+      if ((step == 2'd0) && at_cycle[0]) begin
         if (current_valid && (current_pass <= 8'd129) && (current_group != 5'd31)) begin
           following_valid <= 1'b1;
           following_pass  <= current_pass;
@@ -272,7 +275,7 @@ module guided_filter (
         end
       end
 
-      if (position == 4'd15) begin
+      if ((step == 2'd3) && at_cycle[3]) begin
         previous_valid <= current_valid;
         previous_pass  <= current_pass;
         previous_group <= current_group;
@@ -319,7 +322,7 @@ module guided_filter (
   for (genvar phase = 0; phase < 4; phase++) begin : g_phase
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (advance && (cycle == 2'(phase))),
+      .enable      (advance && at_cycle[phase]),
       .test_enable (scan_en),
       .gclk        (clk_phase[phase])
     );
@@ -343,42 +346,42 @@ module guided_filter (
 
   clock_gate u_gate_column (
     .clk         (clk),
-    .enable      (advance && (cycle != 2'd3)),
+    .enable      (advance && !at_cycle[3]),
     .test_enable (scan_en),
     .gclk        (clk_column)
   );
 
   clock_gate u_gate_push_column (
     .clk         (clk),
-    .enable      (advance && (cycle == 2'd3) && current_valid),
+    .enable      (advance && at_cycle[3] && current_valid),
     .test_enable (scan_en),
     .gclk        (clk_push_column)
   );
 
   clock_gate u_gate_push_product (
     .clk         (clk),
-    .enable      (advance && (cycle == 2'd1) && stage_valid[1]),
+    .enable      (advance && at_cycle[1] && stage_valid[1]),
     .test_enable (scan_en),
     .gclk        (clk_push_product)
   );
 
   clock_gate u_gate_push_smooth (
     .clk         (clk),
-    .enable      (advance && (cycle == 2'd3) && smooth_first_valid),
+    .enable      (advance && at_cycle[3] && smooth_first_valid),
     .test_enable (scan_en),
     .gclk        (clk_push_smooth)
   );
 
   clock_gate u_gate_code_load (
     .clk         (clk),
-    .enable      (advance && (position == 4'd0) && current_valid && !current_group[0]),
+    .enable      (advance && (step == 2'd0) && at_cycle[0] && current_valid && !current_group[0]),
     .test_enable (scan_en),
     .gclk        (clk_code_load)
   );
 
   clock_gate u_gate_group (
     .clk         (clk),
-    .enable      (advance && (position == 4'd0)),
+    .enable      (advance && (step == 2'd0) && at_cycle[0]),
     .test_enable (scan_en),
     .gclk        (clk_group)
   );
@@ -453,7 +456,7 @@ module guided_filter (
 
   // State of the next cycle, where the request will be served
   assign position_next      = advance ? position + 4'd1 : position;
-  assign current_turn       = advance && (position == 4'd15);
+  assign current_turn       = advance && (step == 2'd3) && at_cycle[3];
   assign current_valid_next = current_turn ? following_valid : current_valid;
   assign current_pass_next  = current_turn ? following_pass : current_pass;
   assign current_group_next = current_turn ? following_group : current_group;
@@ -656,7 +659,7 @@ module guided_filter (
       end
     endcase
 
-    if (cycle == 2'd1) begin
+    if (at_cycle[1]) begin
       depth_add = 17'(far_tap[0] ? far_code : near_code) + 17'(far_tap[1] ? far_code : near_code);
     end else begin
       depth_add = 17'(far_tap[2] ? far_code : near_code) + 17'(far_tap[3] ? far_code : near_code);
@@ -666,7 +669,7 @@ module guided_filter (
   // Cycles 0 to 2 only: the sums must hold through the next element's
   // cycle 0, where the far product still reads them
   always_ff @(posedge clk_column) begin
-    if (cycle == 2'd0) begin
+    if (at_cycle[0]) begin
       near_sum <= 11'(near_add);
       far_sum  <= 11'(far_add);
     end else begin
@@ -674,7 +677,7 @@ module guided_filter (
       far_sum  <= far_sum + 11'(far_add);
     end
 
-    if (cycle == 2'd2) begin
+    if (at_cycle[2]) begin
       depth_sum <= depth_sum + 19'(depth_add);
     end else begin
       depth_sum <= 19'(depth_add);
@@ -692,7 +695,7 @@ module guided_filter (
   always_ff @(posedge clk_column) begin
     square_in[0] <= square_next[0];
     square_in[1] <= square_next[1];
-    if (cycle == 2'd2) begin
+    if (at_cycle[2]) begin
       square_sum <= square_sum + 18'(square[0]) + 18'(square[1]);
     end else begin
       square_sum <= 18'(square[0]) + 18'(square[1]);
@@ -991,7 +994,7 @@ module guided_filter (
   logic        write_next;
 
   assign cycle_next     = advance ? cycle + 2'd1 : cycle;
-  assign tags_shift     = advance && (cycle == 2'd3);
+  assign tags_shift     = advance && at_cycle[3];
   assign tap_index_next = cycle_next - 2'd2;
 
   assign early_next = tags_shift ? step_back(stage_pass[4], stage_column[4], 7'd2)
@@ -1067,7 +1070,7 @@ module guided_filter (
   assign extra_b = (smooth_late_pass >= 8'd128) ? signed'(smooth_word[31:14]) : offset;
 
   always_ff @(posedge clk_column) begin
-    if (cycle == 2'd0) begin
+    if (at_cycle[0]) begin
       column_a <= 17'(signed'(smooth_word[13:0]));
       column_b <= 21'(signed'(smooth_word[31:14]));
     end else begin
@@ -1176,7 +1179,7 @@ module guided_filter (
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       pair_pending <= 1'b0;
-    end else if (advance && (cycle == 2'd2)) begin
+    end else if (advance && at_cycle[2]) begin
       pair_pending <= output_valid && output_element[0];
     end
   end
@@ -1186,7 +1189,7 @@ module guided_filter (
     pair_last    <= (output_element[6:0] == 7'd127);
   end
 
-  assign pair_write = (cycle == 2'd2) && pair_pending;
+  assign pair_write = at_cycle[2] && pair_pending;
   assign pair_data  = {value_odd, value_even};
 
   always_ff @(posedge clk) begin
