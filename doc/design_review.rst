@@ -5,9 +5,14 @@ Cabrera-HIST design review
 The plan was reviewed against the requirements by reviewers who had no part in it.
 Each finding below was shown with a failing case and led to the fix now in the
 specification. R15 and R16 were found later, when parts of the design changed, and had
-the same review. R14 is still open. The findings are listed in the following table,
-with the test or run that covers each. Top bench and partition bench runs are named
-by their ``+test`` argument, and model tests by their name in model/test_model.py.
+the same review. R19 to R23 come from a later review of four areas
+of the top: the filter's divider pair and shared multiplier, the exposure that
+overlaps the filtering of the previous frame, the frame cut and bank clear after
+``rst_pix_n``, and the line buffers' early clock. It found nothing serious in any of
+the four, and its five minor findings are listed last. The findings are listed in the
+following table, with the test or run that covers each. Top bench and partition bench
+runs are named by their ``+test`` argument, and model tests by their name in
+model/test_model.py.
 
 .. list-table::
    :header-rows: 1
@@ -119,8 +124,10 @@ by their ``+test`` argument, and model tests by their name in model/test_model.p
        one more stage for ``u_quad0`` in ``frame_ctrl``
      - placed timing of the readout paths, partition outputs +4.1 ns slack in the
        placed top with ideal clocks (see runs/); in the routed top the worst setup
-       path runs from ``u_quad2/cfg_rvalid`` into that register group, -0.365 ns
-       after the repair round (r12, open)
+       path ran from ``u_quad2/cfg_rvalid`` into that register group, -0.365 ns
+       after the repair round (r12), and a register stage beside each
+       partition's north edge (``g_return``) took it out of the worst paths
+       (r14, r15)
    * - R13
      - The corridor's Metal1 rails are cut off and TopMetal2 runs parallel to
        them, so cells in the corridor get no supply.
@@ -133,13 +140,16 @@ by their ``+test`` argument, and model tests by their name in model/test_model.p
    * - R14
      - An unshared filter takes 18,000 to 20,000 cells, past the top's 14,000.
      - minor
-     - open. The filter shares its multipliers over the four cycles of a pixel but
-       takes 18,373 cells at the first synthesis and 18,922 at RTL freeze, against
-       8,000 planned. The full-
-       precision 5x5 window sums of four quantities, the two-unit divider and the
-       pipelining for 8.51 ns take the difference. The top is 23,848 cells against
-       14,000, and the block 64,644 against 74,000.
-     - cell count by unit at the first synthesis (see runs/)
+     - closed by a corrected plan. The filter shares its multipliers over the four
+       cycles of a pixel and takes 18,888 cells at RTL freeze (18,922 counted with
+       34 hierarchy markers), against 8,000 planned: multipliers 26.8%, window
+       sums 22.5%, divider 13.1% and the rest of the datapath 23.6%, each sum as
+       wide as its largest value needs. Eight candidates for logic without a
+       function come to about 270 cells and stay in this release. The planned
+       sizes are now about 10,200 cells per partition and 24,000 at the top.
+     - breakdown by sub-unit in specification section 3.5, made by
+       scripts/filter_sizes.sh, with the top bench run on the RTL with seven of
+       the candidates removed
    * - R15
      - ``rst_pix_n`` in the middle of a frame leaves the counts of the rows not
        yet drained in the banks, and the next exposure adds to them.
@@ -172,3 +182,54 @@ by their ``+test`` argument, and model tests by their name in model/test_model.p
      - minor
      - the frame counts as in progress until the pixel FIFO has drained
      - top bench run ``reset_pix`` (a cut in the last row)
+   * - R19
+     - An exposure that overlaps the filtering of frame N ends early, so the readout
+       of frame N+1 starts two cycles after the filter hands N's last pixel to the
+       pixel FIFO, while up to 16 of N's words still wait there. ``rst_pix_n`` then
+       cuts both frames, and FRAMES already counts N. The specification named
+       neither outcome.
+     - minor
+     - none in the RTL. The specification states that such a reset discards the
+       rest of N at the port, abandons N+1 and clears its banks with op 2, and that
+       FRAMES counts frames handed to the pixel FIFO
+     - top bench run ``frame`` (a cut in the last row of top_review after the next
+       readout has started, then rows 0 to 7 of an empty exposure read 0)
+   * - R20
+     - ``rst_pix_n`` reaches ``frame_ctrl`` up to 64 ns after its pin falls, so a
+       reset just before a readout start can abandon a frame that the
+       specification said would wait and be read out in full.
+     - minor
+     - none in the RTL. The specification states that a reset falling at least
+       64 ns before the readout start leaves the frame waiting, and one falling
+       after the start cuts it
+     - top bench run ``review`` (the reset swept from 92.6 ns before to 18.0 ns
+       after the start in clk_core steps. The frame waits down to 41.5 ns and is
+       abandoned from 33.0 ns)
+   * - R21
+     - ``divider_unit`` in ``guided_filter`` has no reset and toggles itself, so in
+       a four-state simulation it stays unknown, and with it every pixel of a frame.
+     - minor
+     - none, the RTL is frozen. Either value gives the same output, because the
+       unit that loads is also the unit that is read. The specification states the
+       hazard for four-state runs
+     - ``make reset-sim`` sends no frame. The bench and sign-off's gate-level runs
+       are two-state and start from random values and from all ones (gatesim, 22
+       of 22 runs, r12)
+   * - R22
+     - The specification said that every control pin of LB0 and LB1 is driven from
+       a register, but LB0's ``B_MEN`` and ``B_REN`` come from ``read_enable`` of
+       ``gf_sender``, three gates after its registers.
+     - minor
+     - specification corrected, those two pins are the exception
+     - timing report of the top's placement (flow/cabrera_hist/place.tcl), class
+       Line buffer write: 5.965 ns of slack at ``B_MEN`` and 6.34 ns at ``B_REN``
+       with ideal clocks, about 4.2 ns with the line buffers' clock 1.75 ns early
+   * - R23
+     - A line-buffer write can freeze the filter between an LB1 read and its
+       capture on the gated clock, so the word is taken after a clock edge with
+       ``B_MEN`` low. Static timing cannot show that the output holds.
+     - minor
+     - none needed. The kit's datasheet (no-operation cycle of the timing diagram)
+       and behavioural model keep ``B_DOUT`` unchanged while ``B_MEN`` is low
+     - top bench runs ``workload`` and ``frame`` and every reset run with a whole
+       frame, each with several hundred such captures in a frame

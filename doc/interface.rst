@@ -336,9 +336,16 @@ the following table.
        FIFO, before it has left the port
      - The rest of the frame is discarded at the port. FRAMES already counts the
        frame, and STATUS bit 3 is set.
+   * - ``rst_pix_n`` after the filter has handed a frame's last pixel to the pixel
+       FIFO, once the next frame's readout has started
+     - Both frames are cut. The rest of the first is discarded at the port, and
+       FRAMES already counts it. The second sends nothing, and its banks are
+       cleared with op 2 before another exposure starts. STATUS bit 3 is set.
    * - ``rst_pix_n`` while an ended exposure waits for the filter
      - The frame in the filter is cut. The waiting frame is read out once the
-       pixel side is out of reset, and it is sent in full.
+       pixel side is out of reset, and it is sent in full, unless the reset fell
+       less than 64 ns before that frame's readout would have started
+       (specification section 5).
    * - ``rst_core_n`` in the middle of a line
      - The frame is cut. The reader discards words to the next frame start. The
        partitions clear their banks after the reset, and every register takes its

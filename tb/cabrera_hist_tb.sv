@@ -1276,10 +1276,26 @@ module cabrera_hist_tb;
     check_top_counts("quad_collide through the design");
   endtask
 
+  // The next exposure overlaps the filtering of top_review and ends before
+  // the filter does, so its readout starts two cycles after the filter hands
+  // over the last pixel, which it does while column 114 of row 127 leaves the
+  // port. rst_pix_n falls at column 120, when both frames are in progress.
+  int overlap_cut_column = 120;
+
+  task automatic overlap_events();
+    for (int p = 0; p < ports; p++) event_count[p] = p < 2 ? 128 : 0;
+    for (int p = 0; p < 2; p++)
+      for (int i = 0; i < event_count[p]; i++) set_event(p, i, {6'(i % 16), 6'(i / 16), 12'd500});
+  endtask
+
   // top_review holds R1, R5 and a zone boundary, and writes eps 0, which must
-  // read 1. top_frame is checked whole by every reset run.
+  // read 1. It is checked up to the cut in its last row, and top_frame is
+  // checked whole by every reset run.
   task automatic run_frame();
     logic [31:0] status;
+    int          waited;
+    int          rows;
+    int          previous_count;
     apb_expect(FRAMES, 32'h0, "FRAMES after reset");
     load_top_case("top_review");
     apply_top_config();
@@ -1289,12 +1305,56 @@ module cabrera_hist_tb;
     end_exposure();
     apb_read(STATUS, status);
     if ((status & (EXPOSING | BUSY)) != BUSY) error($sformatf("STATUS 0x%08h right after the exposure", status));
-    wait_frame("top_review");
-    compare_frame(PIXELS, "top_review");
+    wait_status(READY, READY, "top_review readout");
     check_top_counts("top_review");
+
+    // next exposure during the filtering, ended while the filter still runs
+    overlap_events();
+    start_exposure();
+    stream_events();
+    apb_write(CTRL, 32'h0);
+    apb_read(STATUS, status);
+    if ((status & (EXPOSING | BUSY | READY)) != BUSY)
+      error($sformatf("STATUS 0x%08h after an exposure that overlaps the filtering", status));
+
+    waited = 0;
+    while (!(in_frame && line_index == image_size - 1 && line_length >= overlap_cut_column) && waited < 2000000) begin
+      @(posedge clk_pix);
+      waited++;
+    end
+    if (waited >= 2000000) error("top_review never reached its last row");
+    previous_count = frames_cut;
+    rows           = lines_started;
+    pulse_resets(1'b0, 1'b0, 1'b1);
+    if (frames_cut != previous_count + 1) error("rst_pix_n in the last row did not cut top_review");
+    compare_frame(cut_pixels, "top_review up to the cut in its last row");
+    if (cut_pixels == PIXELS) error("top_review was sent whole although the cut fell in its last row");
+    wait_status(BUSY, 0, "clear after the cut of both frames");
+    apb_expect(STATUS, READY | ABANDONED, "STATUS after the cut of both frames");
     apb_expect(EPS, 32'h1, "EPS written 0");
-    apb_expect(FRAMES, 32'h1, "FRAMES after a frame");
-    apb_expect(STATUS, READY, "STATUS after a frame");
+    apb_expect(FRAMES, 32'h1, "FRAMES after a frame cut once handed to the pixel FIFO");
+    if (lines_started != rows) error("the overlapping exposure's frame reached the pixel port");
+    $display("rst_pix_n in top_review's last row: %0d of %0d pixels sent, the next frame abandoned", cut_pixels,
+             PIXELS);
+    apb_write(STATUS, ABANDONED);
+    apb_expect(STATUS, READY, "STATUS after clearing abandoned");
+
+    // The abandoned frame's counts must be gone from the banks
+    expect_zero_frame();
+    apb_write(CTRL, 32'h1);
+    wait_status(EXPOSING, EXPOSING, "empty exposure");
+    apb_write(CTRL, 32'h0);
+    waited = 0;
+    while (!(line_index == 8 && in_frame) && waited < 300000) begin
+      @(posedge clk_pix);
+      waited++;
+    end
+    if (waited >= 300000) error("empty frame after the cut never reached row 8");
+    compare_frame(8 * image_size, "rows 0 to 7 of the empty exposure after the abandoned frame");
+    pulse_resets(1'b0, 1'b0, 1'b1);
+    wait_status(BUSY | ABANDONED, ABANDONED, "clear after the cut of the empty frame");
+    apb_write(STATUS, ABANDONED);
+    apb_expect(FRAMES, 32'h1, "FRAMES after the cut of the empty frame");
   endtask
 
   task automatic run_apb();
@@ -1864,6 +1924,109 @@ module cabrera_hist_tb;
     run_frame_case("top_frame");
   endtask
 
+  // ---- Pixel reset at the readout start -------------------------------------------
+
+  // The write of CTRL = 0 is taken at a clk_apb edge, and its request toggle
+  // is sampled at the next clk_core edge, counted here as edge 1. With every
+  // unit idle the readout starts at edge 12, after the synchronizer, the CTRL
+  // register, the step into the quiesce and its seven cycles. Each reset falls
+  // a set number of edges after edge 1, so it keeps its distance from the
+  // start. A reset that falls at least START_CUT_NS before the start must
+  // leave the frame waiting, and one that falls after the start must cut it.
+  localparam int  START_EDGE   = 12;
+  localparam real START_CUT_NS = 64.0;
+
+  int start_sweep_first = 1;
+  int start_sweep_last  = START_EDGE + 2;
+
+  // An empty exposure whose readout start meets rst_pix_n. The frame is either
+  // abandoned before it sends anything, or it waits for the pixel side and is
+  // then read out, and the first of those frames is followed to its first row.
+  task automatic pix_reset_at_start(input int edges, input bit watch_row, output bit abandoned);
+    logic [31:0] status;
+    logic [31:0] frames;
+    int          rows;
+    int          waited;
+    string       what;
+    what = $sformatf("rst_pix_n at clk_core edge %0d after CTRL = 0", edges);
+    apb_read(FRAMES, frames);
+    apb_write(CTRL, 32'h1);
+    wait_status(EXPOSING, EXPOSING, "empty exposure");
+    @(posedge clk_apb);
+    #(DRIVE_NS);
+    rows = lines_started;
+    fork
+      apb_write(CTRL, 32'h0);
+      begin
+        @(posedge clk_apb);
+        core_step(edges);
+        pulse_resets(1'b0, 1'b0, 1'b1);
+      end
+    join
+    apb_read(STATUS, status);
+    abandoned = status[3];
+
+    if (abandoned) begin
+      wait_status(BUSY, 0, {what, ": clear"});
+      apb_expect(STATUS, READY | ABANDONED, {what, ": STATUS after the clear"});
+    end
+    else begin
+      if ((status & (BUSY | READY)) != BUSY)
+        error($sformatf("%s: STATUS 0x%08h, frame neither waiting nor cut", what, status));
+      if (watch_row) begin
+        waited = 0;
+        while (!(in_frame && line_index == 1) && waited < 100000) begin
+          @(posedge clk_pix);
+          waited++;
+        end
+        if (waited >= 100000) error({what, ": the waiting frame never reached the pixel port"});
+        if (lines_started != rows + 1)
+          error($sformatf("%s: %0d rows began before row 1 of the waiting frame", what, lines_started - rows));
+        compare_frame(image_size, {what, ": row 0 of the waiting frame"});
+        apb_expect(STATUS, BUSY, {what, ": STATUS in row 1 of the waiting frame"});
+      end
+      else core_step(100);
+      pulse_resets(1'b0, 1'b0, 1'b1);
+      wait_status(BUSY | ABANDONED, ABANDONED, {what, ": clear after the waiting frame is cut"});
+    end
+
+    if (!(watch_row && !abandoned) && lines_started != rows)
+      error($sformatf("%s: %0d rows at the pixel port", what, lines_started - rows));
+    apb_expect(FRAMES, frames, {what, ": FRAMES"});
+    apb_write(STATUS, ABANDONED);
+    apb_expect(STATUS, READY, {what, ": STATUS after clearing abandoned"});
+  endtask
+
+  // Late points come first, so the first frame that waits is the one whose
+  // reset fell closest to the start. Every later point must wait too.
+  task automatic sweep_readout_start();
+    bit  abandoned;
+    bit  waiting_seen;
+    int  boundary;
+    real lead_ns;
+    expect_zero_frame();
+    waiting_seen = 1'b0;
+    boundary     = start_sweep_first - 1;
+    for (int edges = start_sweep_last; edges >= start_sweep_first; edges--) begin
+      lead_ns = real'(START_EDGE - edges) * period_ns - DRIVE_NS;
+      pix_reset_at_start(edges, !waiting_seen, abandoned);
+      if (abandoned) $display("rst_pix_n %0.1f ns before the readout start: frame abandoned", lead_ns);
+      else $display("rst_pix_n %0.1f ns before the readout start: frame waits and is read out", lead_ns);
+      if (abandoned && lead_ns >= START_CUT_NS)
+        error($sformatf("rst_pix_n %0.1f ns before the readout start abandoned the frame", lead_ns));
+      if (!abandoned && lead_ns < 0.0)
+        error($sformatf("rst_pix_n %0.1f ns after the readout start let the frame wait", -lead_ns));
+      if (abandoned && waiting_seen)
+        error($sformatf("rst_pix_n at clk_core edge %0d abandoned the frame, a later one let it wait", edges));
+      if (!abandoned && !waiting_seen) boundary = edges;
+      if (!abandoned) waiting_seen = 1'b1;
+    end
+    if (boundary < start_sweep_first || boundary >= start_sweep_last)
+      error($sformatf("the sweep from edge %0d to %0d did not straddle the readout start", start_sweep_first,
+                      start_sweep_last));
+    $display("latest rst_pix_n that let the frame wait: clk_core edge %0d after CTRL = 0", boundary);
+  endtask
+
   // R2 and R10 share one exposure. Zones 9 to 16 of every quadrant get offset
   // 10 and events at times 0 to 9, which borrow. At bin_shift 7 an event that
   // ignored the borrow would land in bin 31. Then the exposure ends inside a
@@ -1938,6 +2101,9 @@ module cabrera_hist_tb;
     wait_status(BUSY | ABANDONED, ABANDONED, "clear after the cut");
     apb_write(STATUS, ABANDONED);
     apb_expect(STATUS, READY, "STATUS after clearing abandoned");
+
+    // rst_pix_n swept across the readout start of an empty frame
+    sweep_readout_start();
 
     // R2 and R10 on the probe, word by word
     probe_reset();
