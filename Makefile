@@ -9,10 +9,17 @@ SHELL          := /usr/bin/env bash
 
 PROJECT        := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 BUILD          ?= $(PROJECT)/build
-THREADS        ?= 6
+
+# Thread counts are pinned, so that each stage repeats its run exactly
+QUAD_THREADS   := 6
+TOP_THREADS    := 8
+THREADS        := $(QUAD_THREADS)
 
 QUAD           := $(BUILD)/hist_quad
 TOP            := $(BUILD)/cabrera_hist
+
+$(QUAD)/%: private THREADS := $(QUAD_THREADS)
+$(TOP)/%:  private THREADS := $(TOP_THREADS)
 
 # ---- Kit --------------------------------------------------------------------
 
@@ -51,8 +58,14 @@ TOP_COMMON     := flow/libraries.tcl $(TOP_SDC)
 
 # ---- Tools ------------------------------------------------------------------
 
+# Each stage depends on a stamp of its inputs' content (scripts, constraints,
+# RTL and the databases that it reads), so that a checkout laid anew over a
+# kept build reruns only what changed
+STAMP          := python3 $(PROJECT)/scripts/content_stamp.py
+.PHONY: FORCE
+
 TIME           := env time -f 'Elapsed %e s, peak memory %M kB'
-OPENROAD       := $(TIME) openroad -no_init -exit -threads $(THREADS)
+OPENROAD        = $(TIME) env THREADS=$(THREADS) openroad -no_init -exit -threads $(THREADS)
 
 define synthesize
 	rm -rf $(BUILD)/$(1)/1_* $(BUILD)/$(1)/objects $(BUILD)/$(1)/logs/1_*
@@ -116,35 +129,57 @@ hist_quad_LIBS_SLOW := $(CELL_SLOW) $(SRAM_SLOW)
 hist_quad_LIBS_TYP  := $(CELL_TYP) $(SRAM_TYP)
 hist_quad_LIBS_FAST := $(CELL_FAST) $(SRAM_FAST)
 
-$(QUAD)/1_2_yosys.v: $(LIB_RTL) $(QUAD_RTL) $(QUAD_SDC) flow/common.mk flow/hist_quad/config.mk \
-                     flow/cell_count.tcl
+$(QUAD)/stamps/synth: $(LIB_RTL) $(QUAD_RTL) $(QUAD_SDC) flow/common.mk flow/hist_quad/config.mk flow/cell_count.tcl FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(QUAD)/1_2_yosys.v: $(QUAD)/stamps/synth
 	$(call synthesize,hist_quad,$(QUAD_SDC))
 
-$(QUAD)/2_floorplan.odb: $(QUAD)/1_2_yosys.v flow/hist_quad/floorplan.tcl flow/check_macros.tcl $(QUAD_COMMON)
+$(QUAD)/stamps/floorplan: $(QUAD)/1_2_yosys.v flow/hist_quad/floorplan.tcl flow/check_macros.tcl $(QUAD_COMMON) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(QUAD)/2_floorplan.odb: $(QUAD)/stamps/floorplan
 	$(call stage,hist_quad,floorplan,$(QUAD_SDC))
 
-$(QUAD)/3_scan.odb: $(QUAD)/2_floorplan.odb flow/hist_quad/scan.tcl $(QUAD_COMMON)
+$(QUAD)/stamps/scan: $(QUAD)/2_floorplan.odb flow/hist_quad/scan.tcl $(QUAD_COMMON) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(QUAD)/3_scan.odb: $(QUAD)/stamps/scan
 	$(call stage,hist_quad,scan,$(QUAD_SDC))
 
-$(QUAD)/4_pdn.odb: $(QUAD)/3_scan.odb flow/hist_quad/pdn.tcl $(QUAD_COMMON)
+$(QUAD)/stamps/pdn: $(QUAD)/3_scan.odb flow/hist_quad/pdn.tcl $(QUAD_COMMON) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(QUAD)/4_pdn.odb: $(QUAD)/stamps/pdn
 	$(call stage,hist_quad,pdn,$(QUAD_SDC))
 
-$(QUAD)/5_place.odb: $(QUAD)/4_pdn.odb flow/hist_quad/place.tcl flow/buffer_chains.tcl flow/report_placed.tcl $(QUAD_COMMON)
+$(QUAD)/stamps/place: $(QUAD)/4_pdn.odb flow/hist_quad/place.tcl flow/buffer_chains.tcl flow/report_placed.tcl $(QUAD_COMMON) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(QUAD)/5_place.odb: $(QUAD)/stamps/place
 	$(call stage,hist_quad,place,$(QUAD_SDC))
 
-$(QUAD)/5_1_scan.odb $(QUAD)/5_1_scan.v $(QUAD)/scan_chains.txt &: $(QUAD)/5_place.odb flow/scan_stitch.tcl $(QUAD_COMMON)
+$(QUAD)/stamps/stitch: $(QUAD)/5_place.odb flow/scan_stitch.tcl $(QUAD_COMMON) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(QUAD)/5_1_scan.odb $(QUAD)/5_1_scan.v $(QUAD)/scan_chains.txt &: $(QUAD)/stamps/stitch
 	$(call stitch,hist_quad,clk_core 0 3,,$(QUAD_SDC))
 
 # Register tree first, then the bank macros' own branch 1.0 ns ahead of it
-$(QUAD)/6_cts.odb $(QUAD)/6_cts_pre_hold.odb &: $(QUAD)/5_1_scan.odb flow/hist_quad/cts.tcl flow/buffer_chains.tcl $(QUAD_COMMON)
+$(QUAD)/stamps/cts: $(QUAD)/5_1_scan.odb flow/hist_quad/cts.tcl flow/buffer_chains.tcl $(QUAD_COMMON) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(QUAD)/6_cts.odb $(QUAD)/6_cts_pre_hold.odb &: $(QUAD)/stamps/cts
 	@mkdir -p $(QUAD)/logs
 	cd $(QUAD) && IN_DB=$(QUAD)/5_1_scan.odb OUT_DB=$(QUAD)/6_cts.odb PRE_HOLD_DB=$(QUAD)/6_cts_pre_hold.odb \
 	  SDC_FILE=$(QUAD_SDC) LIBS_SLOW="$(hist_quad_LIBS_SLOW)" LIBS_FAST="$(hist_quad_LIBS_FAST)" \
 	  $(OPENROAD) $(FLOW_DIR)/hist_quad/cts.tcl 2>&1 | tee $(QUAD)/logs/cts.log
 
 # Global and detailed routing with antenna repair, fill and extraction
-$(QUAD)/7_1_grt.odb $(QUAD)/6_final.odb $(QUAD)/6_final.def $(QUAD)/6_final.spef &: \
-                     $(QUAD)/6_cts.odb flow/hist_quad/route.tcl flow/buffer_chains.tcl $(QUAD_COMMON)
+$(QUAD)/stamps/route: $(QUAD)/6_cts.odb flow/hist_quad/route.tcl flow/buffer_chains.tcl $(QUAD_COMMON) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(QUAD)/7_1_grt.odb $(QUAD)/6_final.odb $(QUAD)/6_final.def $(QUAD)/6_final.spef &: $(QUAD)/stamps/route
 	@mkdir -p $(QUAD)/logs $(QUAD)/reports
 	cd $(QUAD) && LEVEL_DIR=$(QUAD) SDC_FILE=$(QUAD_SDC) \
 	  LIBS_SLOW="$(hist_quad_LIBS_SLOW)" LIBS_FAST="$(hist_quad_LIBS_FAST)" \
@@ -164,14 +199,22 @@ define quad_final
 	  $(OPENROAD) $(FLOW_DIR)/hist_quad/final.tcl 2>&1 | tee $(QUAD)/logs/final_$(1).log
 endef
 
-$(QUAD)/6_final.gds $(QUAD)/6_final.v $(QUAD)/hist_quad.lef $(QUAD)/hist_quad_slow.lib &: \
-                     $(QUAD)/6_final.odb flow/hist_quad/final.tcl $(QUAD_SDC)
+$(QUAD)/stamps/final_slow: $(QUAD)/6_final.odb flow/hist_quad/final.tcl $(QUAD_SDC) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(QUAD)/6_final.gds $(QUAD)/6_final.v $(QUAD)/hist_quad.lef $(QUAD)/hist_quad_slow.lib &: $(QUAD)/stamps/final_slow
 	$(call quad_final,slow)
 
-$(QUAD)/hist_quad_typ.lib: $(QUAD)/6_final.odb flow/hist_quad/final.tcl $(QUAD_SDC)
+$(QUAD)/stamps/final_typ: $(QUAD)/6_final.odb flow/hist_quad/final.tcl $(QUAD_SDC) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(QUAD)/hist_quad_typ.lib: $(QUAD)/stamps/final_typ
 	$(call quad_final,typ)
 
-$(QUAD)/hist_quad_fast.lib: $(QUAD)/6_final.odb flow/hist_quad/final.tcl $(QUAD_SDC)
+$(QUAD)/stamps/final_fast: $(QUAD)/6_final.odb flow/hist_quad/final.tcl $(QUAD_SDC) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(QUAD)/hist_quad_fast.lib: $(QUAD)/stamps/final_fast
 	$(call quad_final,fast)
 
 # ---- Top --------------------------------------------------------------------
@@ -184,38 +227,58 @@ cabrera_hist_LIBS_TYP  := $(CELL_TYP) $(SRAM_TYP) $(QUAD)/hist_quad_typ.lib
 cabrera_hist_LIBS_FAST := $(CELL_FAST) $(SRAM_FAST) $(QUAD)/hist_quad_fast.lib
 
 # Synthesis sees the partition as a black box, so it needs no views of it
-$(TOP)/1_2_yosys.v: $(LIB_RTL) $(QUAD_RTL) $(TOP_RTL) $(TOP_SDC) flow/common.mk flow/cabrera_hist/config.mk \
-                    flow/cabrera_hist/canonicalize.tcl flow/cell_count.tcl
+$(TOP)/stamps/synth: $(LIB_RTL) $(QUAD_RTL) $(TOP_RTL) $(TOP_SDC) flow/common.mk flow/cabrera_hist/config.mk flow/cabrera_hist/canonicalize.tcl flow/cell_count.tcl FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(TOP)/1_2_yosys.v: $(TOP)/stamps/synth
 	$(call synthesize,cabrera_hist,$(TOP_SDC))
 
-$(TOP)/2_floorplan.odb: $(TOP)/1_2_yosys.v $(QUAD)/hist_quad.lef $(QUAD)/hist_quad_slow.lib $(QUAD)/hist_quad_fast.lib \
-                        flow/cabrera_hist/floorplan.tcl flow/check_macros.tcl $(TOP_COMMON)
+$(TOP)/stamps/floorplan: $(TOP)/1_2_yosys.v $(QUAD)/hist_quad.lef $(QUAD)/hist_quad_slow.lib $(QUAD)/hist_quad_fast.lib flow/cabrera_hist/floorplan.tcl flow/check_macros.tcl $(TOP_COMMON) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(TOP)/2_floorplan.odb: $(TOP)/stamps/floorplan
 	$(call stage,cabrera_hist,floorplan,$(TOP_SDC))
 
-$(TOP)/3_scan.odb: $(TOP)/2_floorplan.odb flow/cabrera_hist/scan.tcl $(TOP_COMMON)
+$(TOP)/stamps/scan: $(TOP)/2_floorplan.odb flow/cabrera_hist/scan.tcl $(TOP_COMMON) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(TOP)/3_scan.odb: $(TOP)/stamps/scan
 	$(call stage,cabrera_hist,scan,$(TOP_SDC))
 
-$(TOP)/4_pdn.odb: $(TOP)/3_scan.odb flow/cabrera_hist/pdn.tcl $(TOP_COMMON)
+$(TOP)/stamps/pdn: $(TOP)/3_scan.odb flow/cabrera_hist/pdn.tcl $(TOP_COMMON) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(TOP)/4_pdn.odb: $(TOP)/stamps/pdn
 	$(call stage,cabrera_hist,pdn,$(TOP_SDC))
 
-$(TOP)/5_place.odb: $(TOP)/4_pdn.odb flow/cabrera_hist/place.tcl flow/buffer_chains.tcl flow/report_placed.tcl $(TOP_COMMON)
+$(TOP)/stamps/place: $(TOP)/4_pdn.odb flow/cabrera_hist/place.tcl flow/buffer_chains.tcl flow/report_placed.tcl $(TOP_COMMON) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(TOP)/5_place.odb: $(TOP)/stamps/place
 	$(call stage,cabrera_hist,place,$(TOP_SDC))
 
-$(TOP)/5_1_scan.odb $(TOP)/5_1_scan.v $(TOP)/scan_chains.txt &: $(TOP)/5_place.odb $(QUAD)/scan_chains.txt flow/scan_stitch.tcl $(TOP_COMMON)
+$(TOP)/stamps/stitch: $(TOP)/5_place.odb $(QUAD)/scan_chains.txt flow/scan_stitch.tcl $(TOP_COMMON) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(TOP)/5_1_scan.odb $(TOP)/5_1_scan.v $(TOP)/scan_chains.txt &: $(TOP)/stamps/stitch
 	$(call stitch,cabrera_hist,clk_core 16 21 clk_apb 22 22 clk_pix 23 23,hist_quad $(QUAD)/scan_chains.txt,$(TOP_SDC))
 
 # Register trees first, then the partitions' H branch from the port, and the
 # line buffers 1.0 ns ahead of the top's registers
-$(TOP)/6_cts.odb $(TOP)/6_cts_pre_hold.odb &: $(TOP)/5_1_scan.odb flow/cabrera_hist/cts.tcl flow/clock_branch.tcl \
-                    flow/buffer_chains.tcl $(TOP_COMMON)
+$(TOP)/stamps/cts: $(TOP)/5_1_scan.odb flow/cabrera_hist/cts.tcl flow/clock_branch.tcl flow/buffer_chains.tcl $(TOP_COMMON) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(TOP)/6_cts.odb $(TOP)/6_cts_pre_hold.odb &: $(TOP)/stamps/cts
 	@mkdir -p $(TOP)/logs
 	cd $(TOP) && IN_DB=$(TOP)/5_1_scan.odb OUT_DB=$(TOP)/6_cts.odb PRE_HOLD_DB=$(TOP)/6_cts_pre_hold.odb \
 	  SDC_FILE=$(TOP_SDC) LIBS_SLOW="$(cabrera_hist_LIBS_SLOW)" LIBS_FAST="$(cabrera_hist_LIBS_FAST)" \
 	  $(OPENROAD) $(FLOW_DIR)/cabrera_hist/cts.tcl 2>&1 | tee $(TOP)/logs/cts.log
 
 # Global and detailed routing with port buffers, edge diodes, fill and extraction
-$(TOP)/7_1_grt.odb $(TOP)/6_route.odb $(TOP)/6_route.def $(TOP)/6_route.spef &: \
-                    $(TOP)/6_cts.odb flow/cabrera_hist/route.tcl flow/buffer_chains.tcl $(TOP_COMMON)
+$(TOP)/stamps/route: $(TOP)/6_cts.odb flow/cabrera_hist/route.tcl flow/buffer_chains.tcl $(TOP_COMMON) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(TOP)/7_1_grt.odb $(TOP)/6_route.odb $(TOP)/6_route.def $(TOP)/6_route.spef &: $(TOP)/stamps/route
 	@mkdir -p $(TOP)/logs $(TOP)/reports
 	cd $(TOP) && LEVEL_DIR=$(TOP) SDC_FILE=$(TOP_SDC) \
 	  LIBS_SLOW="$(cabrera_hist_LIBS_SLOW)" LIBS_FAST="$(cabrera_hist_LIBS_FAST)" \
@@ -223,24 +286,46 @@ $(TOP)/7_1_grt.odb $(TOP)/6_route.odb $(TOP)/6_route.def $(TOP)/6_route.spef &: 
 	  OUT_DEF=$(TOP)/6_route.def OUT_SPEF=$(TOP)/6_route.spef \
 	  $(OPENROAD) $(FLOW_DIR)/cabrera_hist/route.tcl 2>&1 | tee $(TOP)/logs/route.log
 
-# Sign-off's own extraction of the routed database, at each corner
-ECO_SPEF       := $(TOP)/eco_extraction/parasitics
-$(ECO_SPEF)/slow_1p08V_125C.spef $(ECO_SPEF)/fast_1p32V_m40C.spef &: $(TOP)/6_route.odb $(TOP)/6_route.def
-	signoff run signoff/cabrera_hist.toml -D stage=6_route --only parasitics --out $(TOP)/eco_extraction
+# Two rounds of clock trim and repair on the routed database, each against
+# sign-off's own extraction of the round before it at each corner. The
+# first round's reroute moves its own nets, which the second then sees.
+LINE_BUFFER_PLAN := -2.0
 
-# One repair round on the routed database against that extraction
-$(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.spef &: $(TOP)/6_route.odb \
-                    $(ECO_SPEF)/slow_1p08V_125C.spef $(ECO_SPEF)/fast_1p32V_m40C.spef \
-                    flow/cabrera_hist/eco.tcl flow/buffer_chains.tcl $(TOP_COMMON)
-	cd $(TOP) && LEVEL_DIR=$(TOP) SDC_FILE=$(TOP_SDC) \
+define eco_extraction
+$(TOP)/stamps/$(1)_extraction: $(TOP)/$(1).odb $(TOP)/$(1).def signoff/cabrera_hist.toml FORCE
+	@$$(STAMP) $$@ $$(filter-out FORCE,$$^)
+
+$(TOP)/$(1)_extraction/parasitics/slow_1p08V_125C.spef $(TOP)/$(1)_extraction/parasitics/fast_1p32V_m40C.spef &: \
+                    $(TOP)/stamps/$(1)_extraction
+	signoff run signoff/cabrera_hist.toml -D stage=$(1) --only parasitics --out $(TOP)/$(1)_extraction
+endef
+
+define eco_round
+$(TOP)/stamps/$(3): $(TOP)/$(2).odb $(TOP)/$(2)_extraction/parasitics/slow_1p08V_125C.spef \
+                    $(TOP)/$(2)_extraction/parasitics/fast_1p32V_m40C.spef flow/cabrera_hist/eco.tcl \
+                    flow/clock_trim.tcl flow/clock_branch.tcl flow/buffer_chains.tcl $(TOP_COMMON) FORCE
+	@$$(STAMP) $$@ $$(filter-out FORCE,$$^)
+
+$(TOP)/$(3).odb $(TOP)/$(3).def $(TOP)/$(3).spef &: $(TOP)/stamps/$(3)
+	cd $(TOP) && LEVEL_DIR=$(TOP) SDC_FILE=$(TOP_SDC) ECO_ROUND=$(1) SETUP_MARGIN=$(4) \
+	  LINE_BUFFER_PLAN=$(LINE_BUFFER_PLAN) \
 	  LIBS_SLOW="$(cabrera_hist_LIBS_SLOW)" LIBS_FAST="$(cabrera_hist_LIBS_FAST)" \
-	  IN_DB=$(TOP)/6_route.odb IN_SPEF_SLOW=$(ECO_SPEF)/slow_1p08V_125C.spef \
-	  IN_SPEF_FAST=$(ECO_SPEF)/fast_1p32V_m40C.spef OUT_DB=$(TOP)/6_final.odb \
-	  OUT_DEF=$(TOP)/6_final.def OUT_SPEF=$(TOP)/6_final.spef \
-	  $(OPENROAD) $(FLOW_DIR)/cabrera_hist/eco.tcl 2>&1 | tee $(TOP)/logs/eco.log
+	  IN_DB=$(TOP)/$(2).odb IN_SPEF_SLOW=$(TOP)/$(2)_extraction/parasitics/slow_1p08V_125C.spef \
+	  IN_SPEF_FAST=$(TOP)/$(2)_extraction/parasitics/fast_1p32V_m40C.spef OUT_DB=$(TOP)/$(3).odb \
+	  OUT_DEF=$(TOP)/$(3).def OUT_SPEF=$(TOP)/$(3).spef \
+	  $$(OPENROAD) $(FLOW_DIR)/cabrera_hist/eco.tcl 2>&1 | tee $(TOP)/logs/eco$(1).log
+endef
+
+$(eval $(call eco_extraction,6_route))
+$(eval $(call eco_round,1,6_route,6_eco,0.2))
+$(eval $(call eco_extraction,6_eco))
+$(eval $(call eco_round,2,6_eco,6_final,0.1))
 
 # The GDS takes the partition's own GDS in place of its abstract
-$(TOP)/6_final.gds $(TOP)/6_final.v &: $(TOP)/6_final.odb $(TOP)/6_final.def $(QUAD)/6_final.gds flow/cabrera_hist/final.tcl
+$(TOP)/stamps/final: $(TOP)/6_final.odb $(TOP)/6_final.def $(QUAD)/6_final.gds flow/cabrera_hist/final.tcl FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(TOP)/6_final.gds $(TOP)/6_final.v &: $(TOP)/stamps/final
 	@mkdir -p $(TOP)/logs
 	cd $(TOP) && LEVEL_DIR=$(TOP) MACRO_LEFS="$(cabrera_hist_LEFS)" QUAD_GDS=$(QUAD)/6_final.gds \
 	  IN_DB=$(TOP)/6_final.odb IN_DEF=$(TOP)/6_final.def \
@@ -325,6 +410,115 @@ flat-timing: $(QUAD)/6_final.v $(TOP)/6_final.v
 	-$(call flat_timing,fast,shift,FAST_SPEF)
 	for run in slow_func fast_func slow_shift fast_shift; do grep -q '^FLAT PASS' $(FLAT)/$$run.txt || exit 1; done
 
+# ---- Hand-off views ---------------------------------------------------------
+
+.PHONY: views
+
+VIEWS          := $(BUILD)/views
+
+# Sign-off's extractions are made by a level's whole sign-off run, never here,
+# because any run of the command empties its folder first
+$(SIGNOFF_DIR)/%.spef:
+	@echo "$@ is missing: run signoff run signoff/$(firstword $(subst /, ,$*)).toml first"; exit 1
+
+# A view made from another database's extraction would pass unnoticed, so the
+# database that the sign-off run recorded must be the one in the build
+define signed_off
+	@test "$$(sha256sum < $(BUILD)/$(1)/6_final.odb | cut -c1-64)" = \
+	  "$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["inputs"].get(sys.argv[2], ""))' \
+	      $(SIGNOFF_DIR)/$(1)/report.json build/$(1)/6_final.odb)" || \
+	  { echo "$(1): $(SIGNOFF_DIR)/$(1) was made from another 6_final.odb"; exit 1; }
+endef
+
+# One corner a session, as for the partition's views. The slow session also
+# writes the abstract.
+define top_views
+	$(call signed_off,cabrera_hist)
+	@mkdir -p $(TOP)/logs
+	cd $(TOP) && LEVEL_DIR=$(TOP) SDC_FILE=$(TOP_SDC) CORNER=$(1) \
+	  LIBS_SLOW="$(cabrera_hist_LIBS_SLOW)" LIBS_TYP="$(cabrera_hist_LIBS_TYP)" LIBS_FAST="$(cabrera_hist_LIBS_FAST)" \
+	  IN_DB=$(TOP)/6_final.odb IN_SPEF=$(SIGNOFF_DIR)/cabrera_hist/parasitics/$(2).spef \
+	  OUT_LIB=$(TOP)/cabrera_hist_$(1).lib OUT_LEF=$(TOP)/cabrera_hist.lef \
+	  $(OPENROAD) $(FLOW_DIR)/cabrera_hist/views.tcl 2>&1 | tee $(TOP)/logs/views_$(1).log
+endef
+
+$(TOP)/stamps/views_slow: $(TOP)/6_final.odb $(SIGNOFF_DIR)/cabrera_hist/parasitics/slow_1p08V_125C.spef \
+                          $(QUAD)/hist_quad_slow.lib flow/cabrera_hist/views.tcl $(TOP_SDC) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(TOP)/cabrera_hist_slow.lib $(TOP)/cabrera_hist.lef &: $(TOP)/stamps/views_slow
+	$(call top_views,slow,slow_1p08V_125C)
+
+$(TOP)/stamps/views_typ: $(TOP)/6_final.odb $(SIGNOFF_DIR)/cabrera_hist/parasitics/typ_1p20V_25C.spef \
+                         $(QUAD)/hist_quad_typ.lib flow/cabrera_hist/views.tcl $(TOP_SDC) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(TOP)/cabrera_hist_typ.lib: $(TOP)/stamps/views_typ
+	$(call top_views,typ,typ_1p20V_25C)
+
+$(TOP)/stamps/views_fast: $(TOP)/6_final.odb $(SIGNOFF_DIR)/cabrera_hist/parasitics/fast_1p32V_m40C.spef \
+                          $(QUAD)/hist_quad_fast.lib flow/cabrera_hist/views.tcl $(TOP_SDC) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(TOP)/cabrera_hist_fast.lib: $(TOP)/stamps/views_fast
+	$(call top_views,fast,fast_1p32V_m40C)
+
+# GDS, netlist, abstract, Liberty at three corners, sign-off's extraction at
+# the slow and fast corners, and both modes' constraints of one level
+define level_views
+	cp $(BUILD)/$(1)/6_final.gds $(VIEWS)/$(1).gds
+	cp $(BUILD)/$(1)/6_final.v $(VIEWS)/$(1).v
+	cp $(BUILD)/$(1)/$(1).lef $(VIEWS)/$(1).lef
+	cp $(BUILD)/$(1)/$(1)_slow.lib $(BUILD)/$(1)/$(1)_typ.lib $(BUILD)/$(1)/$(1)_fast.lib $(VIEWS)/
+	cp $(SIGNOFF_DIR)/$(1)/parasitics/slow_1p08V_125C.spef $(VIEWS)/$(1)_slow_1p08V_125C.spef
+	cp $(SIGNOFF_DIR)/$(1)/parasitics/fast_1p32V_m40C.spef $(VIEWS)/$(1)_fast_1p32V_m40C.spef
+	cp $(PROJECT)/flow/sdc/$(1)_func.sdc $(PROJECT)/flow/sdc/$(1)_shift.sdc $(VIEWS)/
+endef
+
+QUAD_VIEWS     := $(QUAD)/6_final.gds $(QUAD)/6_final.v $(QUAD)/hist_quad.lef \
+                  $(QUAD)/hist_quad_slow.lib $(QUAD)/hist_quad_typ.lib $(QUAD)/hist_quad_fast.lib \
+                  $(SIGNOFF_DIR)/hist_quad/parasitics/slow_1p08V_125C.spef \
+                  $(SIGNOFF_DIR)/hist_quad/parasitics/fast_1p32V_m40C.spef
+TOP_VIEWS      := $(TOP)/6_final.gds $(TOP)/6_final.v $(TOP)/cabrera_hist.lef \
+                  $(TOP)/cabrera_hist_slow.lib $(TOP)/cabrera_hist_typ.lib $(TOP)/cabrera_hist_fast.lib \
+                  $(SIGNOFF_DIR)/cabrera_hist/parasitics/slow_1p08V_125C.spef \
+                  $(SIGNOFF_DIR)/cabrera_hist/parasitics/fast_1p32V_m40C.spef
+
+views: $(QUAD_VIEWS) $(TOP_VIEWS) $(wildcard flow/sdc/*.sdc)
+	$(call signed_off,hist_quad)
+	$(call signed_off,cabrera_hist)
+	rm -rf $(VIEWS)
+	mkdir -p $(VIEWS)
+	$(call level_views,hist_quad)
+	$(call level_views,cabrera_hist)
+	cd $(VIEWS) && sha256sum * > SHA256SUMS
+
+# ---- Offset table -----------------------------------------------------------
+
+.PHONY: offset-table offset-table-broken
+
+# The hand-off table of scheduled offsets, from the functional flat timing of
+# both corners as make flat-timing last left it. RUN names that run, for
+# example make offset-table RUN=r14.
+offset-table: offset-table-broken
+	python3 scripts/offset_table.py --run "$(RUN)" \
+	  --slow $(FLAT)/slow_func.txt --fast $(FLAT)/fast_func.txt \
+	  --output doc/offset_table.rst
+
+# The line buffers' offset outside its window must fail, and nothing else
+offset-table-broken:
+	mkdir -p $(BUILD)/offset_table_outside
+	python3 scripts/offset_table.py --run offset_table_outside \
+	  --slow tests/cases/offset_table_outside/slow_func.txt \
+	  --fast tests/cases/offset_table_outside/fast_func.txt \
+	  --output $(BUILD)/offset_table_outside/offset_table.rst > $(BUILD)/offset_table_outside/result.txt; test $$? -eq 1
+	cat $(BUILD)/offset_table_outside/result.txt
+	grep -q '^MISS top line buffers: offset -1.753 to -1.745 ns at the slow corner' $(BUILD)/offset_table_outside/result.txt
+	test $$(grep -c '^MISS' $(BUILD)/offset_table_outside/result.txt) -eq 1
+	! grep -q '^ERROR' $(BUILD)/offset_table_outside/result.txt
+	grep -q '^OFFSET TABLE FAIL' $(BUILD)/offset_table_outside/result.txt
+	grep -q '^top line buffers .* no$$' $(BUILD)/offset_table_outside/offset_table.rst
+
 # Pictures of both routed levels, for doc/images
 .PHONY: pictures
 pictures: $(QUAD)/6_final.odb $(TOP)/6_final.odb
@@ -332,6 +526,16 @@ pictures: $(QUAD)/6_final.odb $(TOP)/6_final.odb
 	  openroad -no_init -exit $(FLOW_DIR)/routed_picture.tcl
 	IN_DB=$(TOP)/6_final.odb OUT_PNG=$(TOP)/reports/routed.png \
 	  openroad -no_init -exit $(FLOW_DIR)/routed_picture.tcl
+
+# ---- Whole sign-off ---------------------------------------------------------
+
+# Every level rebuilt to GDS, both whole sign-off runs, flat timing, the
+# clock schedule, scan and reset simulation and the hand-off views, with one
+# summary line a check in build/signoff_summary.txt. It takes hours and stays
+# out of CI. RUN names the run in the summary and the offset table.
+.PHONY: signoff
+signoff:
+	RUN="$(RUN)" scripts/full_signoff.sh
 
 # ---- Continuous integration -------------------------------------------------
 

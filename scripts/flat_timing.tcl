@@ -106,13 +106,17 @@ foreach partition $partitions {
 # outputs) has nothing to annotate. A net that a partition drives to its own
 # loads must be annotated by the partition's parasitics. A net that crosses
 # the partition's edge is stitched whole only once the top's are read too.
-proc in_partition {name} {
+proc level_of {name} {
   foreach partition $::partitions {
     if {[string match $partition/* $name]} {
-      return 1
+      return $partition
     }
   }
-  return 0
+  return top
+}
+
+proc in_partition {name} {
+  return [expr {[level_of $name] ne "top"}]
 }
 
 proc loaded {name} {
@@ -205,13 +209,7 @@ dict for {pin by_corner} [dict get $latencies $clock_name] {
   if {![llength $last_register] || $arrival > [lindex $last_register 0]} {
     set last_register [list $arrival $name]
   }
-  set level top
-  foreach partition $partitions {
-    if {[string match $partition/* $name]} {
-      set level $partition
-    }
-  }
-  dict lappend level_times $level $arrival
+  dict lappend level_times [level_of $name] $arrival
   set late [late_arrival [lindex [$pin vertices] 0]]
   if {$late ne ""} {
     set insertion [expr {max($insertion, $late)}]
@@ -240,12 +238,8 @@ set groups       {}
 set macro_clocks {}
 foreach macro $macros {
   set macro_name [get_full_name $macro]
-  set group      "top line buffers"
-  foreach partition $partitions {
-    if {[string match $partition/* $macro_name]} {
-      set group "$partition banks"
-    }
-  }
+  set level      [level_of $macro_name]
+  set group      [expr {$level eq "top" ? "top line buffers" : "$level banks"}]
   dict set macro_clocks $macro_name 0
   foreach pin [get_pins -of_objects $macro -filter "is_clock == 1"] {
     set vertex [lindex [$pin vertices] 0]
@@ -347,34 +341,54 @@ foreach {key pin} [array get ::clock_arrival::chosen] {
 
 # ---- Hold buffers -----------------------------------------------------------
 
+proc hold_line {label count hold_area cell_area {note ""}} {
+  if {$cell_area <= 0.0} {
+    fail "no standard-cell area found$label"
+    return
+  }
+  set share [expr {100.0 * $hold_area / $cell_area}]
+  puts [format "Hold buffers%s: %d, %.0f of %.0f um2 of standard cells, %.2f%% (limit %.1f%%)%s" \
+    $label $count $hold_area $cell_area $share $::hold_share_limit $note]
+  if {$share >= $::hold_share_limit} {
+    fail [format "hold buffers take %.2f%% of standard-cell area%s" $share $label]
+  }
+}
+
 # Hold repair names its buffers hold<N>, at both levels. Their share is of
 # the standard-cell area over the hierarchy, each partition counted as placed.
-set cell_area 0.0
-set hold_area 0.0
+set cell_area  0.0
+set hold_area  0.0
 set hold_count 0
+foreach level [concat top $partitions] {
+  set level_cells($level) 0.0
+  set level_holds($level) 0.0
+  set level_count($level) 0
+}
 foreach instance [get_cells -hierarchical *] {
   if {![$instance is_leaf] || [get_property $instance is_memory]} {
     continue
   }
-  set area [get_property [$instance liberty_cell] area]
+  set level [level_of [get_full_name $instance]]
+  set area  [get_property [$instance liberty_cell] area]
   set cell_area [expr {$cell_area + $area}]
+  set level_cells($level) [expr {$level_cells($level) + $area}]
   # The top's netlist is flat, with the hierarchy in its escaped names
   if {[regexp {^hold[0-9]+$} [lindex [split [get_name $instance] /] end]]} {
     set hold_area [expr {$hold_area + $area}]
+    set level_holds($level) [expr {$level_holds($level) + $area}]
     incr hold_count
+    incr level_count($level)
   }
 }
-if {$cell_area <= 0.0} {
-  fail "no standard-cell area found"
-} else {
-  set hold_share [expr {100.0 * $hold_area / $cell_area}]
-  puts ""
-  puts [format "Hold buffers: %d, %.0f of %.0f um2 of standard cells, %.2f%% (limit %.1f%%)" \
-    $hold_count $hold_area $cell_area $hold_share $hold_share_limit]
-  if {$hold_share >= $hold_share_limit} {
-    fail [format "hold buffers take %.2f%% of standard-cell area" $hold_share]
-  }
-}
+
+# Every partition instance is linked from the one netlist, so the first
+# instance gives the partition level's figure
+set partition [lindex $partitions 0]
+puts ""
+hold_line "" $hold_count $hold_area $cell_area
+hold_line " at top" $level_count(top) $level_holds(top) $level_cells(top)
+hold_line " in the partition" $level_count($partition) $level_holds($partition) $level_cells($partition) \
+  ", $partition for each of [llength $partitions] instances"
 
 # ---- Paths ------------------------------------------------------------------
 
