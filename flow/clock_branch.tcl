@@ -46,6 +46,23 @@ proc pin_arrival {name clock corner} {
   return [expr {[dict get $found $clock $corner] * 1e9}]
 }
 
+# The partition's view gives the latency from its clock pin to its latest
+# register as max_clock_tree_path
+proc view_latency {} {
+  foreach lib $::env(LIBS_SLOW) {
+    if {[string match *hist_quad_slow.lib $lib]} {
+      set file [open $lib]
+      set text [read $file]
+      close $file
+      if {[regexp {pin\("clk_core"\).*?timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} \
+             $text -> latency]} {
+        return $latency
+      }
+    }
+  }
+  error "no max_clock_tree_path for clk_core in the partition's slow view"
+}
+
 # Mean register arrival of a clock at one corner, in ns
 proc register_mean {clock corner} {
   lassign [::clock_arrival::measure $clock] name registers means

@@ -12,6 +12,12 @@ read_db  $::env(IN_DB)
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
+# The routed clock nets of the top ran 70% on Metal3 and 21% on Metal2
+# (r12), and the platform's clock estimate of 2.49 ohm/um made the far gate
+# groups up to 0.57 ns late at the tree, so the balance left them early
+# once routed. The tree is estimated with Metal3's own values.
+set_wire_rc -clock -layer Metal3
+
 set block [ord::get_db_block]
 set port  [$block findBTerm clk_core]
 set sram  RM_IHPSG13_2P_512x32_c2_bm_bist
@@ -219,23 +225,6 @@ detailed_placement
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-
-# The partition's view gives the latency from its clock pin to its latest
-# register as max_clock_tree_path
-proc view_latency {} {
-  foreach lib $::env(LIBS_SLOW) {
-    if {[string match *hist_quad_slow.lib $lib]} {
-      set file [open $lib]
-      set text [read $file]
-      close $file
-      if {[regexp {pin\("clk_core"\).*?timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} \
-             $text -> latency]} {
-        return $latency
-      }
-    }
-  }
-  error "no max_clock_tree_path for clk_core in the partition's slow view"
-}
 
 proc buffer_offset {} {
   set latest -1e9

@@ -1,10 +1,13 @@
 # -----------------------------------------------------------------------------
 # eco.tcl
-# Top repair round on the routed database
+# Top clock trim and repair round on the routed database
 # -----------------------------------------------------------------------------
 
 source $::env(FLOW_DIR)/libraries.tcl
 source $::env(FLOW_DIR)/buffer_chains.tcl
+source $::env(FLOW_DIR)/clock_branch.tcl
+source $::env(FLOW_DIR)/clock_trim.tcl
+source /opt/signoff/sdc.tcl
 
 read_db  $::env(IN_DB)
 set ::clock_tree_built 1
@@ -33,16 +36,37 @@ proc report_corners {stage} {
   report_checks -path_delay max -scenes slow -format end -group_path_count 20 > $::reports/${stage}_setup.rpt
   report_checks -path_delay min -format end -group_path_count 20 > $::reports/${stage}_hold.rpt
 }
-report_corners eco_before
+set round $::env(ECO_ROUND)
+report_corners eco${round}_before
 
-# ---- Repair -----------------------------------------------------------------
+# ---- Clock trim -------------------------------------------------------------
 
-# Every cell that the round does not add or resize keeps its place
+set_propagated_clock [all_clocks]
+
+# The top's register groups meet the partitions' mean register arrival, the
+# pin arrival plus the view's latency, and the line buffers their planned
+# offset from it
+set quad_sum   0.0
+set quad_count 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "hist_quad"} {
+    set quad_sum [expr {$quad_sum + [pin_arrival [$inst getName]/clk_core clk_core slow]}]
+    incr quad_count
+  }
+}
+set target [expr {$quad_sum / $quad_count + [view_latency]}]
+puts [format "Partition mean register arrival: %7.3f ns" $target]
+
+# Every cell that the round does not add or resize keeps its place, and the
+# nets of every removed clock buffer are routed again
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
+# The incremental router routes only the nets that change after it starts,
+# so it starts before the trim: trim buffers added ahead of it were left
+# without wires (r14)
 remove_fillers
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_global_routing_layer_adjustment Metal2 0.50
@@ -51,12 +75,21 @@ set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.10
 global_route -start_incremental
 
+trim_clock clk_core $target
+trim_line_buffers clk_core $target $::env(LINE_BUFFER_PLAN)
+
+# ---- Repair -----------------------------------------------------------------
+
+
 # The routing stage repaired hold at the fast corner on global-route wires.
 # Sign-off also holds the slow and typical corners, where the scan paths
 # between the filter's registers missed by up to 0.11 ns, and the SRAM
-# outputs' and long nets' loads went over their limits once extracted.
-repair_design
-repair_timing -setup -skip_last_gasp
+# outputs' and long nets' loads went over their limits once extracted. The
+# round's own reroute lengthens what it touches: without margins sign-off
+# read 0.28 ns more setup miss than the round (r12), and with 20% on slew
+# and load all slew misses went (r13).
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -skip_last_gasp -setup_margin $::env(SETUP_MARGIN)
 remove_buffer_chains
 repair_timing -hold -hold_margin 0.05
 
@@ -91,7 +124,7 @@ puts "ECO nets rerouted: $changed"
 
 # The round moves few nets, and the detailed router settles the little
 # overflow that an incremental route without rip-up rounds can leave
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco${round}_congestion.rpt
 
 # ---- Detailed route ---------------------------------------------------------
 
@@ -100,7 +133,7 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
-detailed_route -output_drc $reports/eco_drc.rpt -save_guide_updates -verbose 1
+detailed_route -output_drc $reports/eco${round}_drc.rpt -save_guide_updates -verbose 1
 
 set rounds 0
 while {[check_antennas] > 0 && [incr rounds] <= 3} {
@@ -109,9 +142,9 @@ while {[check_antennas] > 0 && [incr rounds] <= 3} {
   filler_placement $fill_cells
   global_connect
   check_placement -verbose
-  detailed_route -output_drc $reports/eco_drc.rpt -save_guide_updates -verbose 1
+  detailed_route -output_drc $reports/eco${round}_drc.rpt -save_guide_updates -verbose 1
 }
-check_antennas -report_file $reports/eco_antennas.rpt
+check_antennas -report_file $reports/eco${round}_antennas.rpt
 
 write_db  $::env(OUT_DB)
 write_def $::env(OUT_DEF)
@@ -123,4 +156,4 @@ extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(OUT_SPEF)
 read_spef  $::env(OUT_SPEF)
 
-report_corners eco
+report_corners eco$round

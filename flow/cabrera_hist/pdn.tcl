@@ -49,7 +49,10 @@ define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe  -grid core -layer Metal1    -width 0.44 -followpins
 add_pdn_stripe  -grid core -layer TopMetal1 -width $strap_width -pitch $strap_pitch \
   -spacing $strap_spacing -offset $strap_offset
-add_pdn_stripe  -grid core -layer TopMetal2 -width 2.20 -pitch 75.60 -offset 13.60
+# The TopMetal2 straps are the block's supply pins, and the chip joins them on
+# TopMetal2 itself, so they run out to the die's west and east edges
+add_pdn_stripe  -grid core -layer TopMetal2 -width 2.20 -pitch 75.60 -offset 13.60 \
+  -extend_to_boundary
 
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}

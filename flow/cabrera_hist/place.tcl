@@ -30,12 +30,142 @@ set corridor_x1 [[[$block findInst u_quad2] getBBox] xMin]
 set corridor_y1 [[[$block findInst u_quad1] getBBox] yMax]
 set corridor    [odb::dbBlockage_create $block $corridor_x0 0 $corridor_x1 $corridor_y1]
 
+# ---- Landing cells ----------------------------------------------------------
+
+# The first cell behind each partition's configuration return and behind
+# each line-buffer output stands beside its pin. The return stage's registers
+# then leave the partitions' edge at once, and every line-buffer output sees
+# one short net: the SRAM allows 64 fF there, and repair reads no limit from
+# the Liberty bus group, so it never splits a net with several loads. Such a
+# net gets a buffer at the pin. The cells are held while the rest is placed.
+set row_height [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+set site_width [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getWidth]]
+set landing    {}
+set occupied   {}
+
+# The loads of an output pin, or one buffer at the pin that drives them all
+proc landing_cell {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  set loads {}
+  foreach load [$net getITerms] {
+    if {[$load isInputSignal]} {
+      lappend loads $load
+    }
+  }
+  if {![llength $loads]} {
+    return ""
+  }
+  set first [lindex $loads 0]
+  if {[llength $loads] == 1 && [[[$first getInst] getMaster] isSequential]} {
+    return [$first getInst]
+  }
+  set pins {}
+  foreach load $loads {
+    lappend pins [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+  }
+  set name landing_[incr ::landing_count]_
+  set buffer [insert_buffer -load_pins $pins -buffer_cell sg13g2_buf_4 -buffer_name $name -net_name $name]
+  return [[ord::get_db_block] findInst [get_full_name $buffer]]
+}
+set ::landing_count 0
+
+# A cell goes on the row nearest the edge (direction 1 up, -1 down) that has
+# room for it within 60 um of the pin's x, rows counted from row_y
+proc land {inst pin_x row_y direction} {
+  set width [ord::dbu_to_microns [[$inst getMaster] getWidth]]
+  set home  [expr {round(($pin_x - $width / 2) / $::site_width) * $::site_width}]
+  for {set row 0} {$row < 8} {incr row} {
+    set y [expr {$row_y + $direction * $row * $::row_height}]
+    set spans {}
+    if {[dict exists $::occupied $y]} {
+      set spans [dict get $::occupied $y]
+    }
+    for {set step 0} {$step * $width <= 60.0} {incr step} {
+      foreach x [lsort -unique [list [expr {$home + $step * $width}] [expr {$home - $step * $width}]]] {
+        set x    [expr {round($x / $::site_width) * $::site_width}]
+        set free 1
+        foreach span $spans {
+          lassign $span x0 x1
+          if {$x < $x1 && $x + $width > $x0} {
+            set free 0
+            break
+          }
+        }
+        if {$free} {
+          dict lappend ::occupied $y [list $x [expr {$x + $width}]]
+          $inst setOrient R0
+          $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+          $inst setPlacementStatus FIRM
+          lappend ::landing $inst
+          return
+        }
+      }
+    }
+  }
+  error "no room beside the pin for [$inst getName]"
+}
+
+proc pin_x {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  return [ord::dbu_to_microns $x]
+}
+
+# Rows past an edge, as the floorplan cut them
+proc first_row {edge direction} {
+  set best ""
+  foreach row [$::block getRows] {
+    set y [ord::dbu_to_microns [[$row getBBox] yMin]]
+    if {$direction > 0 && $y >= $edge && ($best eq "" || $y < $best)} {
+      set best $y
+    } elseif {$direction < 0 && $y + $::row_height <= $edge && ($best eq "" || $y > $best)} {
+      set best $y
+    }
+  }
+  return $best
+}
+
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master eq "hist_quad"} {
+    set row_y [first_row [ord::dbu_to_microns [[$inst getBBox] yMax]] 1]
+    foreach iterm [$inst getITerms] {
+      if {[string match cfg_r* [[$iterm getMTerm] getName]]} {
+        set cell [landing_cell $iterm]
+        if {$cell ne ""} {
+          land $cell [pin_x $iterm] $row_y 1
+        }
+      }
+    }
+  } elseif {$master eq "RM_IHPSG13_2P_512x32_c2_bm_bist"} {
+    set row_y [first_row [ord::dbu_to_microns [[$inst getBBox] yMin]] -1]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set cell [landing_cell $iterm]
+        if {$cell ne ""} {
+          land $cell [pin_x $iterm] $row_y -1
+        }
+      }
+    }
+  }
+}
+puts "Landing cells: [llength $landing], [set ::landing_count] of them buffers"
+
+# ---- Global placement (continued) -------------------------------------------
+
 global_placement -skip_io -density $density
 place_pins -hor_layers {Metal3 Metal5} -ver_layers {Metal2 Metal4} \
   -min_distance 1 -min_distance_in_tracks
 global_placement -density $density -timing_driven -routability_driven
 
 odb::dbBlockage_destroy $corridor
+
+# Repair may resize a landing cell, so legalization may move them again
+foreach inst $landing {
+  $inst setPlacementStatus PLACED
+}
 
 # ---- Repair -----------------------------------------------------------------
 
