@@ -405,13 +405,168 @@ single unit retiring four bits a cycle. The first build of the filter, with that
 divider and unsliced products, had paths of about 11.6 ns at the slow corner before
 placement (see runs/), against the 8.51 ns period. The 16x23-bit product is
 therefore built from four slices, and every control pin of LB0 and LB1 is driven
-from a register.
+from a register except the port B enables of LB0 (``B_MEN`` and ``B_REN``), which
+the line sender decodes from its own registers. That path kept 5.97 ns of setup
+slack at placement with ideal clocks (run r14).
+
+The flop that picks the loading divider unit (``divider_unit``) has no reset.
+Either value gives the same output, but a four-state simulation keeps it unknown
+and with it every pixel of a frame. The project's four-state reset simulation
+sends no frame, and the bench and sign-off's gate-level runs are two-state.
+
+LB1's port B word is captured on the pipeline's gated clock. When a line-buffer
+write freezes the pipeline between a read and its capture, the word is taken after
+a clock edge with ``B_MEN`` low, which leaves the macro's output unchanged (the
+kit's behavioural model and datasheet, port B no-operation).
 
 The filter takes 18,373 cells at the first synthesis and 18,922 at RTL freeze,
 after its shared operands became registers (see runs/), against about 8,000 in
 the plan. The difference lies in the full-precision 5x5 window sums of
 four quantities (I, P, I*I and I*P), the two divider units and the pipelining for
 the 8.51 ns period.
+
+The filter contains 18,888 cells at RTL freeze, not counting buffers. Of these,
+2,574 are flip-flops, 24 are clock gates and two are the line buffer macros. The
+18,922 cells given in section 3.5 also count 34 hierarchy markers, which remain in
+the netlist when it is flattened for counting.
+
+The divider, the six window units and the sender are kept as modules by synthesis
+and are counted as synthesized. Every other gate of the filter is counted with the
+registers and submodule inputs that it drives, and a gate that drives more than one
+sub-unit is divided evenly between them. The operand selection of a shared
+multiplier is counted with that multiplier, and the arithmetic that forms an
+operand value is counted with the sub-unit that owns the value. The sub-units are
+listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 9 8 59
+
+   * - Sub-unit
+     - Cells
+     - Share
+     - Reason for the size
+   * - first window sums (``u_window_i``, ``u_window_ii``, ``u_window_p``,
+       ``u_window_ip``)
+     - 2,972
+     - 15.7%
+     - SI, SII, SP and SIP at 13, 21, 21 and 29 bits. Each unit holds the five
+       latest column sums (480 flip-flops in all), adds one term in each of the
+       four cycles of a pixel and replicates the edge columns.
+   * - second window sums (``u_window_a``, ``u_window_b``)
+     - 1,278
+     - 6.8%
+     - SA and SB at 19 and 23 bits, signed, built in the same way (240
+       flip-flops).
+   * - wide multiplier
+     - 2,671
+     - 14.1%
+     - 16x23 bits as four 16x6 slices and one 39-bit sum, with 163 flip-flops
+       including the operand registers. It forms SI*SP, SA*I and both divisions
+       by 25 (a product with 41,943). That constant sets the 16-bit operand and
+       the offset index the 23-bit one. The slicing keeps it within the 8.51 ns
+       period.
+   * - narrow multiplier
+     - 1,506
+     - 8.0%
+     - 13x16 bits with a 27-bit product, 56 flip-flops. It forms the near and
+       far zone terms of the I*P column sum, SI*SI, a*SI and, at the start of a
+       frame, 625*eps.
+   * - squarers
+     - 876
+     - 4.6%
+     - Two 8x8 squarers with their operand registers, which square the five
+       taps of a column in three cycles, and the 18-bit sum of squares that
+       feeds the SII window.
+   * - divider (``u_divider``)
+     - 2,470
+     - 13.1%
+     - Two radix-4 units with 103 flip-flops and three 29-bit trial
+       subtractions each. A 13-bit quotient takes eight cycles and a pixel
+       arrives every four, so two units take turns.
+   * - first column sums
+     - 1,523
+     - 8.1%
+     - Five-row sums of I (11 bits), P (19 bits) and I*P (27 bits) for every
+       pixel, with the choice of the near or far zone code for each row.
+   * - variance and covariance
+     - 1,472
+     - 7.8%
+     - 25*SIP - SI*SP in 35 bits and its 32-bit magnitude, and
+       25*SII + 625*eps - SI*SI as the 26-bit divisor (144 flip-flops).
+   * - offset and output
+     - 772
+     - 4.1%
+     - The offset index, the correction of the division by 25 that b and q
+       share, the slope and offset written to LB1, the output value with its
+       saturation and the output pair (145 flip-flops).
+   * - second column sums
+     - 698
+     - 3.7%
+     - Five-row sums of a (17 bits) and b (21 bits) from four LB1 reads and the
+       new row, with the 32-bit LB1 read register.
+   * - LB0 control
+     - 994
+     - 5.3%
+     - The port A schedule with its registered controls and write data, and the
+       registers that take its read data: five 32-bit intensity words, two pairs
+       of zone codes, the guide word and its copy, the input word and the depth
+       code queue (424 flip-flops).
+   * - LB1 control
+     - 173
+     - 0.9%
+     - Read and write addresses with the row clamp, formed from the stage tags.
+   * - sender (``u_sender``)
+     - 510
+     - 2.7%
+     - Three 32-bit buffer entries with their clock gates, the read and pixel
+       counters and the line count (129 flip-flops).
+   * - control
+     - 603
+     - 3.2%
+     - Cycle and step counters, element sequencing, frame and row counters,
+       room flags and clock gate enables.
+   * - stage tags
+     - 189
+     - 1.0%
+     - Pass, column and valid of ten stages (160 flip-flops), which give each
+       later stage its row and column.
+   * - window copies
+     - 154
+     - 0.8%
+     - Three copies of SI, four of SP (the last with the offset bias) and one of
+       SII, which hold each sum until its last use (145 flip-flops).
+   * - clock gates and macros
+     - 27
+     - 0.1%
+     - The 21 clock gates of the pipeline, the two line buffer macros and four
+       tie cells.
+   * - total
+     - 18,888
+     - 100%
+     -
+
+The multipliers take 26.8% of the filter, the window sums 22.5% and the divider
+13.1%. With the column sums and the variance, offset and output arithmetic, the
+datapath takes 86.0%. Line buffer control, the sender, sequencing, stage tags and
+window copies take the other 14.0%. Every window and column sum is as wide as its
+largest value needs (SI 6,375, SP 1,587,200, SII 1,625,625, SIP 404,736,000,
+SA ±204,775 and SB ±3,270,375), so the size follows from the full-precision sums,
+the exact division and the pipelining rather than from spare bits.
+
+The breakdown is made by scripts/filter_sizes.sh from the RTL at the freeze
+(commit 610c653). It found eight candidates for logic that serves no function,
+about 270 cells or 1.4% of the filter in all: the sender's third buffer entry
+(117 cells, the only saving measured), a second register of the input word, the
+``previous_*`` copies of the stage-4 tags, the low column bits of the stage tags,
+the unused ``guide_hold[7:0]``, edge registers repeated across the window units,
+two spare covariance bits and the pass tags of the last stages. The bench passes
+with the first seven removed together. They are left in this release, because
+each saving but the first lies within the 1% that the filter's mapping moves
+between syntheses, and the change would need a new top layout and sign-off run.
+The planned sizes are therefore corrected to about 10,200 cells per partition at
+``FIFO_DEPTH`` 16 and about 24,000 at the top, against the first estimates of
+15,000 and 14,000 (design review R14).
 
 The 16,384 pixels of a frame take 65,536 cycles at four cycles each. The second
 pass runs two rows behind the first, and the LB0 writes add one cycle each. In the
@@ -585,9 +740,20 @@ After a reset of either side the reader holds ``pix_line`` and ``pix_frame`` low
 discards words up to the next frame-start mark, and the clk_core sender abandons the
 frame in progress. A reset of either side therefore cuts the current frame, and the
 next frame starts clean. A frame is in progress from the start of its readout until
-its last word has left the pixel port. A reset of either side outside that time cuts
-nothing. A frame whose exposure has ended before its readout could start waits until
-the pixel side is out of reset, and it is then read out in full.
+its last word has left the pixel port. ``rst_pix_n`` reaches ``frame_ctrl`` at most
+64 ns after its pin falls (three clk_pix periods in its synchronizer, three clk_core
+periods into clk_core and one for ``cut_q``), so a reset that falls less than 64 ns
+before a readout starts can cut that frame, and one that falls after the start
+always cuts it. Otherwise a reset of either side outside a frame in progress cuts
+nothing, and a frame whose exposure has ended waits until the pixel side is out of
+reset and is then read out in full.
+
+When an exposure overlaps the filtering of the previous frame, its readout starts as
+soon as the filter has handed the previous frame's last pixel to the pixel FIFO, so
+both frames are in progress while the last words of the earlier one leave the port.
+A reset of ``rst_pix_n`` at that time cuts both. The earlier frame stays counted in
+FRAMES, which counts frames handed to the pixel FIFO, and the later one is abandoned
+before it sends a word, and its banks are cleared with op 2.
 
 After a cut during the readout the banks still hold the counts of the rows not yet
 drained. ``frame_ctrl`` therefore stops the filter, waits for the command in flight
@@ -856,21 +1022,56 @@ its level's registers, at the slow corner.
 Group               Pins                                   Planned offset  Reason
 ==================  =====================================  ==============  ====================================
 Bank macros         A_CLK and B_CLK of the 16 bank macros  -1.0 ns         read side of the bank pipeline
-Line-buffer macros  A_CLK and B_CLK of LB0 and LB1         -2.0 ns         read side of the filter line
-                                                                           buffers; the top's register tree
-                                                                           is about 2 ns longer than their
-                                                                           branch
+Line-buffer macros  A_CLK and B_CLK of LB0 and LB1         -2.0 ns         the line buffers' input hold
+                                                                           and read side, derived below
 ==================  =====================================  ==============  ====================================
 
-The line buffers' plan was -1.0 ns until the top's first clock trees (runs r09).
-LB0 and LB1 sit 0.9 to 1.2 mm from the top's trunk, a branch of about 0.8 ns, while
-the top's balanced register tree spans the 6 mm band and took 2.5 to 3.2 ns in
-those runs. Their branch takes no delay of its own, so they land 1.4 to 2.1 ns
-ahead, and delay at the register tree's root can only move them further. The plan
-is set at -2.0 ns, where the root delay can reach it from every tree seen so far
-but the slowest. The write side of the line buffers keeps 6.1 ns of slack at
-placement with ideal clocks, so the earlier clock costs nothing that is needed, and
-their read side gains.
+The line buffers' offset is set from their own paths. The kit's views give the
+limits in the following table, and the place-stage report of the top (run r14, ideal
+clocks, derates and uncertainty from the SDC) gives the slack that each side has at
+a zero offset.
+
+===========================================  ==============  ==============
+Item                                         Slow corner     Fast corner
+===========================================  ==============  ==============
+clock-to-output of A_DOUT and B_DOUT          6.45 to 6.86    2.35 to 2.51
+setup of address, data and enables            up to 0.97      up to 0.51
+hold of address, data and enables             up to 1.38      up to 0.64
+read path slack at zero offset (place stage)  +0.02           -
+write path slack at zero offset (place stage) +5.97           -
+===========================================  ==============  ==============
+
+An offset o (the line buffers' clock pin against the top's mean register arrival)
+moves slack between the four sides. The unshared clock path is the line buffers'
+branch of about 1.0 ns plus the register tree below the trunk's root of about 2.8 ns,
+so its 5% derate costs about 0.19 ns, and registers stand up to 0.3 ns either side
+of the mean. The bounds are listed in the following table.
+
+=====================================  ==========================================  =================
+Side                                   Bound on o, slow-corner terms               Bound
+=====================================  ==========================================  =================
+read setup into the landing registers  0.02 - 0.19 (derate) - 0.3 (spread)         o <= -0.47 ns
+write setup into the macro             -5.97 + 0.19 + 0.3                          o >= -5.5 ns
+macro input hold, slow corner          0.40 (fastest launch) - 1.38 - 0.05 - 0.19  o <= -1.22 ns
+macro input hold, fast corner          (0.20 - 0.64 - 0.05 - 0.09) / 0.44          o <= -1.3 ns
+read hold into the landing registers   (0.10 - 2.35) / 0.44                        o >= -5.1 ns
+=====================================  ==========================================  =================
+
+The fast-corner bounds are scaled by 0.44, the ratio of the fast to the slow offset
+that the routed top gave (run r12). The window is thus -5.1 to -1.3 ns, and the
+macros' own input hold, not the read path, sets its late edge. The plan is -2.0 ns,
+which leaves 0.7 ns to the hold edge and 1.5 ns to the read-setup edge, and needs no
+delay on the branch itself, since the undelayed branch lands about 1.9 ns ahead of
+the top's registers. Further ahead, each 0.1 ns would add 0.1 ns of insertion delay
+at the register tree's root. A delay at the branch root is allowed where the routed
+offset comes out earlier than planned, because at -2.0 ns its derate leaves the read
+side over 1 ns.
+
+The tree is built on placement parasitics, and routing moved the line buffers'
+offset by 0.19 ns in run r12. The offset is therefore trimmed again on sign-off's
+extraction of the routed top, in both repair rounds (flow/clock_trim.tcl). A late
+branch has trunk delay moved below the trunk's root onto the registers' side, and an
+early one gets delay at its own root.
 
 Each offset must land within 0.2 ns of plan at the slow corner. The values achieved
 in the partition are given below, and the runs are recorded in runs/.
@@ -1120,3 +1321,18 @@ partition utilization      51.2% placed, 53.0% routed  52% planned       r01, r0
 top die                    6,170.40 x 1,617.84 µm      9.983 mm²         section 7.2
 =========================  ==========================  ================  ==========
 
+
+Two changes followed the freeze, each with its reason from the top's sign-off run
+r12. Both are listed in the following table, and both pass every bench run and the
+sign-off checks of run r14.
+
+=====================================  ==========================================  ================================
+Change                                 Reason                                      Effect
+=====================================  ==========================================  ================================
+configuration return stage             the read return of the far partitions into  one more clk_core cycle on a
+(``g_return`` in cabrera_hist.sv)      ``u_regs/cfg_rdata_q`` missed setup at the  partition register read, 132
+                                       slow corner by up to 0.365 ns               flops beside the partitions
+registered cycle decode (``at_cycle``  three filter paths from the step counter    4 flops, the same schedule
+in guided_filter.sv)                   ``cycle`` through its decode into           
+                                       ``next_pass`` missed by up to 0.118 ns      
+=====================================  ==========================================  ================================
