@@ -535,7 +535,7 @@ pictures: $(QUAD)/6_final.odb $(TOP)/6_final.odb
 # out of CI. RUN names the run in the summary and the offset table.
 .PHONY: signoff
 signoff:
-	RUN="$(RUN)" scripts/full_signoff.sh
+	RUN="$(RUN)" SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" scripts/full_signoff.sh
 
 # ---- Continuous integration -------------------------------------------------
 

@@ -33,9 +33,10 @@ step() {
     fi
 }
 
-# A sign-off run exits 0 on OPEN as well, so only its own PASS verdict counts
+# A sign-off run exits 0 on OPEN as well, so only its own PASS verdict
+# counts. SIGNOFF_FLAGS may add --release.
 signoff_level() {
-    signoff run "signoff/$1.toml" || true
+    signoff run "signoff/$1.toml" ${SIGNOFF_FLAGS:-} || true
     python3 - "$build/signoff/$1/report.json" <<'PY'
 import json, sys
 verdict = json.load(open(sys.argv[1]))["verdict"]
@@ -44,9 +45,15 @@ sys.exit(0 if verdict == "PASS" else 1)
 PY
 }
 
-step build                make all
-step signoff_hist_quad    signoff_level hist_quad
+# The partition's sign-off run needs only the partition, so it runs beside
+# the top's build and sign-off
+step build_hist_quad      make hist_quad
+step signoff_hist_quad    signoff_level hist_quad > "$logs/partition_steps.txt" &
+partition=$!
+step build_cabrera_hist   make cabrera_hist
 step signoff_cabrera_hist signoff_level cabrera_hist
+wait $partition || status=1
+grep -q '^FAIL' "$logs/partition_steps.txt" && status=1
 step flat_timing          make flat-timing
 step clock_schedule       make offset-table RUN="$run"
 step scan_sim             make scan-sim

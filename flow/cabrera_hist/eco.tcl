@@ -22,8 +22,23 @@ set reports $::env(LEVEL_DIR)/reports
 
 # Sign-off's own extraction of the routed top at each corner: the flow's
 # single extraction read 0.57 ns less setup miss than sign-off did
+# Sign-off extracts after it has unescaped every '\/' in instance and net
+# names, and writes '|' as its divider. The names are unescaped in the same
+# way while the extraction is read, or the clock gate clones with a slash in
+# their names keep no parasitics, and they are escaped again before writing.
+set escaped {}
+foreach object [concat [$block getInsts] [$block getNets]] {
+  set name [$object getName]
+  if {[regsub -all {\\/} $name / plain]} {
+    $object rename $plain
+    lappend escaped $object $name
+  }
+}
+sta::set_path_divider [lindex [exec grep -m1 {^\*DIVIDER} $::env(IN_SPEF_SLOW)] 1]
 read_spef -corner slow $::env(IN_SPEF_SLOW)
 read_spef -corner fast $::env(IN_SPEF_FAST)
+sta::set_path_divider /
+puts "Names unescaped for the extraction: [expr {[llength $escaped] / 2}]"
 
 proc report_corners {stage} {
   set slow [sta::find_scene slow]
@@ -146,6 +161,9 @@ while {[check_antennas] > 0 && [incr rounds] <= 3} {
 }
 check_antennas -report_file $reports/eco${round}_antennas.rpt
 
+foreach {object name} $escaped {
+  $object rename $name
+}
 write_db  $::env(OUT_DB)
 write_def $::env(OUT_DEF)
 
