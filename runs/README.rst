@@ -23,6 +23,8 @@ r09     cabrera_hist  clock tree   -0.06       -0.06       +0.04     n/a       n
 r10     cabrera_hist  global rte   n/a         n/a         n/a       13,664    n/a    n/a           r10_top_congestion.rst
 r11     cabrera_hist  det. route   -4.400      -124.984    -0.042    0         0      n/a           r11_top_first_route.rst
 r12     cabrera_hist  sign-off     -0.365      -1.14       -0.003    0         0      572,990       r12_top_signoff.rst
+r13     cabrera_hist  repair       -0.277      n/a         met       0         n/a    n/a           r13_top_repair_margins.rst
+r14     cabrera_hist  repair       n/a         n/a         n/a       0         n/a    n/a           r14_top_trim.rst
 ======  ============  ===========  ==========  ==========  ========  ========  =====  ============  ==============================
 
 "n/a" marks a figure that the stage does not produce or that the run did not

@@ -126,6 +126,12 @@ report_corners global_route
 repair_design
 repair_timing -setup -skip_last_gasp
 remove_buffer_chains
+
+# Hold is judged on placement parasitics here. On global-route parasitics each
+# hold buffer reran the router in the crowded band, and 181 endpoints had not
+# finished after 30 minutes (r15). The repair rounds judge hold again on
+# sign-off's extraction.
+estimate_parasitics -placement
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 global_route -congestion_report_file $reports/route_congestion_repair.rpt -verbose
