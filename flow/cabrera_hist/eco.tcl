@@ -88,6 +88,16 @@ set_global_routing_layer_adjustment Metal2 0.50
 set_global_routing_layer_adjustment Metal3 0.25
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.10
+
+# The corridor keeps the routing stage's own adjustment. Without it the
+# bypass inputs' hold buffers found no Metal2 tracks there, their routes ran
+# over u_quad2 and the detailed router stopped on congested guides (r15).
+set corridor_x0 [ord::dbu_to_microns [[[$block findInst u_quad1] getBBox] xMax]]
+set corridor_x1 [ord::dbu_to_microns [[[$block findInst u_quad2] getBBox] xMin]]
+set corridor_y1 [ord::dbu_to_microns [[[$block findInst u_quad1] getBBox] yMax]]
+set_global_routing_region_adjustment [list $corridor_x0 0 $corridor_x1 $corridor_y1] \
+  -layer Metal2 -adjustment 0.15
+
 global_route -start_incremental
 
 trim_clock clk_core $target
