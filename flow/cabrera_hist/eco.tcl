@@ -103,6 +103,12 @@ global_route -start_incremental
 trim_clock clk_core $target
 trim_line_buffers clk_core $target $::env(LINE_BUFFER_PLAN)
 
+# The port budgets count from the mean register arrival, which the trim has
+# moved, so the constraints are read again. With the budgets of the untrimmed
+# tree, repair put hold buffers on all the bypass inputs (r15).
+read_sdc $::env(SDC_FILE)
+unset_case_analysis [get_ports scan_en]
+
 # ---- Repair -----------------------------------------------------------------
 
 
