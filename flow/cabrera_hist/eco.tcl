@@ -166,15 +166,10 @@ check_placement -verbose
 
 detailed_route -output_drc $reports/eco${round}_drc.rpt -save_guide_updates -verbose 1
 
-set rounds 0
-while {[check_antennas] > 0 && [incr rounds] <= 3} {
-  remove_fillers
-  repair_antennas sg13g2_antennanp -ratio_margin 30
-  filler_placement $fill_cells
-  global_connect
-  check_placement -verbose
-  detailed_route -output_drc $reports/eco${round}_drc.rpt -save_guide_updates -verbose 1
-}
+# The round's antenna misses are reported, not repaired. After the round's
+# incremental route, whose guides carry the congestion that it allows, the
+# detailed router refused the diode repair's guides (DRT-0352, r15), and
+# sign-off's own antenna check judges the layout.
 check_antennas -report_file $reports/eco${round}_antennas.rpt
 
 foreach {object name} $escaped {
