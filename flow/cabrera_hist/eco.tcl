@@ -110,23 +110,6 @@ read_sdc $::env(SDC_FILE)
 unset_case_analysis [get_ports scan_en]
 repair_clock_slew 0.170
 
-# The corridor's cells and nets keep the routing stage's sizes and wires. Its
-# Metal2 tracks are nearly all taken by the bypass, and every bypass net that
-# a round buffered or rerouted detoured around u_quad2 and missed setup by up
-# to 3.9 ns (r15).
-set corridor_cells {}
-foreach inst [$block getInsts] {
-  lassign [$inst getLocation] x y
-  set x [ord::dbu_to_microns $x]
-  set y [ord::dbu_to_microns $y]
-  if {$x >= $corridor_x0 && $x < $corridor_x1 && $y < $corridor_y1 && ![[$inst getMaster] isFiller]} {
-    lappend corridor_cells {*}[get_cells -quiet [$inst getName]]
-  }
-}
-set_dont_touch $corridor_cells
-set_dont_touch [get_nets -of_objects $corridor_cells]
-puts "Corridor cells held: [llength $corridor_cells]"
-
 # ---- Repair -----------------------------------------------------------------
 
 
