@@ -8,108 +8,102 @@ histograms and per-pixel intensities in four two-port SRAM banks. The top,
 128x128 with a guided filter that uses intensity as its guide, sends the result on
 a source-synchronous pixel port, and holds the APB register file and a 96-bit
 raw-timestamp bypass. The specification is `doc/spec.rst`, the ports and registers
-are in `doc/interface.rst`, and the review table is `doc/design_review.rst`.
+are in `doc/interface.rst`, the integration notes in `doc/integration.rst` and the
+review table in `doc/design_review.rst`.
 
 ![cabrera_hist routed: four hist_quad partitions in a row, the band of top logic above them with LB0 and LB1 at its north edge, the bypass corridor between the second and third partition](doc/images/cabrera_hist_routed.png)
 
-![hist_quad routed: four bank macros at the corners, logic in the band between them, pins in the two mouths](doc/images/hist_quad_routed.png)
-
-The design is not signed off. The partition `hist_quad` is routed and its own
-sign-off run ends with SIGNOFF PASS (r07). The top is routed with four partition
-instances, repaired once on its routed database, and streamed to GDS (r12). Its
-whole sign-off run ends with SIGNOFF FAIL: 27 checks pass, among them DRC, LVS,
-IR, power, gatesim, equivalence, mutants, coverage and levels, and slack, clocks
-and electrical fail. Those items now stand in `signoff/pending` with their
-figures: setup at the slow corner, hold at the fast corner on one bypass input,
-slew and load on a few nets, and one scan-out register's clock arrival (see
-below). The RTL is frozen
-(specification section 12).
+The design is not signed off. The partition `hist_quad` passes its own whole
+sign-off run (SIGNOFF PASS, r07, and again under signoff 1.6d with the die-area
+goal of the locked limits on the same database, commit 654083b). The top was
+rebuilt in r14 and r15 with the fixes of its r12 misses (a configuration return
+stage, a registered cycle decode, landing cells at the SRAM and partition pins, a
+clock trim on sign-off's extraction of the routed top) and judged by
+`signoff run --only parasitics,slack,clocks,electrical` after two repair rounds.
+No whole sign-off run, `make signoff` or release run was made on r15, and the
+database in the build at the last commit came from a later, unjudged set of
+repair rounds (see Sign-off status).
 
 ## Targets
 
 The following table compares the specification's targets with the latest
-measured figures. Run names refer to `runs/README.rst`. Bench figures come from
-`signoff run --only bench`, partition figures from its sign-off run r07, and top
-figures from the top's sign-off run and `make flat-timing` on r12, which read
-sign-off's extraction of both levels (flat: both final netlists linked in one
-timer session, one corner and mode at a time). r12 was built from commit fe93709
-(the RTL as frozen at 610c653), and r07 from commit 6fcd382, whose partition flow
-and RTL are unchanged since.
+measured figures. Run names refer to `runs/README.rst`. Partition figures come
+from r07 (commit 6fcd382, RTL and flow unchanged since), top figures from r15's
+database after two repair rounds (flow at commit 154a81a, sign-off's extraction,
+`--only` run), bench figures from `signoff run --only bench`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at the slow corner, 8.51 ns | WNS >= 0 | partition +0.574 ns; top -0.365 ns by the top's sign-off, -0.454 ns flat (7 endpoints, partition outputs into `u_regs` and three filter paths) | r07, r12 |
-| Hold at the fast corner | >= 0 | partition +0.045 ns; top -0.003 ns by sign-off (`byp_in[44]`), +0.006 ns flat | r07, r12 |
-| Scheduled offset, 16 bank macros | -1.0 ns within 0.2 ns (slow) | -1.105 to -1.111 ns slow, -0.445 ns fast, in the flat top | r12 |
-| Scheduled offset, LB0 and LB1 | -2.0 ns within 0.2 ns (slow), -1.0 ns before r09 | -1.745 to -1.753 ns slow (missed), -0.770 ns fast | r12 |
-| clk_core skew outside scheduled groups | 0.8 ns | 0.941 ns slow across the hierarchy (missed), 0.380 ns fast | r12 |
-| Insertion delay from the block port | 5.1 ns | 4.410 ns slow, 1.968 ns fast | r12 |
-| Hold buffers | under 10% of cell area | 0.90% over both levels (1,030 buffers, 16,819 um2) | r12 |
-| Static IR drop | 1.5% per level | partition 0.061%; top passes its sign-off check (ideal supplies at its TopMetal2 pins) | r07, r12 |
-| DRC, LVS | clean | partition and top clean (the top with each partition as its own checked cell) | r07, r12 |
-| Power | - | top 103.28 mW with each partition at the 15.5 mW of its own run | r12 |
-| Partition utilization at RTL freeze | 52% | 51.2% placed, 53.0% routed | r01, r07 |
-| Plain channels between partitions | 40 um | 39.84 um | r04 |
-| Event-to-commit latency | 8 cycles | 7 (6 for a histogram-only event) | bench, run latency |
-| Spread events | 1 per cycle (1000 permille) | 1000.00 | bench, run workload |
-| Hot zone | 1 per 2 cycles (500 permille) | 504.29 | bench, run hot |
-| Partition cells | about 15,000 | 10,199 at first synthesis | r01 |
-| Top cells | about 14,000 | 23,848 at synthesis (filter 18,922 against 8,000) | r12 |
+| Setup at the slow corner, 8.51 ns | WNS >= 0 | partition +0.574 ns; top -0.254 ns, 2 of 8,505 endpoints (`u_filter/multiply_result[7]` into `wide_y[22]`); r12 was -0.365 ns on 7 | r07, r15 |
+| Hold at every corner | >= 0 | partition +0.045 ns; top +0.058 ns | r07, r15 |
+| Slew and load | Liberty and SDC limits | top: load met, 3 pins over the slew limit behind the bypass input wires (worst 2.625 ns against 2.507) | r15 |
+| Clock pin slew, typical | 150 ps | 179.6 ps on 9 of 4,025 pins behind one filter leaf | r15 |
+| Port registers against the clk_core mean | 0.5 ns | met (r12: 0.513 ns) | r15 |
+| Scheduled offset, 16 bank macros | -1.0 ns within 0.2 ns (slow) | -1.105 to -1.111 ns slow, -0.445 ns fast, flat | r12 |
+| Scheduled offset, LB0 and LB1 | -2.0 ns within 0.2 ns (slow) | -1.974 ns slow on sign-off's extraction after the trim, flat timing not run | r15 |
+| clk_core spread outside scheduled groups | 0.8 ns | top group means 3.97 to 4.18 ns against the partitions' 4.017 ns after the trim; flat spread not run (r12: 0.941 ns) | r15 |
+| Insertion delay from the block port | 5.1 ns | about 4.2 ns slow at the latest top register (r12 flat: 4.410 ns) | r15 |
+| Hold buffers | under 10% of cell area | 0.90% over both levels | r12 |
+| Static IR drop | 1.5% per level | partition 0.061%; top 0.240% VDD, 0.200% VSS | r07, r12 |
+| DRC, LVS | clean | partition and top clean | r07, r12 |
+| Power | - | top 103.28 mW | r12 |
+| Partition die | 1,767,300 um2 (locked goal) | 1,488.96 x 1,186.92 um = 1,767,282 um2 | r07 |
+| Top die | 9,983,000 um2 (locked goal) | 6,170.40 x 1,617.84 um = 9,982,780 um2 | r15 |
+| Event-to-commit latency | 8 cycles | 7 | bench, run latency |
+| Spread events | 1000 permille | 1000.00 | bench, run workload |
+| Hot zone | 500 permille | 504.29 | bench, run hot |
+| Partition cells | about 15,000 (plan corrected to 10,200) | 10,199 at synthesis | r01 |
+| Top cells | about 14,000 (plan corrected to 24,000) | 24,091 at synthesis, filter 19,011 | r14 |
 
-The scheduled offsets are listed in the following table, measured by
-`scripts/flat_timing.tcl` on both levels' final netlists with sign-off's
-extraction (r12). An offset is the macro clock pin's arrival minus the mean
-register arrival at its own level.
+The scheduled offsets are listed in the following table. The bank figures are
+r12's flat timing; the line buffers' figure is the trim's own measurement on
+sign-off's extraction of r15. `make offset-table` writes the full table into
+`doc/offset_table.rst` from flat timing, which was not run on r15.
 
 | Group | Reason | Planned (slow) | Slow | Fast |
 |---|---|---|---|---|
-| A_CLK, B_CLK of the bank macros in each partition | read side of the bank pipeline | -1.0 ns | -1.105 to -1.111 ns | -0.445 to -0.447 ns |
-| A_CLK, B_CLK of LB0 and LB1 | read side of the filter line buffers; their branch is about 2 ns shorter than the top's register tree, and takes no delay of its own | -2.0 ns | -1.745 to -1.753 ns (0.25 ns off plan) | -0.770 to -0.772 ns |
+| A_CLK, B_CLK of the bank macros in each partition | read side of the bank pipeline | -1.0 ns | -1.105 to -1.111 ns (r12) | -0.445 to -0.447 ns (r12) |
+| A_CLK, B_CLK of LB0 and LB1 | the macros' input hold and read side, derived in specification section 8 | -2.0 ns | -1.974 ns (r15) | not measured |
 
 ## Sign-off status
 
 Each level is judged by the installed `signoff` command, configured in
 `signoff/hist_quad.toml` and `signoff/cabrera_hist.toml`. The partition's whole
-run ends with SIGNOFF PASS (r07, verdict lines in `runs/r07_hist_quad_signoff.txt`).
-The top's whole run on r12 is in `runs/r12_cabrera_hist_signoff.txt`, and its
-figures in `runs/signoff.csv`. Its misses are listed by class in
-`signoff/pending`, each with its figure:
+run ends with SIGNOFF PASS (r07). The top's last whole run is r12 (SIGNOFF FAIL,
+27 checks passed, `runs/r12_cabrera_hist_signoff.txt`). On r15 after two repair
+rounds, `--only parasitics,slack,clocks,electrical` left three classes open,
+listed with their figures in `signoff/pending`:
 
-- setup at the slow corner: 7 endpoints, worst -0.365 ns, from `u_quad2/cfg_rvalid`
-  into `u_regs/cfg_rdata_q`, a path that the repair round's rerouting lengthened;
-- hold at the fast corner: `byp_in[44]` into `u_byp/stage1_q[44]`, -0.003 ns;
-- slew and load: 4 pins over the slew limit and up to 23 over the capacitance
-  limit, among them a repair buffer's long wire (455 fF) and LB0's `A_DOUT[10]`
-  (96 fF against the SRAM's 64 fF);
-- port registers: one scan-out register 0.513 ns from the clk_core mean, against
-  0.5 ns.
+- setup at the slow corner, 2 filter endpoints, -0.254 ns;
+- slew at the slow corner, 3 pins on the bypass inputs;
+- clock pin slew at the typical corner, 9 pins behind one leaf.
 
-The project's own checks on the final netlists: `make scan-sim` passes on all 24
-chains of the top and 4 of the partition, and `make reset-sim` (four-state, Icarus)
-finds no unknown control output after reset, and fails as it must on
-`tests/cases/reset_broken`. `make flat-timing` fails at the slow corner on setup,
-the clk_core spread and the line buffers' offset, and passes at the fast corner.
+A third round and a clock-leaf buffer (flow/clock_trim.tcl, `repair_clock_slew`)
+were added for them, and a later set of rounds was started and not judged
+before the session ended. One such set, with the corridor's cells held, left a
+hold delay cell on `byp_in[5]` driving 0.79 pF and missed setup by 1.74 ns
+(run r15, record `runs/r15_top_rounds.rst`); that hold was reverted. The
+project's own scripts (`make flat-timing`, `make scan-sim`, `make reset-sim`,
+`make offset-table`, `make views`) were not run on r15. `make signoff` and the
+release run were not made, so release 1.0 is not stated.
 
 The locked limits give `cells = 30000` for the partition and `28000` for the top,
-twice the specification's estimates of 15,000 and 14,000. The estimates above are
-reported against the specification's figures.
+twice the requirements' estimates of 15,000 and 14,000; figures are reported
+against the requirements.
 
-Open work, each with its cause in `runs/`:
+Open work, with its cause in `runs/`:
 
-- The slow-corner setup misses and the load limits above, by a second repair
-  round against the repaired database's extraction.
-- The clk_core spread across the hierarchy: the top's earliest registers (the
-  pixel FIFO entries, 3.26 ns) and latest (the filter's divisor, 4.20 ns) come
-  from the balance of the gate groups, which is judged at placement parasitics.
-- The line buffers' offset moved from -1.94 ns at placement to -1.75 ns after
-  routing; the schedule is set on placement parasitics only.
-- The guided filter is 18,922 cells against the plan's 8,000 (design review R14).
-- The filter's area and the exposure overlapping the previous frame's filtering
-  have had no design review of their own.
-- The top bench's runs take 44 to 51 s together under sign-off, over its 40 s aim.
-- `flow/hist_quad/cts.tcl` keeps its own copies of the branch procedures that
-  `flow/clock_branch.tcl` now holds, and both route scripts their own corner
-  report, since moving them would rebuild the signed-off partition.
+- Judge the rounds now in `flow/cabrera_hist/eco.tcl` with a whole sign-off run,
+  then `make signoff RUN=r16 SIGNOFF_FLAGS="--release --record"`.
+- The bypass corridor: the routing stage's hold repair, judged on placement
+  parasitics since r15, puts delay cells at the bypass input pins that drive the
+  whole corridor wire. The bypass registers' clock group sits about 0.35 ns
+  before the mean, which is what asks for that hold delay.
+- Eight candidates for logic without a function in the filter (about 270
+  cells) stay in (specification section 3.5).
+- Mutant survivors 96, 101, 30, 106 and 11 change nothing that the
+  specification defines at the ports (reasons in `runs/r15_top_rounds.rst`).
+- Flat timing, scan and reset simulation and the views of the new database.
 
 ## Building
 
@@ -120,7 +114,10 @@ kit in `$PDK_ROOT`, Verilator 5, Icarus Verilog 13, KLayout and Python 3.11.
 | Command | Result |
 |---|---|
 | `.ci/run` | the test command: model tests, lock, design, bench, coverage and mutants at both levels, the partition flow through scan stitching, early sign-off of both levels, and the floorplan check with its bad input |
-| `make` | both levels to GDS: the partition with its views, then the top through its clock tree, routing, one repair round against sign-off's extraction of the routed top, and GDS |
+| `make` | both levels to GDS: the partition with its views, then the top through its clock tree, routing, three rounds of clock trim and repair each against sign-off's extraction of the round before, and GDS; each stage reruns only when the content of its inputs changes (`scripts/content_stamp.py`) |
+| `make signoff` | every level rebuilt, both whole sign-off runs, flat timing, offset table, scan and reset simulation and the views, one summary line a check in `build/signoff_summary.txt` (hours, not in CI) |
+| `make views` | both levels' hand-off views in `build/views` (doc/integration.rst section 8) |
+| `make offset-table RUN=NAME` | `doc/offset_table.rst` from the last flat timing; `make offset-table-broken` is its bad input |
 | `make scan-sim` | shift simulation through every scan chain of both levels' final netlists |
 | `make reset-sim` | four-state reset simulation of the top's final netlist, and its bad input |
 | `make flat-timing` | flat timing of both final netlists, four sessions (slow and fast, func and shift), after a sign-off run of each level |
@@ -131,8 +128,8 @@ kit in `$PDK_ROOT`, Verilator 5, Icarus Verilog 13, KLayout and Python 3.11.
 | `python3 model/gen_cases.py` | regenerates `tests/cases` from the reference model |
 | `python3 -m unittest discover -s model` | the model's tests |
 
-The top's routing and repair stages were run with `THREADS=12`, the rest with the
-default 6. Outputs go to `build/`, which may be a link to a cache folder.
+Thread counts are pinned in the Makefile: 6 for the partition's stages and 8 for the
+top's. Outputs go to `build/`, which may be a link to a cache folder.
 
 The pictures in `doc/images` are copies of `build/<level>/reports/place.png`,
 written by `flow/report_placed.tcl` at the end of placement, and of
