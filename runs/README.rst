@@ -25,6 +25,7 @@ r11     cabrera_hist  det. route   -4.400      -124.984    -0.042    0         0
 r12     cabrera_hist  sign-off     -0.365      -1.14       -0.003    0         0      572,990       r12_top_signoff.rst
 r13     cabrera_hist  repair       -0.277      n/a         met       0         n/a    n/a           r13_top_repair_margins.rst
 r14     cabrera_hist  repair       n/a         n/a         n/a       0         n/a    n/a           r14_top_trim.rst
+r15     cabrera_hist  repair       -0.254      -0.416      +0.058    0         n/a    n/a           r15_top_rounds.rst
 ======  ============  ===========  ==========  ==========  ========  ========  =====  ============  ==============================
 
 "n/a" marks a figure that the stage does not produce or that the run did not
