@@ -286,10 +286,9 @@ $(TOP)/7_1_grt.odb $(TOP)/6_route.odb $(TOP)/6_route.def $(TOP)/6_route.spef &: 
 	  OUT_DEF=$(TOP)/6_route.def OUT_SPEF=$(TOP)/6_route.spef \
 	  $(OPENROAD) $(FLOW_DIR)/cabrera_hist/route.tcl 2>&1 | tee $(TOP)/logs/route.log
 
-# Three rounds of clock trim and repair on the routed database, each against
-# sign-off's own extraction of the round before it at each corner. Each
-# round's reroute moves its own nets, which the next one then sees: after two
-# rounds r15 still missed setup by 0.25 ns on two rerouted nets.
+# Two rounds of clock trim and repair on the routed database, each against
+# sign-off's own extraction of the round before it at each corner. The
+# first round's reroute moves its own nets, which the second then sees.
 LINE_BUFFER_PLAN := -2.0
 
 define eco_extraction
@@ -320,9 +319,7 @@ endef
 $(eval $(call eco_extraction,6_route))
 $(eval $(call eco_round,1,6_route,6_eco,0.2))
 $(eval $(call eco_extraction,6_eco))
-$(eval $(call eco_round,2,6_eco,6_eco2,0.1))
-$(eval $(call eco_extraction,6_eco2))
-$(eval $(call eco_round,3,6_eco2,6_final,0.1))
+$(eval $(call eco_round,2,6_eco,6_final,0.1))
 
 # The GDS takes the partition's own GDS in place of its abstract
 $(TOP)/stamps/final: $(TOP)/6_final.odb $(TOP)/6_final.def $(QUAD)/6_final.gds flow/cabrera_hist/final.tcl FORCE

@@ -237,37 +237,3 @@ proc trim_line_buffers {clock reference plan} {
     puts "Line buffer trim: [expr {-$steps}] buffers at the branch root"
   }
 }
-
-# ---- Clock pin slew ---------------------------------------------------------
-
-# Sign-off holds clock pins to 150 ps at the typical corner, about 0.19 ns at
-# the slow one. A leaf whose wire runs far to its registers went over (r15),
-# so each clock net with a pin over the bound at the slow corner gets a
-# buffer at the centre of its loads.
-proc repair_clock_slew {limit} {
-  sta::worst_slack_cmd max
-  set nets {}
-  foreach pin [all_registers -clock_pins] {
-    if {[get_property $pin slew_max] > $limit} {
-      set net [get_nets -of_objects $pin]
-      dict set nets [get_full_name $net] $net
-    }
-  }
-  set count 0
-  dict for {name net} $nets {
-    set loads [get_pins -of_objects $net -filter "direction == input"]
-    set x 0.0
-    set y 0.0
-    foreach load $loads {
-      lassign [[sta::sta_to_db_pin $load] getAvgXY] found load_x load_y
-      set x [expr {$x + $load_x}]
-      set y [expr {$y + $load_y}]
-    }
-    set location [list [ord::dbu_to_microns [expr {int($x / [llength $loads])}]] \
-                       [ord::dbu_to_microns [expr {int($y / [llength $loads])}]]]
-    set buffer_name clock_slew_[incr count]_
-    insert_buffer -load_pins $loads -buffer_cell sg13g2_buf_8 -location $location \
-      -buffer_name $buffer_name -net_name $buffer_name
-  }
-  puts "Clock slew: [dict size $nets] nets over [format %.3f $limit] ns at the slow corner, $count buffers"
-}

@@ -108,7 +108,6 @@ trim_line_buffers clk_core $target $::env(LINE_BUFFER_PLAN)
 # tree, repair put hold buffers on all the bypass inputs (r15).
 read_sdc $::env(SDC_FILE)
 unset_case_analysis [get_ports scan_en]
-repair_clock_slew 0.170
 
 # ---- Repair -----------------------------------------------------------------
 
