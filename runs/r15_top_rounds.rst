@@ -22,7 +22,8 @@ three rounds with clock-leaf buffers (6631dd8)         -              stopped by
                                                                       after round 1
 three rounds, corridor held (c7f771c)                  -1.74 (flow)   a route-stage hold delay cell on byp_in[5]
                                                                       drives 0.79 pF at 4.9 ns slew, held
-three rounds, corridor free (f442cbf)                  not judged     started as the session ended
+three rounds, corridor free (f442cbf)                  -0.284         hold -0.040 ns, 10 slew pins, clock slew
+                                                                      268 ps, port skew 0.61 ns: reverted
 =====================================================  =============  ==========================================
 
 The judged set (154a81a) was checked with ``signoff run signoff/cabrera_hist.toml
@@ -49,6 +50,8 @@ are not reached with the specified clocks (no non-line-start head and no dry FIF
 mid-line in any run); 11 sits in u_quad1, which no top run can reach, and the
 partition's own bench catches the same mutant. A sweep of rst_pix_n over 311
 clk_core cycles found no port difference for 96 and 30.
+
+The flow was returned to 154a81a's two rounds, the best judged set.
 
 Not run on r15: the whole sign-off run, flat timing, scan and reset simulation,
 the views and make signoff.

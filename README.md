@@ -21,8 +21,9 @@ stage, a registered cycle decode, landing cells at the SRAM and partition pins, 
 clock trim on sign-off's extraction of the routed top) and judged by
 `signoff run --only parasitics,slack,clocks,electrical` after two repair rounds.
 No whole sign-off run, `make signoff` or release run was made on r15, and the
-database in the build at the last commit came from a later, unjudged set of
-repair rounds (see Sign-off status).
+flow at the last commit is again the one that made the judged database; the
+build's own database at that commit came from the later set (see Sign-off
+status) and must be remade by `make`.
 
 ## Targets
 
@@ -78,11 +79,12 @@ listed with their figures in `signoff/pending`:
 - slew at the slow corner, 3 pins on the bypass inputs;
 - clock pin slew at the typical corner, 9 pins behind one leaf.
 
-A third round and a clock-leaf buffer (flow/clock_trim.tcl, `repair_clock_slew`)
-were added for them, and a later set of rounds was started and not judged
-before the session ended. One such set, with the corridor's cells held, left a
-hold delay cell on `byp_in[5]` driving 0.79 pF and missed setup by 1.74 ns
-(run r15, record `runs/r15_top_rounds.rst`); that hold was reverted. The
+A third round with a clock-leaf buffer (commit 6631dd8, judged at f442cbf) read
+worse on every class (setup -0.284 ns, hold -0.040 ns, 10 slew pins, clock slew
+268 ps, port skew 0.61 ns), so the flow went back to the two rounds of 154a81a,
+whose database is the best judged. One set with the corridor's cells held left a
+hold delay cell on `byp_in[5]` driving 0.79 pF and missed setup by 1.74 ns (record
+`runs/r15_top_rounds.rst`). The
 project's own scripts (`make flat-timing`, `make scan-sim`, `make reset-sim`,
 `make offset-table`, `make views`) were not run on r15. `make signoff` and the
 release run were not made, so release 1.0 is not stated.
@@ -93,8 +95,8 @@ against the requirements.
 
 Open work, with its cause in `runs/`:
 
-- Judge the rounds now in `flow/cabrera_hist/eco.tcl` with a whole sign-off run,
-  then `make signoff RUN=r16 SIGNOFF_FLAGS="--release --record"`.
+- Remake the judged database with `make`, fix the three open classes at their
+  cause (the bypass inputs' hold delay cells, the filter leaf's clock wire), then `make signoff RUN=r16 SIGNOFF_FLAGS="--release --record"`.
 - The bypass corridor: the routing stage's hold repair, judged on placement
   parasitics since r15, puts delay cells at the bypass input pins that drive the
   whole corridor wire. The bypass registers' clock group sits about 0.35 ns
@@ -114,7 +116,7 @@ kit in `$PDK_ROOT`, Verilator 5, Icarus Verilog 13, KLayout and Python 3.11.
 | Command | Result |
 |---|---|
 | `.ci/run` | the test command: model tests, lock, design, bench, coverage and mutants at both levels, the partition flow through scan stitching, early sign-off of both levels, and the floorplan check with its bad input |
-| `make` | both levels to GDS: the partition with its views, then the top through its clock tree, routing, three rounds of clock trim and repair each against sign-off's extraction of the round before, and GDS; each stage reruns only when the content of its inputs changes (`scripts/content_stamp.py`) |
+| `make` | both levels to GDS: the partition with its views, then the top through its clock tree, routing, two rounds of clock trim and repair each against sign-off's extraction of the round before, and GDS; each stage reruns only when the content of its inputs changes (`scripts/content_stamp.py`) |
 | `make signoff` | every level rebuilt, both whole sign-off runs, flat timing, offset table, scan and reset simulation and the views, one summary line a check in `build/signoff_summary.txt` (hours, not in CI) |
 | `make views` | both levels' hand-off views in `build/views` (doc/integration.rst section 8) |
 | `make offset-table RUN=NAME` | `doc/offset_table.rst` from the last flat timing; `make offset-table-broken` is its bad input |
