@@ -1323,8 +1323,8 @@ top die                    6,170.40 x 1,617.84 µm      9.983 mm²         secti
 
 
 Two changes followed the freeze, each with its reason from the top's sign-off run
-r12. Both are listed in the following table, and both pass every bench run and the
-sign-off checks of run r14.
+r12. Both are listed in the following table, and both pass every bench run,
+coverage and the mutant check.
 
 =====================================  ==========================================  ================================
 Change                                 Reason                                      Effect
