@@ -251,7 +251,7 @@ $(TOP)/stamps/pdn: $(TOP)/3_scan.odb flow/cabrera_hist/pdn.tcl $(TOP_COMMON) FOR
 $(TOP)/4_pdn.odb: $(TOP)/stamps/pdn
 	$(call stage,cabrera_hist,pdn,$(TOP_SDC))
 
-$(TOP)/stamps/place: $(TOP)/4_pdn.odb flow/cabrera_hist/place.tcl flow/buffer_chains.tcl flow/report_placed.tcl $(TOP_COMMON) FORCE
+$(TOP)/stamps/place: $(TOP)/4_pdn.odb flow/cabrera_hist/place.tcl flow/pull_registers.tcl flow/buffer_chains.tcl flow/report_placed.tcl $(TOP_COMMON) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(TOP)/5_place.odb: $(TOP)/stamps/place

@@ -100,6 +100,7 @@ proc iterm_xy {iterm} {
 proc regroup_far_sinks {reach limit stray_slew} {
   set block [ord::get_db_block]
   set leaves {}
+  set branches {}
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} {
       continue
@@ -126,11 +127,38 @@ proc regroup_far_sinks {reach limit stray_slew} {
     }
     if {$leaf} {
       dict lappend leaves [clock_root $net] [list $net $driver [llength $sinks]]
+    } else {
+      dict set branches $net [list $driver $sinks]
     }
   }
   set changed {}
   set moves 0
   set strays {}
+
+  # The tree builder also hangs registers on a branch net above the leaves:
+  # u_filter/mean_slope_negative sat 625 um from the level-3 buffer of its
+  # gate's tree, on a net of 0.29 pF, and read 150.54 ps at the typical
+  # corner against 150 (r17). Such a register over the same bounds gets a
+  # leaf buffer of its own, as below; it is not moved to a leaf, which would
+  # clock it a level later. Clock gates stay, since a buffer ahead of one
+  # delays its whole group.
+  dict for {net entry} $branches {
+    lassign $entry driver sinks
+    lassign [iterm_xy $driver] dx dy
+    foreach sink $sinks {
+      set master [[$sink getInst] getMaster]
+      if {![$master isSequential] || [$master isBlock] || [string match *lgcp* [$master getName]]} {
+        continue
+      }
+      lassign [iterm_xy $sink] sx sy
+      set far [expr {abs($sx - $dx) + abs($sy - $dy)}]
+      set pin [get_pins [[$sink getInst] getName]/[[$sink getMTerm] getName]]
+      if {$far > $reach && [get_property $pin slew_max] > $stray_slew} {
+        dict lappend strays $net $sink
+        puts [format "Clock sink %s: %.0f um from branch %s" [[$sink getInst] getName] $far [$net getName]]
+      }
+    }
+  }
   dict for {root nets} $leaves {
     set counts {}
     foreach entry $nets {

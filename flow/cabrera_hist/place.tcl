@@ -174,6 +174,25 @@ repair_design
 repair_timing -setup -skip_last_gasp
 remove_buffer_chains
 
+# ---- Registers beside their cones -------------------------------------------
+
+# The placer draws registers to their loads and can leave the long wire on
+# the late side: covariance_magnitude[28] stood 1.2 mm from the gate that
+# drives it, behind 0.3 pF, and missed by 0.016 ns after this stage's repair
+# (r18). It and wide_y[22] were sign-off's worst endpoints in r16 and r17.
+# After the first repair, a register whose D pin has less than 0.15 ns and
+# whose Q pin has 1 ns more than that moves beside the gate behind its D pin
+# when it stands over 100 um from it, unless a macro, a partition or a port
+# feeds it. Judged at placement and global route (r18): moved before the
+# first repair with a bound of 0.5 ns, 241 registers moved, the wire length
+# grew by 16% and the first global route still had overflow after 37 rounds
+# of rip-up, against 12 without the move; after it, 61 moved, 55 of them the
+# line buffers' window taps, and the global route overflowed in the band.
+source $::env(FLOW_DIR)/pull_registers.tcl
+if {[pull_registers 100.0 0.15 1.0]} {
+  repair_design
+}
+
 # A second round repairs what the removed chains leave behind
 repair_timing -setup -skip_last_gasp
 remove_buffer_chains
