@@ -102,5 +102,74 @@ if {[llength $pins]} {
 set after [check_antennas -report_file $reports/antenna_after.rpt]
 puts "Antenna nets after: $after"
 
+# A net that still breaks the ratio with its diodes is one long run on one
+# layer: the bypass input into u_byp/stage1_q[43] ran 1.3 mm up the corridor
+# on Metal2 with four diodes at its gate and kept a ratio of 1,158 (r19).
+# Such a net gets a repeater half way between its driver and the marked gate,
+# which cuts the run in two, and both halves are routed again.
+if {$after > 0} {
+  set pins [violated_pins $reports/antenna_after.rpt]
+  if {![llength $pins]} {
+    error "check_antennas found $after nets, but no marked pin was read from its report"
+  }
+  remove_fillers
+  set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+  set_global_routing_layer_adjustment Metal2 0.50
+  set_global_routing_layer_adjustment Metal3 0.25
+  set_global_routing_layer_adjustment Metal4 0.15
+  set_global_routing_layer_adjustment Metal5 0.10
+  global_route -start_incremental
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  set count 0
+  set nets  {}
+  foreach name $pins {
+    set slash [string last / $name]
+    set inst  [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+    set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+    set net   [$iterm getNet]
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    if {$driver eq ""} {
+      puts "Antenna pin $name: no driving cell, left to the check"
+      continue
+    }
+    lassign [$driver getAvgXY] found dx dy
+    lassign [$iterm getAvgXY] found gx gy
+    set x [ord::dbu_to_microns [expr {($dx + $gx) / 2}]]
+    set y [ord::dbu_to_microns [expr {($dy + $gy) / 2}]]
+    set repeater antenna_repeater_[incr count]_
+    insert_buffer -load_pins [get_pins $name] -buffer_cell sg13g2_buf_4 -location [list $x $y] \
+      -buffer_name $repeater -net_name $repeater
+    lappend nets $net [$block findNet $repeater]
+    puts [format "Antenna pin %s: repeater %s at %.0f %.0f um" $name $repeater $x $y]
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  foreach net [lsort -unique $nets] {
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental -allow_congestion -congestion_report_file $reports/antenna_repeater_congestion.rpt
+  filler_placement $fill_cells
+  global_connect
+  check_placement -verbose
+  detailed_route -output_drc $reports/antenna_repeater_drc.rpt -save_guide_updates -verbose 1
+  set after [check_antennas -report_file $reports/antenna_final.rpt]
+  puts "Antenna repeaters: $count; antenna nets after them: $after"
+}
+
 write_db  $::env(OUT_DB)
 write_def $::env(OUT_DEF)
