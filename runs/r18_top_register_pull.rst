@@ -15,7 +15,7 @@ The rebuild
 
 ``make`` from an empty ``build/`` at dc65944: the partition to GDS and views in
 19 minutes, the top to its routed database. The partition's whole sign-off run on
-this build (``runs/r19_hist_quad_signoff.txt``) ends SIGNOFF PASS with r16's
+this build (``runs/r18_hist_quad_signoff.txt``) ends SIGNOFF PASS with r16's
 figures to the last digit (setup +0.574 ns, hold +0.045 ns).
 
 The top's placement stage, as committed, ended at -0.016 ns:

@@ -146,10 +146,11 @@ if {$after > 0} {
     set x [ord::dbu_to_microns [expr {($dx + $gx) / 2}]]
     set y [ord::dbu_to_microns [expr {($dy + $gy) / 2}]]
     set repeater antenna_repeater_[incr count]_
-    insert_buffer -load_pins [get_pins $name] -buffer_cell sg13g2_buf_4 -location [list $x $y] \
-      -buffer_name $repeater -net_name $repeater
-    lappend nets $net [$block findNet $repeater]
-    puts [format "Antenna pin %s: repeater %s at %.0f %.0f um" $name $repeater $x $y]
+    set buffer [insert_buffer -load_pins [get_pins $name] -buffer_cell sg13g2_buf_4 -location [list $x $y] \
+      -buffer_name $repeater -net_name $repeater]
+    set buffer [$block findInst [get_full_name $buffer]]
+    lappend nets $net [[$buffer findITerm X] getNet]
+    puts [format "Antenna pin %s: repeater %s at %.0f %.0f um" $name [$buffer getName] $x $y]
   }
   detailed_placement
   foreach inst [$block getInsts] {
@@ -170,6 +171,80 @@ if {$after > 0} {
   set after [check_antennas -report_file $reports/antenna_final.rpt]
   puts "Antenna repeaters: $count; antenna nets after them: $after"
 }
+
+# ---- Line-buffer inputs -------------------------------------------------------
+
+# The second round's last slew repair can leave a weak wire buffer driving a
+# long net to a line-buffer input after that round's landing cells are set,
+# and this stage's detailed routes move the neighbours' wires: LB1's
+# A_DIN[15], driven by a buf_1 466 um away, read 0.62 ns at sign-off against
+# the SRAM's 0.5952 (r19). The stage extracts its result and gives each
+# SRAM input over 80% of that limit a buffer beside its pin, as the rounds
+# do, then routes those nets again.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(LEVEL_DIR)/antenna_check.spef
+read_spef  $::env(LEVEL_DIR)/antenna_check.spef
+
+remove_fillers
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.50
+set_global_routing_layer_adjustment Metal3 0.25
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.10
+global_route -start_incremental
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+set limit  [expr {0.8 * 0.5952}]
+set landed {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "RM_IHPSG13_2P_512x32_c2_bm_bist"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" ||
+        [[$iterm getNet] getSigType] in {CLOCK POWER GROUND}} {
+      continue
+    }
+    set pin  [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    set slew [get_property $pin slew_max]
+    if {$slew <= $limit} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set name antenna_landing_[expr {[llength $landed] + 1}]_
+    set buffer [insert_buffer -load_pins $pin -buffer_cell sg13g2_buf_4 \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $name -net_name $name]
+    lappend landed [get_full_name $buffer]
+    puts [format "Line-buffer input %s at %.3f ns gets %s" [get_full_name $pin] $slew [get_full_name $buffer]]
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+foreach name $landed {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getWire] ne "NULL" && ![$net isSpecial]} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/antenna_landing_congestion.rpt
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+if {[llength $landed]} {
+  detailed_route -output_drc $reports/antenna_landing_drc.rpt -save_guide_updates -verbose 1
+}
+set after [check_antennas -report_file $reports/antenna_landed.rpt]
+puts "Line-buffer input buffers: [llength $landed], antenna nets after them: $after"
 
 write_db  $::env(OUT_DB)
 write_def $::env(OUT_DEF)
