@@ -45,15 +45,18 @@ sys.exit(0 if verdict == "PASS" else 1)
 PY
 }
 
-# The partition's sign-off run needs only the partition, so it runs beside
-# the top's build and sign-off
+# The partition's sign-off run goes beside the top's build only. The top's
+# run reads the partition's verdict (its levels check, its LVS of the
+# partition and its power): started beside the partition's run, which empties
+# build/signoff/hist_quad first, it found no verdict and failed levels and
+# lvs, and counted no partition power (r19).
 step build_hist_quad      make hist_quad
 step signoff_hist_quad    signoff_level hist_quad > "$logs/partition_steps.txt" &
 partition=$!
 step build_cabrera_hist   make cabrera_hist
-step signoff_cabrera_hist signoff_level cabrera_hist
 wait $partition || status=1
 grep -q '^FAIL' "$logs/partition_steps.txt" && status=1
+step signoff_cabrera_hist signoff_level cabrera_hist
 step flat_timing          make flat-timing
 step clock_schedule       make offset-table RUN="$run"
 step scan_sim             make scan-sim
