@@ -350,3 +350,47 @@ proc land_macro_inputs {master limit} {
   }
   puts "Macro input buffers: $count"
 }
+
+# ---- Bypass inputs' hold at their registers ----------------------------------
+
+# Each port path whose hold slack is under the margin gets a delay cell at its
+# register's D pin, placed beside the register. Hold repair puts its cells at
+# the driver, which for the bypass inputs is the input buffer at the corridor's
+# mouth or the wire buffer at its north end: with 42 more there, the detailed
+# router stayed at 221 violations after 17 passes (r20 trial). A net that the
+# round changes has no wire in its timing until it is extracted again, so the
+# slack after an insertion reads low: each path gets one cell, sized from its
+# slack before (dlygate4sd1 gives about 0.09 ns at the fast corner, dlygate4sd2
+# about 0.13). A path with less than 1.0 ns of setup slack is left as it is and
+# listed.
+proc delay_at_registers {ports margin} {
+  set count 0
+  foreach port $ports {
+    # A path end goes stale once the netlist changes: its figures are read
+    # before the insertion
+    set hold [find_timing_paths -path_delay min -from $port]
+    if {$hold eq ""} {
+      continue
+    }
+    set hold_slack [get_property $hold slack]
+    if {$hold_slack >= $margin} {
+      continue
+    }
+    set end   [get_property $hold endpoint]
+    set setup [find_timing_paths -path_delay max -from $port -to $end]
+    set setup_slack [expr {$setup eq "" ? 1e9 : [get_property $setup slack]}]
+    if {$setup_slack < 1.0} {
+      puts [format "Register delay left out on %s: setup slack %.3f ns" \
+        [get_full_name $port] $setup_slack]
+      continue
+    }
+    set need [expr {$margin - $hold_slack}]
+    set cell [expr {$need <= 0.07 ? "sg13g2_dlygate4sd1_1" : "sg13g2_dlygate4sd2_1"}]
+    set buffer [insert_buffer -load_pins $end -buffer_cell $cell \
+      -location [iterm_xy [sta::sta_to_db_pin $end]] -buffer_name hold -net_name hold_net]
+    puts [format "Register delay %s (%s) on %s, hold slack %.3f ns" \
+      [get_full_name $buffer] $cell [get_full_name $port] $hold_slack]
+    incr count
+  }
+  puts "Register delays: $count"
+}

@@ -133,19 +133,20 @@ land_macro_inputs RM_IHPSG13_2P_512x32_c2_bm_bist [expr {0.8 * 0.5952}]
 repair_timing -setup -skip_last_gasp -setup_margin $::env(SETUP_MARGIN)
 remove_buffer_chains
 
+repair_timing -hold -hold_margin 0.05
+
 # The bypass inputs reach only the top's registers, whose clock comes late
 # (r19, fast: u_byp/stage1_q[33] captures at 1.927 ns, the budget's
-# reference register launches at 1.690 ns).
-# Sign-off measures their budget from the top's own mean register arrival,
-# flat timing across the hierarchy from the mean of all levels' registers,
-# which sits 0.059 ns earlier at the fast corner (r19: 1.720 against
-# 1.779 ns), and there byp_in[33] missed hold by 0.021 ns. Their hold is
-# repaired against a minimum budget 0.08 ns lower, the difference and
-# 0.02 ns for the antenna stage's later reroutes, and the SDC's budget is
-# put back after.
+# reference register launches at 1.690 ns). Sign-off measures their budget
+# from the top's own mean register arrival, flat timing across the hierarchy
+# from the mean of all levels' registers, which sits 0.059 ns earlier at the
+# fast corner (r19: 1.720 against 1.779 ns), and there byp_in[33] missed
+# hold by 0.021 ns. Against a minimum budget 0.08 ns lower, the difference
+# and 0.02 ns for the antenna stage's later reroutes, they get delay cells
+# beside their registers; the SDC's budget is put back after.
 set core [at_mean_arrival clk_core]
 set_input_delay {*}$core -min -0.080 [get_ports byp_in*]
-repair_timing -hold -hold_margin 0.05
+delay_at_registers [get_ports byp_in*] 0.05
 set_input_delay {*}$core -min 0.000 [get_ports byp_in*]
 
 # The port's diode follows the gate that the port now drives
