@@ -353,44 +353,53 @@ proc land_macro_inputs {master limit} {
 
 # ---- Bypass inputs' hold at their registers ----------------------------------
 
-# Each port path whose hold slack is under the margin gets a delay cell at its
+# Each port path whose hold slack is under the margin gets delay cells at its
 # register's D pin, placed beside the register. Hold repair puts its cells at
 # the driver, which for the bypass inputs is the input buffer at the corridor's
 # mouth or the wire buffer at its north end: with 42 more there, the detailed
 # router stayed at 221 violations after 17 passes (r20 trial). A net that the
-# round changes has no wire in its timing until it is extracted again, so the
-# slack after an insertion reads low: each path gets one cell, sized from its
-# slack before (dlygate4sd1 gives about 0.09 ns at the fast corner, dlygate4sd2
-# about 0.13). A path with less than 1.0 ns of setup slack is left as it is and
-# listed.
+# round changes has no wire in its timing until it is extracted again, so its
+# hold slack reads low and its setup slack high: a path takes cells until the
+# round's own timing meets the margin, at most three, sized from the slack
+# before each (about 0.09, 0.13 and 0.29 ns at the fast corner for
+# dlygate4sd1, sd2 and sd3), and none while its setup slack is under 1.5 ns,
+# which leaves room for the wire that the round does not see.
 proc delay_at_registers {ports margin} {
   set count 0
   foreach port $ports {
-    # A path end goes stale once the netlist changes: its figures are read
-    # before the insertion
-    set hold [find_timing_paths -path_delay min -from $port]
-    if {$hold eq ""} {
-      continue
+    for {set pass 0} {$pass < 3} {incr pass} {
+      # A path end goes stale once the netlist changes: its figures are
+      # read before the insertion
+      set hold [find_timing_paths -path_delay min -from $port]
+      if {$hold eq ""} {
+        break
+      }
+      set hold_slack [get_property $hold slack]
+      if {$hold_slack >= $margin} {
+        break
+      }
+      set end   [get_property $hold endpoint]
+      set setup [find_timing_paths -path_delay max -from $port -to $end]
+      set setup_slack [expr {$setup eq "" ? 1e9 : [get_property $setup slack]}]
+      if {$setup_slack < 1.5} {
+        puts [format "Register delay left out on %s: setup slack %.3f ns" \
+          [get_full_name $port] $setup_slack]
+        break
+      }
+      set need [expr {$margin - $hold_slack}]
+      if {$need <= 0.07} {
+        set cell sg13g2_dlygate4sd1_1
+      } elseif {$need <= 0.11} {
+        set cell sg13g2_dlygate4sd2_1
+      } else {
+        set cell sg13g2_dlygate4sd3_1
+      }
+      set buffer [insert_buffer -load_pins $end -buffer_cell $cell \
+        -location [iterm_xy [sta::sta_to_db_pin $end]] -buffer_name hold -net_name hold_net]
+      puts [format "Register delay %s (%s) on %s, hold slack %.3f ns" \
+        [get_full_name $buffer] $cell [get_full_name $port] $hold_slack]
+      incr count
     }
-    set hold_slack [get_property $hold slack]
-    if {$hold_slack >= $margin} {
-      continue
-    }
-    set end   [get_property $hold endpoint]
-    set setup [find_timing_paths -path_delay max -from $port -to $end]
-    set setup_slack [expr {$setup eq "" ? 1e9 : [get_property $setup slack]}]
-    if {$setup_slack < 1.0} {
-      puts [format "Register delay left out on %s: setup slack %.3f ns" \
-        [get_full_name $port] $setup_slack]
-      continue
-    }
-    set need [expr {$margin - $hold_slack}]
-    set cell [expr {$need <= 0.07 ? "sg13g2_dlygate4sd1_1" : "sg13g2_dlygate4sd2_1"}]
-    set buffer [insert_buffer -load_pins $end -buffer_cell $cell \
-      -location [iterm_xy [sta::sta_to_db_pin $end]] -buffer_name hold -net_name hold_net]
-    puts [format "Register delay %s (%s) on %s, hold slack %.3f ns" \
-      [get_full_name $buffer] $cell [get_full_name $port] $hold_slack]
-    incr count
   }
   puts "Register delays: $count"
 }

@@ -133,8 +133,6 @@ land_macro_inputs RM_IHPSG13_2P_512x32_c2_bm_bist [expr {0.8 * 0.5952}]
 repair_timing -setup -skip_last_gasp -setup_margin $::env(SETUP_MARGIN)
 remove_buffer_chains
 
-repair_timing -hold -hold_margin 0.05
-
 # The bypass inputs reach only the top's registers, whose clock comes late
 # (r19, fast: u_byp/stage1_q[33] captures at 1.927 ns, the budget's
 # reference register launches at 1.690 ns). Sign-off measures their budget
@@ -143,11 +141,16 @@ repair_timing -hold -hold_margin 0.05
 # fast corner (r19: 1.720 against 1.779 ns), and there byp_in[33] missed
 # hold by 0.021 ns. Against a minimum budget 0.08 ns lower, the difference
 # and 0.02 ns for the antenna stage's later reroutes, they get delay cells
-# beside their registers; the SDC's budget is put back after.
+# beside their registers; the SDC's budget is put back after. This comes
+# ahead of hold repair, which then finds those paths met and puts no cell on
+# a bypass port's net in the corridor: one such cell, left with 0.96 pF of
+# detoured wire from byp_in[3], read 2.98 ns of slew at sign-off against
+# 2.507 (r20 trial).
 set core [at_mean_arrival clk_core]
 set_input_delay {*}$core -min -0.080 [get_ports byp_in*]
 delay_at_registers [get_ports byp_in*] 0.05
 set_input_delay {*}$core -min 0.000 [get_ports byp_in*]
+repair_timing -hold -hold_margin 0.05
 
 # The port's diode follows the gate that the port now drives
 foreach inst [follow_edge_diodes] {
