@@ -181,6 +181,16 @@ if {$after > 0} {
 # the SRAM's 0.5952 (r19). The stage extracts its result and gives each
 # SRAM input over 80% of that limit a buffer beside its pin, as the rounds
 # do, then routes those nets again.
+#
+# extract_parasitics drops the router's patches of minimum area, which only a
+# detailed route puts back: r20's stage landed no input, wrote the database
+# after its extraction without routing again, and sign-off's routing check
+# found 9,025 Metal2, 582 Metal3 and 330 Metal4 shapes under the minimum
+# area. The database is written before the extraction, and written again
+# only after a landing's detailed route.
+write_db  $::env(OUT_DB)
+write_def $::env(OUT_DEF)
+
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(LEVEL_DIR)/antenna_check.spef
@@ -246,5 +256,7 @@ if {[llength $landed]} {
 set after [check_antennas -report_file $reports/antenna_landed.rpt]
 puts "Line-buffer input buffers: [llength $landed], antenna nets after them: $after"
 
-write_db  $::env(OUT_DB)
-write_def $::env(OUT_DEF)
+if {[llength $landed]} {
+  write_db  $::env(OUT_DB)
+  write_def $::env(OUT_DEF)
+}
