@@ -29,7 +29,9 @@ r15     cabrera_hist  repair       -0.254      -0.416      +0.058    0         n
 r16     both          sign-off     -0.164      -0.221      +0.050    0         0      583,487       r16_top_rounds.rst
 r17     cabrera_hist  sign-off     -0.167      -0.222      +0.050    0         0      583,558       r17_top_antenna.rst
 r18     cabrera_hist  global rte   -0.379      -3.294      -0.210    0         n/a    n/a           r18_top_register_pull.rst
-r19     both          sign-off     +0.117      0           +0.036    0         n/a    583,860       r19_top_closure.rst
+r19     both          sign-off     +0.117      0           +0.036    0         0      583,860       r19_top_closure.rst
+r20     both          sign-off     +0.038      0           +0.051    0         n/a    n/a           r20_bypass_hold.rst
+r21     both          sign-off     +0.038      0           +0.051    0         0      585,150       r20_bypass_hold.rst
 ======  ============  ===========  ==========  ==========  ========  ========  =====  ============  ==============================
 
 "n/a" marks a figure that the stage does not produce or that the run did not
@@ -41,4 +43,10 @@ r17 the top's whole run after the antenna stage, r18 the global route of the
 committed register move (the flow's global-route parasitics after that stage's
 repair; hold on placement parasitics at the fast corner), r19 the top's whole run
 after the move and the antenna stage's repeater and landing cells (figures of the
-top).
+top; its DRC, which had not ended in the first whole run, passed in the second,
+``r19_cabrera_hist_signoff.txt``), r20 ``make signoff`` on one build with the
+bypass inputs' delay cells (figures of the top from its partial whole run and
+the ``--only`` checks before it; its routing check failed and DRC did not end,
+``r20_make_signoff.txt``), and r21 ``make signoff`` after the antenna stage's
+correction (figures of the top; ``r21_make_signoff.txt``), followed by both
+levels' ``--release`` runs.
