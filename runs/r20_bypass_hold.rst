@@ -144,3 +144,19 @@ before its extraction, and again only after a landing's detailed route (commit
 f1356e2). Run r21 is ``make signoff`` on that commit: it reran the antenna
 stage and the GDS from r20's second round (content stamps), then both whole
 runs and the own checks.
+
+``make signoff RUN=r21`` (``runs/r21_make_signoff.txt``) reran only the antenna
+stage and the GDS (``stamps/6_final: inputs changed``, ``stamps/final: inputs
+changed``), then ended ``FULL SIGNOFF PASS (r21)``: both whole runs passed, the
+top's DRC with the kit's extra rules included (4,417 s), and so did flat timing,
+the offset table, scan and reset simulation and the views. The antenna stage
+now found no line-buffer input to land and kept the database that it wrote
+before its extraction. The top's figures::
+
+    figures: ... cell_area_um2=5.8515e+05 wire_length_um=3.1686e+06 power_mw=103.99 period_ns=8.51
+             setup_slack_ns=0.037698 hold_slack_ns=0.050527 ...
+    SIGNOFF PASS cabrera_hist: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Flat timing and the offset table gave the same figures as on r20's extraction
+above. Both levels' ``--release`` runs followed (``runs/r21_hist_quad_release.txt``,
+``runs/r21_cabrera_hist_release.txt``).
