@@ -81,8 +81,8 @@ model/test_model.py.
        -1.111 ns slow, -0.445 ns fast. At the top the line buffers' branch is too
        short rather than too long (plan moved to -2.0 ns, r09), and landed at
        -1.75 ns (r12); with the window derived in specification section 8 and the
-       routed trim it lands at -2.014 to -2.013 ns slow, -0.892 to -0.891 ns fast
-       (``make flat-timing`` and ``make offset-table``, r19), closed
+       routed trim it lands at -2.017 to -2.016 ns slow, -0.895 ns fast
+       (``make flat-timing`` and ``make offset-table``, r21), closed
    * - R7
      - A FIFO depth of 4 chosen for size gives 0.992 events per cycle on uniform
        events and 0.67 on runs of eight in one zone.

@@ -141,14 +141,14 @@ arrival at the block's registers, so that arrival is what the chip's clock tree 
 balance against. The figures are listed in the following table. The mean is taken
 over the top's registers by sign-off's clocks check, and the insertion delay is the
 latest register clock pin in the whole hierarchy by ``make flat-timing``. These are
-the figures of run r19, the final run.
+the figures of run r21, the final run.
 
 ===============  =====  ==========  ==========  ==========  ==========  ==========  ==========
 Clock            Side   func (ns)   shift (ns)  Mean slow   Mean fast   Insertion   Insertion
                                                 (ns)        (ns)        slow (ns)   fast (ns)
 ===============  =====  ==========  ==========  ==========  ==========  ==========  ==========
-``clk_core``     north  8.510       40          4.035       1.779       4.644       2.061
-``clk_apb``      west   40          40          0.801       0.342       not         not
+``clk_core``     north  8.510       40          4.034       1.781       4.645       2.076
+``clk_apb``      west   40          40          0.799       0.341       not         not
                                                                         measured    measured
 ``clk_pix``      east   10          40          0.553       0.236       not         not
                                                                         measured    measured
@@ -156,8 +156,8 @@ Clock            Side   func (ns)   shift (ns)  Mean slow   Mean fast   Insertio
 ===============  =====  ==========  ==========  ==========  ==========  ==========  ==========
 
 The specification limits the clk_core insertion delay to 5.1 ns from the block's
-pin. The partitions' registers have a mean of 3.956 to 3.971 ns at the slow corner
-(r19, flat).
+pin. The partitions' registers have a mean of 3.959 to 3.974 ns at the slow corner
+(r21, flat).
 
 4.2 Scheduled groups
 --------------------
@@ -166,16 +166,16 @@ Two groups of macro clock pins are scheduled early against the mean register
 arrival of their own level, to give the SRAM read paths their time. They lie inside
 the block and ask nothing of the chip, but they are part of the insertion figures
 above. The groups are listed in the following table with the offsets measured flat
-on both final netlists with sign-off's extraction (r19).
+on both final netlists with sign-off's extraction (r21).
 
 =================================  ===============  =================  =================
 Group                              Planned (slow)   Slow               Fast
 =================================  ===============  =================  =================
 A_CLK and B_CLK of the 16 banks    -1.0 ± 0.2 ns    -1.105 to -1.111   -0.445 to -0.447
-A_CLK and B_CLK of LB0 and LB1     -2.0 ± 0.2 ns    -2.013 to -2.014   -0.891 to -0.892
+A_CLK and B_CLK of LB0 and LB1     -2.0 ± 0.2 ns    -2.016 to -2.017   -0.895
 =================================  ===============  =================  =================
 
-Both groups are within 0.2 ns of their plan at the slow corner (r19).
+Both groups are within 0.2 ns of their plan at the slow corner (r21).
 
 4.3 What the chip's clock tree must provide
 -------------------------------------------
@@ -329,7 +329,7 @@ Clock gates take ``scan_en`` as their test enable, so they stay open in shift.
 ``scan_en`` is not registered, and neither mode times its transitions,
 because each holds it constant. The tester must therefore change ``scan_en`` well
 away from the active clock edges. ``make scan-sim`` shifts a pattern through every
-chain of both final netlists, and it passed on all 24 chains in r19.
+chain of both final netlists, and it passed on all 24 chains in r21.
 
 8. Hand-off views
 =================
@@ -393,24 +393,22 @@ pads.
 9.1 Status
 ----------
 
-The partition's whole sign-off run ends with SIGNOFF PASS (r07, r16 and r19). The
-top's whole run (r19) had passed every check but DRC, still running, when this
-was written: the setup
-miss of r17 (-0.167 ns) closed once the placement stage moved late registers beside
-their cones (+0.117 ns), and the clock pin slew miss once far registers on branch
-nets got leaf buffers (worst 100.8 ps at the typical corner). The partition's
-``--release`` run passes (r19); the top's ended SIGNOFF FAIL on items outside its
-database (the partition's verdict, removed by a partition run beside it, and
-figures recorded by r17) and is to be made again.
+Both levels' whole sign-off runs end with SIGNOFF PASS in run r21 (``make
+signoff`` on one build of commit f1356e2), and so do both ``--release`` runs that
+followed; release 1.0 is commit 5e72afa, whose design files are those of
+f1356e2. The partition had passed in r07, r16, r19 and r20 as well, and the top
+in r19 (commit 79edd29); r20 and r21 reran r19's two repair rounds, antenna
+stage and GDS on the same routed database, with delay cells added on the bypass
+inputs.
 
-Flat timing of both final netlists (r19) meets setup (+0.116 ns), the register
-spread (0.653 ns), the insertion delay (4.644 ns) and both scheduled offsets, and
-misses hold at the fast corner on two bypass inputs (-0.021 ns on ``byp_in[33]``,
--0.002 ns on ``byp_in[50]``): the flat script counts the port budgets from the
-whole hierarchy's mean register arrival (1.720 ns), sign-off and section 4.1 from
-the top's own (1.779 ns), against which those inputs meet hold. A chip that times
-the block flat against the whole hierarchy's mean should allow 0.025 ns more hold
-on the bypass inputs.
+Flat timing of both final netlists (r21) meets setup (+0.038 ns), hold (+0.045 ns,
+inside a partition; +0.052 ns on the bypass inputs), the register spread
+(0.652 ns slow), the insertion delay (4.645 ns slow) and both scheduled offsets.
+It counts the port budgets from the whole hierarchy's mean register arrival
+(1.721 ns fast), sign-off and section 4.1 from the top's own (1.781 ns). In r19
+that difference left the bypass inputs 0.021 ns short of hold in flat timing
+while the top met it; r21's repair rounds give those inputs 0.08 ns more hold
+margin, so the block meets hold against either reference.
 
 9.2 Checked
 -----------
@@ -420,7 +418,7 @@ corners, in both modes and with 5% derates. The checks that bear on integration 
 listed in the following table with the run of each level.
 
 =========================================  ===============  ===============
-Check                                      Partition (r19)  Top (r19)
+Check                                      Partition (r21)  Top (r21)
 =========================================  ===============  ===============
 setup and hold, both modes                 pass             pass
 port budgets and port-register skew        pass             pass

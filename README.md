@@ -11,100 +11,90 @@ raw-timestamp bypass. The specification is `doc/spec.rst`, the ports and registe
 are in `doc/interface.rst`, the integration notes in `doc/integration.rst` and the
 review table in `doc/design_review.rst`.
 
-![cabrera_hist routed (run r19): four hist_quad partitions in a row, the band of top logic above them with LB0 and LB1 at its north edge, the bypass corridor between the second and third partition](doc/images/cabrera_hist_routed.png)
+![cabrera_hist routed (run r21): four hist_quad partitions in a row, the band of top logic above them with LB0 and LB1 at its north edge, the bypass corridor between the second and third partition](doc/images/cabrera_hist_routed.png)
 
-**Status: the partition ends SIGNOFF PASS; the top's whole run of r19 (commit 79edd29)
-had passed every check but DRC, which had not ended when this landed. The
-project's own flat timing still misses hold by 0.021 ns on two bypass inputs
-against its stricter reference (below), and the top's `--release` run has not
-yet passed.**
+**Status: release 1.0 is commit 5e72afa (run r21). Both levels end SIGNOFF PASS in
+their whole runs and in their `--release` runs, and every own check of `make
+signoff` passes: scan shift, reset, flat timing across the hierarchy, the clock
+schedule and the hand-off views.**
 
-- `hist_quad`: SIGNOFF PASS in its whole run in `make signoff` and in its
-  `--release` run (r19, `runs/r19_hist_quad_release.txt`), as in r07 and r16; its
-  inputs are unchanged since d29c87a by their content stamps.
-- `cabrera_hist`: its whole run with `--record` (r19,
-  `runs/r19_cabrera_hist_signoff.txt`, copied while running) had passed 28
-  checks, LVS, slack, clocks, electrical, antenna and IR among them, with DRC
-  still running; it has no verdict yet. The two items that r17 left
-  open close: setup by moving late registers beside their cones at placement
-  (r18, r19), clock pin slew by a leaf buffer for far registers hung on branch nets.
-- Release 1.0 is the database of commit 79edd29 (run r19). It is **not released
-  under the release bars**: the top's `--release` run of r19 ran beside the
-  partition's own run and ended SIGNOFF FAIL on the partition's missing verdict
-  (levels, LVS inside `hist_quad`) and on `runs/signoff.csv`, which still held
-  r17's figures; every check of the top's own database passed in it, DRC
-  included. The top's `--release` run is to be made again once the whole run
-  above has recorded r19's figures.
+- `hist_quad`: SIGNOFF PASS in its whole run with `--record` in r21's `make signoff`
+  (`runs/r21_make_signoff.txt`) and in its `--release` run
+  (`runs/r21_hist_quad_release.txt`); its database is unchanged since d29c87a by
+  its content stamps, and passed in r07, r16, r19 and r20 as well.
+- `cabrera_hist`: SIGNOFF PASS in its whole run with `--record` in r21's `make
+  signoff` and in its `--release` run (`runs/r21_cabrera_hist_release.txt`).
+- r20 closed the last own miss of r19, flat-timing hold on two bypass inputs, by
+  delay cells beside the bypass registers in the repair rounds; its whole top run
+  then failed the routing check on minimum-area shapes that the antenna stage's
+  extraction had dropped, which r21 corrected (`runs/r20_bypass_hold.rst`). r19's
+  database (commit 79edd29) had also ended SIGNOFF PASS at the top in its whole
+  run and its `--release` run (`runs/r19_cabrera_hist_signoff.txt`,
+  `runs/r19_cabrera_hist_release.txt`).
 
 ## Targets
 
 The following table compares the specification's targets with the measured
-figures. Run names refer to `runs/README.rst`. Partition figures come from r19's
-whole run (the same database and figures as r07 and r16), top figures from r19's
-whole run (commit 79edd29), flat figures from `make flat-timing` on that
-run's extraction, and bench figures from the whole runs' bench check.
+figures. Run names refer to `runs/README.rst`. All figures come from run r21
+(commit f1356e2, `make signoff` on one build): partition and top figures from the
+whole sign-off runs, flat figures from `make flat-timing` on those runs'
+extraction, and bench figures from the whole runs' bench check.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at the slow corner, 8.51 ns | WNS >= 0 | partition +0.574 ns; top +0.117 ns (`u_filter/covariance[2]` into `covariance_magnitude[30]`); flat +0.116 ns | r19 |
-| Hold at every corner, both modes | >= 0 | partition +0.045 ns; top +0.036 ns; flat -0.021 ns on `byp_in[33]` and `byp_in[50]` (the flat script counts port budgets from the whole hierarchy's mean) | r19 |
-| Slew, load, fanout | Liberty and SDC limits | met at both levels | r19 |
-| Antenna ratio | 200 | met at both levels | r19 |
-| Clock pin slew, typical | 150 ps | met at both levels; top worst 100.8 ps | r19 |
-| Port registers against the clk_core mean | 0.5 ns | met (sign-off clocks check) | r19 |
-| Scheduled offset, 16 bank macros | -1.0 ns within 0.2 ns (slow) | -1.111 to -1.105 ns slow, -0.447 to -0.445 ns fast | r19 flat |
-| Scheduled offset, LB0 and LB1 | -2.0 ns within 0.2 ns (slow) | -2.014 to -2.013 ns slow, -0.892 to -0.891 ns fast | r19 flat |
-| clk_core register spread across the hierarchy | 0.8 ns | 0.653 ns slow, 0.339 ns fast | r19 flat |
-| Insertion delay from the block port | 5.1 ns | 4.644 ns slow, 2.061 ns fast | r19 flat |
-| Hold buffers | under 10% of cell area | 0.93% over the hierarchy (top 2.38%, partition 0.27%) | r19 flat |
-| Static IR drop | 1.5% per level | met at both levels (sign-off ir check) | r19 |
-| DRC, LVS | clean | partition clean; top LVS clean, DRC clean in the top's r19 `--release` run (without the kit's extra rules), whole-run DRC not ended at landing | r19 |
-| Power, typical | - | top not yet recorded in r19 (r17: 104.0 mW), partition 15.5 mW | r19, r17 |
-| Partition die | 1,767,300 um2 (locked goal) | 1,488.96 x 1,186.92 um = 1,767,282 um2 | r19 |
-| Top die | 9,983,000 um2 (locked goal) | 6,170.40 x 1,617.84 um = 9,982,780 um2 | r19 |
+| Setup at the slow corner, 8.51 ns | WNS >= 0 | partition +0.574 ns; top +0.038 ns (`u_filter/covariance[2]` into `covariance_magnitude[30]`); flat +0.038 ns | r21 |
+| Hold at every corner, both modes | >= 0 | partition +0.045 ns; top +0.051 ns; flat +0.045 ns (inside a partition), bypass inputs +0.052 ns | r21 |
+| Slew, load, fanout | Liberty and SDC limits | met at both levels | r21 |
+| Antenna ratio | 200 | met at both levels | r21 |
+| Clock pin slew, typical | 150 ps | met at both levels | r21 |
+| Port registers against the clk_core mean | 0.5 ns | met (sign-off clocks check) | r21 |
+| Scheduled offset, 16 bank macros | -1.0 ns within 0.2 ns (slow) | -1.111 to -1.105 ns slow, -0.447 to -0.445 ns fast | r21 flat |
+| Scheduled offset, LB0 and LB1 | -2.0 ns within 0.2 ns (slow) | -2.017 to -2.016 ns slow, -0.895 ns fast | r21 flat |
+| clk_core register spread across the hierarchy | 0.8 ns | 0.652 ns slow, 0.354 ns fast | r21 flat |
+| Insertion delay from the block port | 5.1 ns | 4.645 ns slow, 2.076 ns fast | r21 flat |
+| Hold buffers | under 10% of cell area | 0.99% over the hierarchy (top 2.56%, partition 0.27%) | r21 flat |
+| Static IR drop | 1.5% per level | met at both levels (sign-off ir check) | r21 |
+| DRC, LVS | clean | clean at both levels; the top's whole run with the kit's extra rules | r21 |
+| Power, typical | - | top 103.99 mW with each partition at 15.5 mW | r21 |
+| Partition die | 1,767,300 um2 (locked goal) | 1,488.96 x 1,186.92 um = 1,767,282 um2 | r21 |
+| Top die | 9,983,000 um2 (locked goal) | 6,170.40 x 1,617.84 um = 9,982,780 um2 | r21 |
 | Event-to-commit latency | 8 cycles | 7 | bench, run latency |
 | Spread events | 1000 permille | 1000.00 | bench, run workload |
 | Hot zone | 500 permille | 504.29 | bench, run hot |
 | Partition cells | about 15,000 (plan corrected to 10,200) | 10,199 at synthesis | r01 |
 | Top cells | about 14,000 (plan corrected to 24,000) | 24,091 at synthesis, filter 19,011 | r14 |
 
-The scheduled offsets, written by `make offset-table` from r19's flat timing into
+The scheduled offsets, written by `make offset-table` from r21's flat timing into
 `doc/offset_table.rst` (generated; specification section 8 shows the same table):
 
 | Group | Reason | Planned (slow) | Slow | Fast |
 |---|---|---|---|---|
 | A_CLK, B_CLK of the four bank macros in each partition | read side of the bank pipeline and the macros' input hold | -1.0 ns | -1.111 to -1.105 ns | -0.447 to -0.445 ns |
-| A_CLK, B_CLK of LB0 and LB1 | the line buffers' input hold at both corners and their read side, derived in specification section 8 | -2.0 ns | -2.014 to -2.013 ns | -0.892 to -0.891 ns |
+| A_CLK, B_CLK of LB0 and LB1 | the line buffers' input hold at both corners and their read side, derived in specification section 8 | -2.0 ns | -2.017 to -2.016 ns | -0.895 ns |
 
-Hold buffers take 0.93% of standard-cell area over the hierarchy: 854 buffers and
-2.38% at the top, 54 and 0.27% in each partition (r19).
+Hold buffers take 0.99% of standard-cell area over the hierarchy: 929 buffers and
+2.56% at the top, 54 and 0.27% in each partition (r21). At the top they include
+the bypass inputs' delay cells beside their registers.
 
 ## Sign-off status
 
 Each level is judged by the installed `signoff` command, configured in
-`signoff/hist_quad.toml` and `signoff/cabrera_hist.toml`. Items still open are
-listed with their figures and causes in `signoff/pending`; no sign-off item is
-open.
+`signoff/hist_quad.toml` and `signoff/cabrera_hist.toml`. `signoff/pending` lists
+no open item: every sign-off item and every own check passes in r21.
 
-r19 (commit 79edd29, record in `runs/r19_top_closure.rst`): `make signoff` built
-nothing (content stamps) and its partition run passed, but its top run failed on
-the partition verdict that the partition's run beside it had removed, and one of
-its DRC processes was ended by the kernel for want of memory; the script now runs
-the top after the partition. The top's whole run was then made alone
-(`runs/r19_cabrera_hist_signoff.txt`, DRC not ended at landing), and the own checks
-(`runs/r19_checks.txt`): flat timing fails on the hold item below; the offset
-table, scan simulation and reset simulation pass. `make views` was not run on
-r19's databases in this session.
+r21 (commit f1356e2, records in `runs/r20_bypass_hold.rst` and
+`runs/r21_make_signoff.txt`): `make signoff` in a clean clone of that commit, over
+the build folder kept from r19 and r20 (the content stamps reran the antenna stage
+and the GDS, whose script had changed, and nothing else), ran the partition's
+whole run, then the top's, both with `--record`, then flat
+timing, the offset table, scan and reset simulation and the views, and ended
+FULL SIGNOFF PASS. The `--release` runs of both levels followed and passed.
 
-One own check misses, and stays in as a listed miss:
-
-- Flat timing (`make flat-timing`) misses hold at the fast corner by 0.021 ns on
-  `byp_in[33]` and by 0.002 ns on `byp_in[50]`, into `u_byp/stage1_q`, in both
-  modes. It counts the port budgets from the mean register arrival of the whole
-  hierarchy (1.720 ns fast), while sign-off and the integration notes count them
-  from the top's (1.779 ns), against which the top meets hold. Repairing hold to
-  0.1 ns in the rounds, to cover the difference, put in 283 hold buffers and the
-  round's detailed route did not converge (r19), so the margin stays at 0.05 ns.
+Flat timing counts the port budgets from the mean register arrival of the whole
+hierarchy (1.721 ns fast in r21), sign-off and the integration notes from the
+top's own registers (1.781 ns). In r19 that difference made flat timing miss hold
+on `byp_in[33]` by 0.021 ns while the top met it; r20's repair rounds give the
+bypass inputs 0.08 ns more hold margin by delay cells beside their registers.
 
 The locked limits give `cells = 30000` for the partition and `28000` for the top,
 twice the requirements' estimates of 15,000 and 14,000; figures are reported
@@ -116,6 +106,9 @@ Left as they are:
   cells) stay in (specification section 3.5).
 - Mutant survivors 96, 101, 30, 106 and 11 change nothing that the
   specification defines at the ports (reasons in `runs/r15_top_rounds.rst`).
+- The top's setup margin is small (+0.038 ns in r21, +0.117 ns in r19, on the
+  same filter path): the rounds' reroutes move it by up to 0.1 ns from one build
+  to the next.
 
 ## Building
 
