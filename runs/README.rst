@@ -32,6 +32,7 @@ r18     cabrera_hist  global rte   -0.379      -3.294      -0.210    0         n
 r19     both          sign-off     +0.117      0           +0.036    0         0      583,860       r19_top_closure.rst
 r20     both          sign-off     +0.038      0           +0.051    0         n/a    n/a           r20_bypass_hold.rst
 r21     both          sign-off     +0.038      0           +0.051    0         0      585,150       r20_bypass_hold.rst
+r22     cabrera_hist  rebuild      n/a         n/a         n/a       n/a       n/a    n/a           r22_content_stamps.rst
 ======  ============  ===========  ==========  ==========  ========  ========  =====  ============  ==============================
 
 "n/a" marks a figure that the stage does not produce or that the run did not
@@ -41,12 +42,15 @@ are the flow's own extraction after detailed route. r16 is ``make signoff`` on a
 clean clone (both levels' whole runs and the own scripts; figures of the top),
 r17 the top's whole run after the antenna stage, r18 the global route of the
 committed register move (the flow's global-route parasitics after that stage's
-repair; hold on placement parasitics at the fast corner), r19 the top's whole run
-after the move and the antenna stage's repeater and landing cells (figures of the
-top; its DRC, which had not ended in the first whole run, passed in the second,
-``r19_cabrera_hist_signoff.txt``), r20 ``make signoff`` on one build with the
-bypass inputs' delay cells (figures of the top from its partial whole run and
-the ``--only`` checks before it; its routing check failed and DRC did not end,
-``r20_make_signoff.txt``), and r21 ``make signoff`` after the antenna stage's
-correction (figures of the top; ``r21_make_signoff.txt``), followed by both
-levels' ``--release`` runs.
+repair; hold on placement parasitics at the fast corner), r19 the top's whole
+run after the move and the antenna stage's repeater and landing cells (figures
+of the top; its DRC, which had not ended in the first whole run, passed in the
+second, ``r19_cabrera_hist_signoff.txt``), r20 ``make signoff`` on one build
+with the bypass inputs' delay cells (figures of the top from its partial whole
+run and the ``--only`` checks before it; its routing check failed and DRC did
+not end, ``r20_make_signoff.txt``), and r21 ``make signoff`` after the antenna
+stage's correction (figures of the top; ``r21_make_signoff.txt``), followed by
+both levels' ``--release`` runs. r22 is the content-stamp demonstration on a
+copy of r21's build folder: a new checkout reran nothing, and an edited antenna
+script reran that stage and the GDS, whose DEF and netlist equalled r21's
+(``r22_content_stamps.rst``).

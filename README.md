@@ -40,29 +40,29 @@ figures. Run names refer to `runs/README.rst`. All figures come from run r21
 whole sign-off runs, flat figures from `make flat-timing` on those runs'
 extraction, and bench figures from the whole runs' bench check.
 
-| Target | Limit | Measured | Source |
+| Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup at the slow corner, 8.51 ns | WNS >= 0 | partition +0.574 ns; top +0.038 ns (`u_filter/covariance[2]` into `covariance_magnitude[30]`); flat +0.038 ns | r21 |
-| Hold at every corner, both modes | >= 0 | partition +0.045 ns; top +0.051 ns; flat +0.045 ns (inside a partition), bypass inputs +0.052 ns | r21 |
-| Slew, load, fanout | Liberty and SDC limits | met at both levels | r21 |
-| Antenna ratio | 200 | met at both levels | r21 |
-| Clock pin slew, typical | 150 ps | met at both levels | r21 |
-| Port registers against the clk_core mean | 0.5 ns | met (sign-off clocks check) | r21 |
-| Scheduled offset, 16 bank macros | -1.0 ns within 0.2 ns (slow) | -1.111 to -1.105 ns slow, -0.447 to -0.445 ns fast | r21 flat |
-| Scheduled offset, LB0 and LB1 | -2.0 ns within 0.2 ns (slow) | -2.017 to -2.016 ns slow, -0.895 ns fast | r21 flat |
-| clk_core register spread across the hierarchy | 0.8 ns | 0.652 ns slow, 0.354 ns fast | r21 flat |
-| Insertion delay from the block port | 5.1 ns | 4.645 ns slow, 2.076 ns fast | r21 flat |
-| Hold buffers | under 10% of cell area | 0.99% over the hierarchy (top 2.56%, partition 0.27%) | r21 flat |
-| Static IR drop | 1.5% per level | met at both levels (sign-off ir check) | r21 |
-| DRC, LVS | clean | clean at both levels; the top's whole run with the kit's extra rules | r21 |
-| Power, typical | - | top 103.99 mW with each partition at 15.5 mW | r21 |
-| Partition die | 1,767,300 um2 (locked goal) | 1,488.96 x 1,186.92 um = 1,767,282 um2 | r21 |
-| Top die | 9,983,000 um2 (locked goal) | 6,170.40 x 1,617.84 um = 9,982,780 um2 | r21 |
-| Event-to-commit latency | 8 cycles | 7 | bench, run latency |
-| Spread events | 1000 permille | 1000.00 | bench, run workload |
-| Hot zone | 500 permille | 504.29 | bench, run hot |
-| Partition cells | about 15,000 (plan corrected to 10,200) | 10,199 at synthesis | r01 |
-| Top cells | about 14,000 (plan corrected to 24,000) | 24,091 at synthesis, filter 19,011 | r14 |
+| Setup at the slow corner, 8.51 ns | WNS >= 0 | partition +0.574 ns; top +0.038 ns (`u_filter/covariance[2]` into `covariance_magnitude[30]`); flat +0.038 ns | r21, f1356e2 |
+| Hold at every corner, both modes | >= 0 | partition +0.045 ns; top +0.051 ns; flat +0.045 ns (inside a partition), bypass inputs +0.052 ns | r21, f1356e2 |
+| Slew, load, fanout | Liberty and SDC limits | met at both levels | r21, f1356e2 |
+| Antenna ratio | 200 | met at both levels | r21, f1356e2 |
+| Clock pin slew, typical | 150 ps | partition 59.8 ps, top 101.3 ps | r21, f1356e2 |
+| Port registers against their clock's mean | 0.5 ns (clk_core, clk_pix), 1.2 ns (clk_apb) | clk_core: partition 0.186 ns, top 0.161 ns; top clk_pix 0.015 ns, clk_apb 0.501 ns (all slow corner, sign-off clocks check) | r21, f1356e2 |
+| Scheduled offset, 16 bank macros | -1.0 ns within 0.2 ns (slow) | -1.111 to -1.105 ns slow, -0.447 to -0.445 ns fast | r21 flat timing, f1356e2 |
+| Scheduled offset, LB0 and LB1 | -2.0 ns within 0.2 ns (slow) | -2.017 to -2.016 ns slow, -0.895 ns fast | r21 flat timing, f1356e2 |
+| clk_core register spread across the hierarchy | 0.8 ns | 0.652 ns slow, 0.354 ns fast | r21 flat timing, f1356e2 |
+| Insertion delay from the block port | 5.1 ns | 4.645 ns slow, 2.076 ns fast | r21 flat timing, f1356e2 |
+| Hold buffers | under 10% of cell area | 0.99% over the hierarchy (top 2.56%, partition 0.27%) | r21 flat timing, f1356e2 |
+| Static IR drop | 1.5% per level (3% in total) | partition 0.061%, top 0.234% (sign-off ir check) | r21, f1356e2 |
+| DRC, LVS | clean | clean at both levels; the top's whole run with the kit's extra rules | r21, f1356e2 |
+| Power, typical | - | top 103.99 mW with each partition at 15.5 mW | r21, f1356e2 |
+| Partition die | 1,767,300 um2 (locked goal) | 1,488.96 x 1,186.92 um = 1,767,282 um2 | r21, f1356e2 |
+| Top die | 9,983,000 um2 (locked goal) | 6,170.40 x 1,617.84 um = 9,982,780 um2 | r21, f1356e2 |
+| Event-to-commit latency | 8 cycles | 7 | r21 bench, test=latency, f1356e2 |
+| Spread events | 1000 permille | 1000.00 | r21 bench, test=workload, f1356e2 |
+| Hot zone | 500 permille | 504.29 | r21 bench, test=hot, f1356e2 |
+| Partition cells | about 15,000 (plan corrected to 10,200) | 10,199 at synthesis (first in r01) | r21 synthesis, f1356e2 |
+| Top cells | about 14,000 (plan corrected to 24,000) | 24,091 at synthesis, filter 19,011 (first in r14) | r21 synthesis, f1356e2 |
 
 The scheduled offsets, written by `make offset-table` from r21's flat timing into
 `doc/offset_table.rst` (generated; specification section 8 shows the same table):
@@ -104,8 +104,32 @@ Left as they are:
 
 - Eight candidates for logic without a function in the filter (about 270
   cells) stay in (specification section 3.5).
-- Mutant survivors 96, 101, 30, 106 and 11 change nothing that the
-  specification defines at the ports (reasons in `runs/r15_top_rounds.rst`).
+- Mutant survivors in r21 (both levels pass the mutant bar with them; the
+  sign-off notes list them in `runs/r21_make_signoff.txt`). None changes a port
+  in a way that the specification defines, so no directed test can catch it
+  within the specified clocks and reset lengths; the design stays as it is:
+  - top 96, `frame_ctrl` `cut_start = frame_cut && cut_q`: the cut acts one
+    clk_core cycle later and for as long as `frame_cut` is high. The
+    specification's bound on the cut's arrival (64 ns) governs only whether a
+    readout starts, which `S_QUIESCE` decides from `frame_cut` itself; what
+    remains is a readout command that may issue in the cut's first cycle and
+    lengthen the abort, and the specification gives no bound on the time from a
+    cut to STATUS.ready. A sweep of `rst_pix_n` over 311 clk_core cycles found
+    no port difference (r15, `runs/r15_top_rounds.rst`).
+  - top 101 and 106, `pix_out`: 101 stops the reader's drop of a word that is
+    not a line start between lines outside the post-reset discard, and 106
+    changes the column count only while the FIFO is dry in mid-line. Lines
+    enter the FIFO as 128 whole words, and the specification (section 3.6) has
+    the FIFO never run dry once a line has started, so neither case arises;
+    after a reset the reader drops up to the frame-start mark, which both
+    mutants leave alone.
+  - top 11, `u_quad1` `events_empty` without the banks' busy flags: the top's
+    seven settle cycles after an exposure cover the bank pipeline, so no top
+    run reaches it; the partition's own bench catches the same change.
+  - partition 109, `evt_in` `evt_ready` reset by the pin alone: it differs
+    only for a `rst_core_n` pulse of one clk_core cycle, since from the second
+    cycle `clear_done` is low and holds ready low; the specification's minimum
+    reset length is 8 clk_apb periods (320 ns, 37 clk_core cycles).
 - The top's setup margin is small (+0.038 ns in r21, +0.117 ns in r19, on the
   same filter path): the rounds' reroutes move it by up to 0.1 ns from one build
   to the next.
@@ -119,7 +143,7 @@ kit in `$PDK_ROOT`, Verilator 5, Icarus Verilog 13, KLayout and Python 3.11.
 | Command | Result |
 |---|---|
 | `.ci/run` | the test command: model tests, lock, design, bench, coverage and mutants at both levels, the partition flow through scan stitching, early sign-off of both levels, and the floorplan check with its bad input |
-| `make` | both levels to GDS: the partition with its views, then the top through its clock tree, routing, two rounds of clock trim and repair each against sign-off's extraction of the round before, an antenna stage, and GDS; each stage reruns only when the content of its inputs changes (`scripts/content_stamp.py`) |
+| `make` | both levels to GDS: the partition with its views, then the top through its clock tree, routing, two rounds of clock trim and repair each against sign-off's extraction of the round before, an antenna stage, and GDS; each stage reruns only when the content of its inputs changes (`scripts/content_stamp.py`; run r22 shows a new checkout over a kept build rerunning nothing and an edited stage script rerunning that stage and those after it, `runs/r22_content_stamps.rst`) |
 | `make signoff` | every level rebuilt, both whole sign-off runs, flat timing, offset table, scan and reset simulation and the views, one summary line a check in `build/signoff_summary.txt` (hours, not in CI) |
 | `make views` | both levels' hand-off views in `build/views` (doc/integration.rst section 8) |
 | `make offset-table RUN=NAME` | `doc/offset_table.rst` from the last flat timing; `make offset-table-broken` is its bad input |
