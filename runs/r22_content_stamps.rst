@@ -45,6 +45,16 @@ Steps and the tool's own lines
 Results
 =======
 
+The following table gives what each step reran.
+
+============================  ==========================  ========
+Step                          Stages rerun                Time
+============================  ==========================  ========
+new checkout, ``make``        none                        5 s
+antenna script edited         antenna, GDS and netlist    246 s
+antenna script restored       antenna, GDS and netlist    248 s
+============================  ==========================  ========
+
 The reruns at the pinned thread count repeated r21's results exactly:
 
 - ``6_final.def``: md5 3710d9bb888e1da3ee87f62bb8f7b49e in r21's folder and in
