@@ -1,6 +1,6 @@
 # -----------------------------------------------------------------------------
 # Makefile
-# Partition and top build, synthesis to placement
+# Partition and top build, synthesis to GDS, and the own checks
 # -----------------------------------------------------------------------------
 
 SHELL          := /usr/bin/env bash
@@ -53,16 +53,29 @@ QUAD_SDC       := $(PROJECT)/flow/sdc/hist_quad_func.sdc
 TOP_SDC        := $(PROJECT)/flow/sdc/cabrera_hist_func.sdc
 
 # Every stage session reads these
-QUAD_COMMON    := flow/libraries.tcl $(QUAD_SDC)
-TOP_COMMON     := flow/libraries.tcl $(TOP_SDC)
+KIT_STAMP      := $(BUILD)/stamps/kit
+QUAD_COMMON    := flow/libraries.tcl $(QUAD_SDC) $(KIT_STAMP)
+TOP_COMMON     := flow/libraries.tcl $(TOP_SDC) $(KIT_STAMP) $(QUAD)/hist_quad.lef \
+                  $(QUAD)/hist_quad_slow.lib $(QUAD)/hist_quad_fast.lib
 
 # ---- Tools ------------------------------------------------------------------
 
 # Each stage depends on a stamp of its inputs' content (scripts, constraints,
 # RTL and the databases that it reads), so that a checkout laid anew over a
 # kept build reruns only what changed
-STAMP          := python3 $(PROJECT)/scripts/content_stamp.py
+STAMP_FILES    := python3 $(PROJECT)/scripts/content_stamp.py
+STAMP           = $(STAMP_FILES) --param threads=$(THREADS)
 .PHONY: FORCE
+
+# The kit's views and the tools' versions, which every stage reads
+KIT_FILES      := $(CELL_SLOW) $(CELL_TYP) $(CELL_FAST) $(SRAM_SLOW) $(SRAM_TYP) $(SRAM_FAST) \
+                  $(TECH_LEF) $(SC_LEF) $(SRAM_DIR)/lef/$(SRAM).lef $(PLATFORM_DIR)/config.mk \
+                  $(PLATFORM_DIR)/setRC.tcl $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+                  $(SRAM_DIR)/gds/$(SRAM).gds
+
+$(KIT_STAMP): $(KIT_FILES) FORCE
+	@$(STAMP_FILES) --param openroad="$$(openroad -version 2>&1)" --param yosys="$$(yosys -V 2>&1)" \
+	  --param signoff="$$(signoff --version 2>&1)" $@ $(filter-out FORCE,$^)
 
 TIME           := env time -f 'Elapsed %e s, peak memory %M kB'
 OPENROAD        = $(TIME) env THREADS=$(THREADS) openroad -no_init -exit -threads $(THREADS)
@@ -129,7 +142,7 @@ hist_quad_LIBS_SLOW := $(CELL_SLOW) $(SRAM_SLOW)
 hist_quad_LIBS_TYP  := $(CELL_TYP) $(SRAM_TYP)
 hist_quad_LIBS_FAST := $(CELL_FAST) $(SRAM_FAST)
 
-$(QUAD)/stamps/synth: $(LIB_RTL) $(QUAD_RTL) $(QUAD_SDC) flow/common.mk flow/hist_quad/config.mk flow/cell_count.tcl FORCE
+$(QUAD)/stamps/synth: $(LIB_RTL) $(QUAD_RTL) $(QUAD_SDC) flow/common.mk flow/hist_quad/config.mk flow/cell_count.tcl $(KIT_STAMP) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(QUAD)/1_2_yosys.v: $(QUAD)/stamps/synth
@@ -159,11 +172,13 @@ $(QUAD)/stamps/place: $(QUAD)/4_pdn.odb flow/hist_quad/place.tcl flow/buffer_cha
 $(QUAD)/5_place.odb: $(QUAD)/stamps/place
 	$(call stage,hist_quad,place,$(QUAD_SDC))
 
+QUAD_SCAN_PLAN := clk_core 0 3
+
 $(QUAD)/stamps/stitch: $(QUAD)/5_place.odb flow/scan_stitch.tcl $(QUAD_COMMON) FORCE
-	@$(STAMP) $@ $(filter-out FORCE,$^)
+	@$(STAMP) --param plan="$(QUAD_SCAN_PLAN)" $@ $(filter-out FORCE,$^)
 
 $(QUAD)/5_1_scan.odb $(QUAD)/5_1_scan.v $(QUAD)/scan_chains.txt &: $(QUAD)/stamps/stitch
-	$(call stitch,hist_quad,clk_core 0 3,,$(QUAD_SDC))
+	$(call stitch,hist_quad,$(QUAD_SCAN_PLAN),,$(QUAD_SDC))
 
 # Register tree first, then the bank macros' own branch 1.0 ns ahead of it
 $(QUAD)/stamps/cts: $(QUAD)/5_1_scan.odb flow/hist_quad/cts.tcl flow/buffer_chains.tcl $(QUAD_COMMON) FORCE
@@ -199,19 +214,19 @@ define quad_final
 	  $(OPENROAD) $(FLOW_DIR)/hist_quad/final.tcl 2>&1 | tee $(QUAD)/logs/final_$(1).log
 endef
 
-$(QUAD)/stamps/final_slow: $(QUAD)/6_final.odb flow/hist_quad/final.tcl $(QUAD_SDC) FORCE
+$(QUAD)/stamps/final_slow: $(QUAD)/6_final.odb flow/hist_quad/final.tcl $(QUAD_SDC) $(KIT_STAMP) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(QUAD)/6_final.gds $(QUAD)/6_final.v $(QUAD)/hist_quad.lef $(QUAD)/hist_quad_slow.lib &: $(QUAD)/stamps/final_slow
 	$(call quad_final,slow)
 
-$(QUAD)/stamps/final_typ: $(QUAD)/6_final.odb flow/hist_quad/final.tcl $(QUAD_SDC) FORCE
+$(QUAD)/stamps/final_typ: $(QUAD)/6_final.odb flow/hist_quad/final.tcl $(QUAD_SDC) $(KIT_STAMP) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(QUAD)/hist_quad_typ.lib: $(QUAD)/stamps/final_typ
 	$(call quad_final,typ)
 
-$(QUAD)/stamps/final_fast: $(QUAD)/6_final.odb flow/hist_quad/final.tcl $(QUAD_SDC) FORCE
+$(QUAD)/stamps/final_fast: $(QUAD)/6_final.odb flow/hist_quad/final.tcl $(QUAD_SDC) $(KIT_STAMP) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(QUAD)/hist_quad_fast.lib: $(QUAD)/stamps/final_fast
@@ -227,7 +242,7 @@ cabrera_hist_LIBS_TYP  := $(CELL_TYP) $(SRAM_TYP) $(QUAD)/hist_quad_typ.lib
 cabrera_hist_LIBS_FAST := $(CELL_FAST) $(SRAM_FAST) $(QUAD)/hist_quad_fast.lib
 
 # Synthesis sees the partition as a black box, so it needs no views of it
-$(TOP)/stamps/synth: $(LIB_RTL) $(QUAD_RTL) $(TOP_RTL) $(TOP_SDC) flow/common.mk flow/cabrera_hist/config.mk flow/cabrera_hist/canonicalize.tcl flow/cell_count.tcl FORCE
+$(TOP)/stamps/synth: $(LIB_RTL) $(QUAD_RTL) $(TOP_RTL) $(TOP_SDC) flow/common.mk flow/cabrera_hist/config.mk flow/cabrera_hist/canonicalize.tcl flow/cell_count.tcl $(KIT_STAMP) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(TOP)/1_2_yosys.v: $(TOP)/stamps/synth
@@ -257,14 +272,16 @@ $(TOP)/stamps/place: $(TOP)/4_pdn.odb flow/cabrera_hist/place.tcl flow/pull_regi
 $(TOP)/5_place.odb: $(TOP)/stamps/place
 	$(call stage,cabrera_hist,place,$(TOP_SDC))
 
+TOP_SCAN_PLAN  := clk_core 16 21 clk_apb 22 22 clk_pix 23 23
+
 $(TOP)/stamps/stitch: $(TOP)/5_place.odb $(QUAD)/scan_chains.txt flow/scan_stitch.tcl $(TOP_COMMON) FORCE
-	@$(STAMP) $@ $(filter-out FORCE,$^)
+	@$(STAMP) --param plan="$(TOP_SCAN_PLAN)" $@ $(filter-out FORCE,$^)
 
 $(TOP)/5_1_scan.odb $(TOP)/5_1_scan.v $(TOP)/scan_chains.txt &: $(TOP)/stamps/stitch
-	$(call stitch,cabrera_hist,clk_core 16 21 clk_apb 22 22 clk_pix 23 23,hist_quad $(QUAD)/scan_chains.txt,$(TOP_SDC))
+	$(call stitch,cabrera_hist,$(TOP_SCAN_PLAN),hist_quad $(QUAD)/scan_chains.txt,$(TOP_SDC))
 
 # Register trees first, then the partitions' H branch from the port, and the
-# line buffers 1.0 ns ahead of the top's registers
+# line buffers 2.0 ns ahead of the top's registers
 $(TOP)/stamps/cts: $(TOP)/5_1_scan.odb flow/cabrera_hist/cts.tcl flow/clock_branch.tcl flow/buffer_chains.tcl $(TOP_COMMON) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
@@ -295,7 +312,8 @@ $(TOP)/7_1_grt.odb $(TOP)/6_route.odb $(TOP)/6_route.def $(TOP)/6_route.spef &: 
 LINE_BUFFER_PLAN := -2.0
 
 define eco_extraction
-$(TOP)/stamps/$(1)_extraction: $(TOP)/$(1).odb $(TOP)/$(1).def signoff/cabrera_hist.toml FORCE
+$(TOP)/stamps/$(1)_extraction: $(TOP)/$(1).odb $(TOP)/$(1).def signoff/cabrera_hist.toml \
+                               signoff/cabrera_hist.limits.toml designs/cabrera_hist.json $(KIT_STAMP) FORCE
 	@$$(STAMP) $$@ $$(filter-out FORCE,$$^)
 
 $(TOP)/$(1)_extraction/parasitics/slow_1p08V_125C.spef $(TOP)/$(1)_extraction/parasitics/fast_1p32V_m40C.spef &: \
@@ -307,7 +325,8 @@ define eco_round
 $(TOP)/stamps/$(3): $(TOP)/$(2).odb $(TOP)/$(2)_extraction/parasitics/slow_1p08V_125C.spef \
                     $(TOP)/$(2)_extraction/parasitics/fast_1p32V_m40C.spef flow/cabrera_hist/eco.tcl \
                     flow/clock_trim.tcl flow/clock_branch.tcl flow/eco_fixes.tcl flow/buffer_chains.tcl $(TOP_COMMON) FORCE
-	@$$(STAMP) $$@ $$(filter-out FORCE,$$^)
+	@$$(STAMP) --param round=$(1) --param setup_margin=$(4) --param line_buffer_plan=$(LINE_BUFFER_PLAN) \
+	  $$@ $$(filter-out FORCE,$$^)
 
 $(TOP)/$(3).odb $(TOP)/$(3).def $(TOP)/$(3).spef &: $(TOP)/stamps/$(3)
 	cd $(TOP) && LEVEL_DIR=$(TOP) SDC_FILE=$(TOP_SDC) ECO_ROUND=$(1) SETUP_MARGIN=$(4) \
@@ -335,7 +354,7 @@ $(TOP)/6_final.odb $(TOP)/6_final.def &: $(TOP)/stamps/6_final
 	  $(OPENROAD) $(FLOW_DIR)/cabrera_hist/antenna.tcl 2>&1 | tee $(TOP)/logs/antenna.log
 
 # The GDS takes the partition's own GDS in place of its abstract
-$(TOP)/stamps/final: $(TOP)/6_final.odb $(TOP)/6_final.def $(QUAD)/6_final.gds flow/cabrera_hist/final.tcl FORCE
+$(TOP)/stamps/final: $(TOP)/6_final.odb $(TOP)/6_final.def $(QUAD)/6_final.gds flow/cabrera_hist/final.tcl $(KIT_STAMP) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(TOP)/6_final.gds $(TOP)/6_final.v &: $(TOP)/stamps/final
@@ -456,21 +475,21 @@ define top_views
 endef
 
 $(TOP)/stamps/views_slow: $(TOP)/6_final.odb $(SIGNOFF_DIR)/cabrera_hist/parasitics/slow_1p08V_125C.spef \
-                          $(QUAD)/hist_quad_slow.lib flow/cabrera_hist/views.tcl $(TOP_SDC) FORCE
+                          $(QUAD)/hist_quad_slow.lib flow/cabrera_hist/views.tcl $(TOP_SDC) $(KIT_STAMP) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(TOP)/cabrera_hist_slow.lib $(TOP)/cabrera_hist.lef &: $(TOP)/stamps/views_slow
 	$(call top_views,slow,slow_1p08V_125C)
 
 $(TOP)/stamps/views_typ: $(TOP)/6_final.odb $(SIGNOFF_DIR)/cabrera_hist/parasitics/typ_1p20V_25C.spef \
-                         $(QUAD)/hist_quad_typ.lib flow/cabrera_hist/views.tcl $(TOP_SDC) FORCE
+                         $(QUAD)/hist_quad_typ.lib flow/cabrera_hist/views.tcl $(TOP_SDC) $(KIT_STAMP) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(TOP)/cabrera_hist_typ.lib: $(TOP)/stamps/views_typ
 	$(call top_views,typ,typ_1p20V_25C)
 
 $(TOP)/stamps/views_fast: $(TOP)/6_final.odb $(SIGNOFF_DIR)/cabrera_hist/parasitics/fast_1p32V_m40C.spef \
-                          $(QUAD)/hist_quad_fast.lib flow/cabrera_hist/views.tcl $(TOP_SDC) FORCE
+                          $(QUAD)/hist_quad_fast.lib flow/cabrera_hist/views.tcl $(TOP_SDC) $(KIT_STAMP) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(TOP)/cabrera_hist_fast.lib: $(TOP)/stamps/views_fast

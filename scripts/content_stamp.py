@@ -4,6 +4,7 @@
 # Stage input digest, rewritten only on change
 # -----------------------------------------------------------------------------
 
+import argparse
 import hashlib
 import pathlib
 import sys
@@ -18,11 +19,20 @@ def digest(path):
 
 
 def main():
-    if len(sys.argv) < 3:
-        sys.exit("usage: content_stamp.py STAMP INPUT...")
-    stamp = pathlib.Path(sys.argv[1])
+    parser = argparse.ArgumentParser(description="Write a stage's input stamp")
+    parser.add_argument("--param", action="append", default=[], metavar="NAME=VALUE",
+                        help="a stage setting that is not a file, such as a thread count")
+    parser.add_argument("stamp")
+    parser.add_argument("inputs", nargs="+")
+    args = parser.parse_args()
+
     lines = []
-    for name in sys.argv[2:]:
+    for param in args.param:
+        name, equals, value = param.partition("=")
+        if not equals or not name:
+            sys.exit(f"content_stamp.py: --param {param!r} is not NAME=VALUE")
+        lines.append(f"param {name}={' '.join(value.split())}")
+    for name in args.inputs:
         path = pathlib.Path(name)
         if not path.is_file():
             sys.exit(f"content_stamp.py: {name} is missing")
@@ -31,6 +41,7 @@ def main():
 
     # The stamp keeps its date while its inputs' content is unchanged, so
     # that make reruns a stage for new content only, never for new dates
+    stamp = pathlib.Path(args.stamp)
     if stamp.is_file() and stamp.read_text() == text:
         return
     stamp.parent.mkdir(parents=True, exist_ok=True)

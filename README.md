@@ -143,7 +143,7 @@ kit in `$PDK_ROOT`, Verilator 5, Icarus Verilog 13, KLayout and Python 3.11.
 | Command | Result |
 |---|---|
 | `.ci/run` | the test command: model tests, lock, design, bench, coverage and mutants at both levels, the partition flow through scan stitching, early sign-off of both levels, and the floorplan check with its bad input |
-| `make` | both levels to GDS: the partition with its views, then the top through its clock tree, routing, two rounds of clock trim and repair each against sign-off's extraction of the round before, an antenna stage, and GDS; each stage reruns only when the content of its inputs changes (`scripts/content_stamp.py`; run r22 shows a new checkout over a kept build rerunning nothing and an edited stage script rerunning that stage and those after it, `runs/r22_content_stamps.rst`) |
+| `make` | both levels to GDS: the partition with its views, then the top through its clock tree, routing, two rounds of clock trim and repair each against sign-off's extraction of the round before, an antenna stage, and GDS; each stage reruns only when the content of its inputs changes (`scripts/content_stamp.py`: scripts, constraints, RTL, upstream databases, the partition's views, the kit's views, the tools' versions and the stage's settings such as its thread count; run r22 shows a new checkout over a kept build rerunning nothing and an edited stage script rerunning that stage and those after it, `runs/r22_content_stamps.rst`) |
 | `make signoff` | every level rebuilt, both whole sign-off runs, flat timing, offset table, scan and reset simulation and the views, one summary line a check in `build/signoff_summary.txt` (hours, not in CI) |
 | `make views` | both levels' hand-off views in `build/views` (doc/integration.rst section 8) |
 | `make offset-table RUN=NAME` | `doc/offset_table.rst` from the last flat timing; `make offset-table-broken` is its bad input |
