@@ -6,6 +6,7 @@
 SHELL          := /usr/bin/env bash
 .SHELLFLAGS    := -o pipefail -c
 .DELETE_ON_ERROR:
+.DEFAULT_GOAL  := all
 
 PROJECT        := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 BUILD          ?= $(PROJECT)/build
