@@ -125,7 +125,7 @@ model/test_model.py.
      - top ends of all readout buses in one register group beside the corridor,
        one more stage for ``u_quad0`` in ``frame_ctrl``
      - placed timing of the readout paths, partition outputs +4.1 ns slack in the
-       placed top with ideal clocks (see runs/); in the routed top the worst setup
+       placed top with ideal clocks (r04); in the routed top the worst setup
        path ran from ``u_quad2/cfg_rvalid`` into that register group, -0.365 ns
        after the repair round (r12), and a register stage beside each
        partition's north edge (``g_return``) took it out of the worst paths
@@ -211,20 +211,20 @@ model/test_model.py.
      - ``divider_unit`` in ``guided_filter`` has no reset and toggles itself, so in
        a four-state simulation it stays unknown, and with it every pixel of a frame.
      - minor
-     - none, the RTL is frozen. Either value gives the same output, because the
-       unit that loads is also the unit that is read. The specification states the
-       hazard for four-state runs
+     - no RTL change, because either value gives the same output: the unit that
+       loads is also the unit that is read. The specification states the hazard
+       for four-state runs
      - ``make reset-sim`` sends no frame. The bench and sign-off's gate-level runs
        are two-state and start from random values and from all ones (gatesim, 22
-       of 22 runs, r12)
+       of 22 runs, r21)
    * - R22
      - The specification said that every control pin of LB0 and LB1 is driven from
        a register, but LB0's ``B_MEN`` and ``B_REN`` come from ``read_enable`` of
        ``gf_sender``, three gates after its registers.
      - minor
      - specification corrected, those two pins are the exception
-     - timing report of the top's placement (flow/cabrera_hist/place.tcl), class
-       Line buffer write: 5.965 ns of slack at ``B_MEN`` and 6.34 ns at ``B_REN``
+     - timing report of the top's placement (flow/cabrera_hist/place.tcl, run
+       r14), class Line buffer write: 5.965 ns of slack at ``B_MEN`` and 6.34 ns at ``B_REN``
        with ideal clocks, about 4.2 ns with the line buffers' clock 1.75 ns early
    * - R23
      - A line-buffer write can freeze the filter between an LB1 read and its

@@ -14,7 +14,7 @@ chip can time and check the block flat.
 
 The outline and the placed objects are listed in the following table. Coordinates
 are those of the lower left corner in the block's own frame, with the block placed
-in R0 (figures from the database of run r12).
+in R0 (figures from the final database of run r21).
 
 ========================  ===========================  =====================  ===========
 Object                    Size (µm)                    Origin (µm)            Orientation
@@ -28,7 +28,7 @@ LB0 (``u_filter/u_lb0``)  685.49 x 219.77              3,145.12, 1,390.51     R0
 LB1 (``u_filter/u_lb1``)  685.49 x 219.77              3,870.61, 1,390.51     R0
 ========================  ===========================  =====================  ===========
 
-The die area is 9.983 mm² and the partition's 1.767 mm² (r12 and r07). The
+The die area is 9.983 mm² and the partition's 1.767 mm² (r21). The
 abstract obstructs Metal1 to TopMetal2 over the whole outline, so no chip wire can
 cross the block. TopMetal2 is the kit's top metal, so the chip reaches the block's
 supply only at its edges (section 3).
@@ -44,7 +44,8 @@ at the north and south edges and on Metal3 at the west and east edges. Each
 ``evtN_*`` pin sits straight below the partition pin that it feeds, ``byp_in`` stays
 inside the bypass corridor between ``u_quad1`` and ``u_quad2``, and the other groups
 are placed by the pin placer within a region of their edge. The groups are listed in
-the following table, with the span of their pin centres in the database of run r12.
+the following table, with the span of their pin centres in the final database of
+run r21.
 
 =========================================  =====  ======  ==================  ====================
 Pins                                       Count  Side    Layers              Span (µm)
@@ -57,10 +58,10 @@ Pins                                       Count  Side    Layers              Sp
                                                           Metal4 (18)
 ``byp_out``                                96     north   Metal2 (88),        x 3,005.76 to 3,105.12
                                                           Metal4 (8)
-``clk_core``, ``rst_core_n``, ``scan_en``  3      north   Metal2              x 2,996.64 to 2,997.60
+``clk_core``, ``rst_core_n``, ``scan_en``  3      north   Metal2              x 2,330.88 to 2,997.60
 ``scan_in``, ``scan_out``                  48     north   Metal2              x 2,321.28 to 3,005.28
-``apb_*``, ``clk_apb``, ``rst_apb_n``      90     west    Metal3              y 1,227.66 to 1,610.28
-``pix_*``, ``clk_pix*``, ``rst_pix_n``     21     east    Metal3              y 1,365.42 to 1,485.12
+``apb_*``, ``clk_apb``, ``rst_apb_n``      90     west    Metal3              y 1,228.50 to 1,610.28
+``pix_*``, ``clk_pix*``, ``rst_pix_n``     21     east    Metal3              y 1,392.30 to 1,483.86
 =========================================  =====  ======  ==================  ====================
 
 The exact positions are those of the abstract delivered with the release. The
@@ -73,7 +74,8 @@ because the abstract carries no antenna area for the chip's checker.
 
 The chip never connects to a partition, but its pins matter for flat checks. The
 partition's pins lie in two mouths of about 110 µm between its bank macros, as
-listed in the following table (partition abstract read by run r12).
+listed in the following table, with the span of the pin shapes' edges (partition
+abstract of run r21, unchanged since run r07).
 
 ==========================================  =====  ======  ===============  =====================
 Pins                                        Count  Side    Layers           Span (µm)
@@ -87,10 +89,10 @@ every other signal pin                      131    north   Metal2, Metal4   x 69
 =========
 
 The block has one supply, VDD at 1.2 V nominal, and its ground VSS. The supply pins
-of both levels are listed in the following table (databases of runs r12 and r07).
+of both levels are listed in the following table (final databases of run r21).
 
 =========  ======  =========  =========  ============================================
-Level      Net     Layer      Shapes     Straps
+Level      Net     Layer      Straps     Placement
 =========  ======  =========  =========  ============================================
 top        VDD     TopMetal2  22         east to west, x 7.68 to 6,162.72 µm, 2.20 µm
                                          wide every 75.60 µm, and one 2.00 µm strap
@@ -101,7 +103,9 @@ partition  VDD     TopMetal1  19         north to south, 2.20 µm wide every 75.
 partition  VSS     TopMetal1  20         as VDD, offset 37.80 µm
 =========  ======  =========  =========  ============================================
 
-The straps stop 7.68 µm inside the west and east edges, and the chip joins them
+The top's DEF lists each east-west strap with a 2.00 x 2.20 µm square at each end,
+so sign-off counts 64 VDD and 67 VSS pin shapes. The straps stop 7.68 µm inside
+the west and east edges, and the chip joins them
 there on TopMetal2, in line with each strap. Note that the abstract obstructs
 TopMetal2 over that margin as well, although the block draws no shape in it, so the
 chip's tools must be allowed to cross it. The top's TopMetal2 straps cross the
@@ -110,24 +114,23 @@ partitions and reach their TopMetal1 pins through vias only.
 The specification's static IR-drop limit of 3% per rail is shared between the
 levels, because their drops add. Each share is measured with ideal supplies on the
 pin shapes of its own level, at the power of the workload run at the typical corner.
-The shares and the measured drops are listed in the following table. Run r07 gives
-the partition's worst rail only, which is counted for both.
+The shares and the measured drops of run r21 are listed in the following table.
 
 ==============  =====  ================  ================  ========
 Level           Share  VDD               VSS               Run
 ==============  =====  ================  ================  ========
-each partition  1.5%   0.061%            0.061%            r07
-top             1.5%   0.240% (2.87 mV)  0.200% (2.40 mV)  r12
-sum             3%     0.30%             0.26%             r07, r12
+each partition  1.5%   0.060% (0.72 mV)  0.061% (0.73 mV)  r21
+top             1.5%   0.234% (2.80 mV)  0.178% (2.14 mV)  r21
+sum             3%     0.29%             0.24%             r21
 ==============  =====  ================  ================  ========
 
 By allocation the chip has no share of the 3%. Against the measured drops, the chip
-may add up to 2.70% on VDD and 2.74% on VSS at the block's pins before the sum
+may add up to 2.71% on VDD and 2.76% on VSS at the block's pins before the sum
 reaches 3%. Note that sign-off fed the top's straps along their whole length. The
 chip feeds them only at their ends, so the drop along 6.16 mm of each strap is not
 in the block's figures and must be counted in the chip's analysis. The top's power
-in the workload run is 103.28 mW, with each partition counted at the 15.5 mW of its
-own run (r12).
+in the workload run is 103.99 mW, with each partition counted at the 15.5 mW of its
+own run (r21).
 
 4. Clocks
 =========
@@ -139,19 +142,18 @@ The block has three clock inputs, which are asynchronous to each other, and one
 forwarded clock output. The port budgets of section 5 count from the mean clock
 arrival at the block's registers, so that arrival is what the chip's clock tree must
 balance against. The figures are listed in the following table. The mean is taken
-over the top's registers by sign-off's clocks check, and the insertion delay is the
-latest register clock pin in the whole hierarchy by ``make flat-timing``. These are
-the figures of run r21, the final run.
+over the top's registers by sign-off's clocks check. The insertion delay is the
+latest register clock pin, for clk_core in the whole hierarchy by ``make
+flat-timing`` and for clk_apb and clk_pix, which clock only the top, in sign-off's
+timing data of the top. These are the figures of run r21, the final run.
 
 ===============  =====  ==========  ==========  ==========  ==========  ==========  ==========
 Clock            Side   func (ns)   shift (ns)  Mean slow   Mean fast   Insertion   Insertion
                                                 (ns)        (ns)        slow (ns)   fast (ns)
 ===============  =====  ==========  ==========  ==========  ==========  ==========  ==========
 ``clk_core``     north  8.510       40          4.034       1.781       4.645       2.076
-``clk_apb``      west   40          40          0.799       0.341       not         not
-                                                                        measured    measured
-``clk_pix``      east   10          40          0.553       0.236       not         not
-                                                                        measured    measured
+``clk_apb``      west   40          40          0.799       0.341       0.875       0.374
+``clk_pix``      east   10          40          0.553       0.236       0.568       0.242
 ``clk_pix_fwd``  east   10 (out)    40 (out)    none        none        none        none
 ===============  =====  ==========  ==========  ==========  ==========  ==========  ==========
 
@@ -226,9 +228,9 @@ The pixel window requires ``pix_data``, ``pix_line`` and ``pix_frame`` to be sta
 from 2.0 ns before to 2.0 ns after each rising edge of ``clk_pix_fwd`` at the block's
 pins. The data launch on the rising edge of clk_pix, and ``clk_pix_fwd`` rises half a
 period later. The pads and the board take the rest of the receiver's window, so the
-chip must match the routes of the four signals from the pins to the pads. In r12 the
-window was met with 1.839 ns to spare before the edge (``pix_frame`` at the slow
-corner) and 3.046 ns to spare after it (``pix_data`` at the fast corner).
+chip must match the routes of the four signals from the pins to the pads. In r21 the
+window was met with 1.778 ns to spare before the edge (``pix_frame`` at the slow
+corner) and 3.055 ns to spare after it (``pix_data[8]`` at the fast corner).
 
 The reset pins are asynchronous and carry no budget. Each is bounded by a maximum
 delay of one period of its domain's clock from the pin to the first stage of its
@@ -296,16 +298,17 @@ starts an exposure. The bypass registers have no reset, so ``byp_out`` follows
 
 The design has full scan with 24 chains, which are stitched by location within one
 level and one clock. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. The chains
-are listed in the following table with their lengths from the stitching of run r12
-(and of r07 inside the partitions).
+are listed in the following table with their lengths from the stitching of run r21
+(the partitions' stitching is unchanged since run r07).
 
 ============  =========  ========================================================  ==============
 Chains        Clock      Flops                                                     Length
 ============  =========  ========================================================  ==============
 4N to 4N+3    clk_core   ``u_quadN`` (N = 0 to 3), through its ``scan_in[3:0]``    752, 752, 752,
                          and ``scan_out[3:0]``                                     753
-16 to 21      clk_core   top clk_core registers                                    624, and 625
-                                                                                   in chain 21
+16 to 21      clk_core   top clk_core registers                                    646 in chain
+                                                                                   16, 647 in
+                                                                                   17 to 21
 22            clk_apb    clk_apb registers                                         83
 23            clk_pix    clk_pix registers                                         61
 ============  =========  ========================================================  ==============
@@ -447,24 +450,24 @@ or typical-only model. Figures that rest on them are estimates.
      - No metal fill is inserted at either level (the flows place filler cells
        only), and DRC did not check density. The chip's fill and density check must
        cover the block.
-     - r07, r12
+     - r21
    * - DRC and LVS inside the partitions and SRAMs
      - The top's DRC and LVS take each partition and SRAM as a black box. The
-       partition passed its own run (r07), and the SRAM is the kit's, checked by
+       partition passed its own run (r21), and the SRAM is the kit's, checked by
        neither level.
-     - r12
+     - r21
    * - Partition timing at the top
      - The top's sign-off times each partition by its Liberty view, not flat.
        ``make flat-timing`` covers the flat case.
-     - r12
+     - r21
    * - Antennas at the partitions' inputs
      - Not checked at the top, for want of antenna area in the partition's
        abstract. The partition puts a diode at each of its input ports.
-     - r07, r12
+     - r21
    * - Parasitic corners
      - The kit's extraction rules are nominal only. The slow and fast files are the
        nominal capacitance times 1.12 and 0.88.
-     - r12
+     - r21
    * - SRAM fast corner
      - The SRAM's fast view is characterized at -55 C, the cells' at -40 C.
      - every run
@@ -473,21 +476,21 @@ or typical-only model. Figures that rest on them are estimates.
        so glitch power is left out. Each partition counts with the power of its own
        run. Supplies are ideal along each pin shape, and current density is not
        judged.
-     - r07, r12
+     - r21
    * - Clock-pin slew
      - Checked at the typical corner only (150 ps).
-     - r07, r12
+     - r21
    * - Clock-domain crossings
      - Structure only. Gray coding, pulse widths and data stability are left to the
        testbench, and mode shift was not searched.
-     - r12
+     - r21
    * - Equivalence
      - Compared with ``scan_en`` = 0 only, and the scan outputs were not compared.
        ``make scan-sim`` covers the chains.
-     - r12
+     - r21
    * - Reset pins
      - Timed by their maximum delays alone, with no port budget.
-     - r12
+     - r21
    * - Pixel window at the pads
      - Held at the block's pins only. The routes to the pads are the chip's.
      - every run

@@ -46,22 +46,29 @@ The fixed names are listed in the following table.
 
 The size estimate is 15,000 cells for a partition and 14,000 for the top, which
 gives 29,000 unique and 74,000 placed cells. The first synthesis (OpenROAD flow
-scripts, hierarchical, area script, synthesis buffers removed, see runs/) gives the
-counts in the following table. The top is counted without its partitions.
+scripts, hierarchical, area script, synthesis buffers removed, runs r01 and r04)
+gives the counts in the following table, with those at RTL freeze and in the
+released build (run r21). The top is counted without its partitions.
 
-=================================  ========  ===============  ===============
-Level                              Estimate  First synthesis  At RTL freeze
-=================================  ========  ===============  ===============
-``hist_quad``                      15,000    10,199           10,199
-``cabrera_hist``                   14,000    23,307           23,848
-unique (one partition and top)     29,000    33,506           34,047
-placed (four partitions and top)   74,000    64,103           64,644
-=================================  ========  ===============  ===============
+=================================  ========  ===============  =============  ========
+Level                              Estimate  First synthesis  At RTL freeze  Released
+=================================  ========  ===============  =============  ========
+``hist_quad``                      15,000    10,199           10,199         10,199
+``cabrera_hist``                   14,000    23,307           23,848         24,091
+unique (one partition and top)     29,000    33,506           34,047         34,290
+placed (four partitions and top)   74,000    64,103           64,644         64,887
+=================================  ========  ===============  =============  ========
+
+The released top adds the ``g_return`` register stage by each partition's north
+mouth (section 7.2) to the RTL of the freeze. Sign-off's size check counts its own
+synthesis of the RTL rather than the flow's netlist, and gives 10,608 and 25,415
+cells in run r21.
 
 
 The partition comes out smaller than its estimate, and section 6 sets
 ``FIFO_DEPTH`` from that. The top comes out larger because the guided filter alone
-takes 18,922 cells at RTL freeze against the 8,000 planned (section 3.5). The counts of each unit
+takes 18,922 cells at RTL freeze (19,011 released) against the 8,000 planned
+(section 3.5). The counts of each unit
 are given in sections 3.1 and 6.
 
 2. Partition hist_quad
@@ -227,7 +234,7 @@ three.
 ---------
 
 The top units are listed in the following table, with their cells at the first
-synthesis (see runs/).
+synthesis (run r04) and in the released build (run r21).
 
 .. list-table::
    :header-rows: 1
@@ -240,34 +247,35 @@ synthesis (see runs/).
    * - ``apb_slave``
      - clk_apb
      - APB4 slave, register decode, request and acknowledge handshake to clk_core
-     - 181
+     - 181 (181)
    * - ``core_regs``
      - clk_core
      - control, status, gate, ``bin_shift``, ``eps``, counters, configuration bus to the partitions
-     - 794
+     - 794 (794)
    * - ``frame_ctrl``
      - clk_core
      - exposure, quiesce, drains in frame order, clear after a cut frame, readout bus registers
-     - 814
+     - 814 (819)
    * - ``depth_extract``
      - clk_core
      - peak and centroid depth of each zone, sequential divider
-     - 1,753
+     - 1,753 (1,753)
    * - ``guided_filter``
      - clk_core
      - two 5x5 box-sum passes, two-unit divider, line buffers LB0 and LB1, output line sender
-     - 18,373
+     - 18,373 (19,011)
    * - ``pix_out``
      - clk_core, clk_pix
      - asynchronous FIFO of 16 words with Gray pointers, line and frame flags, forwarded clock
-     - 1,163
+     - 1,163 (1,163)
    * - ``byp_pipe``
      - clk_core
      - exactly two register stages from ``byp_in`` to ``byp_out``, no reset
-     - 193
+     - 193 (193)
 
-The six reset synchronizers and crossings take 18 cells, and 18 more sit in the top
-module itself.
+The released count is given in parentheses. The six reset synchronizers and
+crossings take 18 cells. The top module itself holds 18 cells at the first synthesis
+and 159 in the released build, whose ``g_return`` stages sit there.
 
 Quadrant N of the image covers rows ``N[1] * 64 + row`` and columns
 ``N[0] * 64 + col``. The top's event port ``evtN`` feeds ``u_quadN`` directly.
@@ -403,7 +411,7 @@ a pixel apart. Each loads in the first cycle of its pixel and then retires one
 radix-4 digit, two quotient bits, in each of the next seven cycles. The plan had a
 single unit retiring four bits a cycle. The first build of the filter, with that
 divider and unsliced products, had paths of about 11.6 ns at the slow corner before
-placement (see runs/), against the 8.51 ns period. The 16x23-bit product is
+placement (run r02), against the 8.51 ns period. The 16x23-bit product is
 therefore built from four slices, and every control pin of LB0 and LB1 is driven
 from a register except the port B enables of LB0 (``B_MEN`` and ``B_REN``), which
 the line sender decodes from its own registers. That path kept 5.97 ns of setup
@@ -420,7 +428,7 @@ a clock edge with ``B_MEN`` low, which leaves the macro's output unchanged (the
 kit's behavioural model and datasheet, port B no-operation).
 
 The filter takes 18,373 cells at the first synthesis and 18,922 at RTL freeze,
-after its shared operands became registers (see runs/), against about 8,000 in
+after its shared operands became registers (run r04), against about 8,000 in
 the plan. The difference lies in the full-precision 5x5 window sums of
 four quantities (I, P, I*I and I*P), the two divider units and the pipelining for
 the 8.51 ns period.
@@ -799,7 +807,7 @@ estimate, among the depths that hold one event per cycle. A first yosys count ga
 6,490 cells for the partition at depth 8 and 7,810 at depth 16, and the first
 synthesis gives 10,199 at depth 16. All of them lie far under the 15,000 estimate,
 so the largest depth is the nearest. The cells of each partition unit at the first
-synthesis (see runs/) are listed in the following table.
+synthesis (run r01) are listed in the following table.
 
 =================================  =================  =============  =======
 Unit                               Instances          Cells each     Flops
@@ -884,8 +892,8 @@ logic and its macros lie to the north.
 
 The partition is a rectangle at 52% utilization at RTL freeze. Utilization counts
 cells and macros over the core. flow/hist_quad/floorplan.tcl derives the outline
-from the synthesized netlist as listed in the following table (partition floorplan
-run, see runs/).
+from the synthesized netlist as listed in the following table (run r01, the same
+in every build since).
 
 =================================  ===============================================  ========================
 Item                               Derivation                                       Value
@@ -902,7 +910,7 @@ Die                                core plus 3.84 µm at each side, 3.78 µm at 
                                    top and bottom
 =================================  ===============================================  ========================
 
-After placement the utilization is 51.2% (partition placement run, see runs/).
+After placement the utilization is 51.2% (894,318 µm² over the core, run r21).
 
 Two macros sit flush with the south corners, mirrored (MX) with their pins facing
 north. The other two sit flush with the north corners, in R0 with their pins facing
@@ -920,7 +928,7 @@ registered inside the partition next to its pin.
 -------
 
 flow/cabrera_hist/floorplan.tcl derives the top's sizes as listed in the following
-table (top floorplan run, see runs/). A channel is 40 µm rounded down to the 0.48 µm
+table (final database of run r21). A channel is 40 µm rounded down to the 0.48 µm
 site grid, so that every partition pin lands on the top's tracks. The side strips west of
 ``u_quad0`` and east of ``u_quad3`` are as wide as a channel.
 
@@ -952,7 +960,7 @@ bus runs at most 2.5 mm between registers. The north mouth of ``u_quad0`` lies a
 2.3 mm from the corridor, and its intensity path on to LB0 makes 2.6 to 3.2 mm, so
 its bus passes one more register stage in ``frame_ctrl``. The paths from the
 partition outputs into the top's registers kept 4.1 ns of slack in the placed top
-with ideal clocks (top placement run, see runs/).
+with ideal clocks (run r04).
 
 7.3 Bypass corridor
 -------------------
@@ -1109,7 +1117,7 @@ buffers at most 200 µm apart, so every bank sees the same buffer count and near
 same wire. Last, ``sg13g2_buf_8`` cells are added one at a time at the register
 tree's root while each brings the offset nearer its target, and the run added two.
 The results at placement parasitics are listed in the following table (partition
-clock-tree run and ``make clock-schedule``, see runs/).
+clock-tree run r05 and ``make clock-schedule``).
 
 ===============================  ===============  ================  ================  ================
 Item                             Plan or limit    Slow corner       Fast corner       Typical
@@ -1227,15 +1235,15 @@ from west to east and walks each stripe as a snake that starts and ends at the n
 edge, where the scan ports are. A chain never mixes clocks. The partition is
 stitched first, and the top's chains 0 to 15 pass through the partitions' chains.
 The chains are listed in the following table with their lengths from the stitching
-runs (see runs/).
+of run r21 (the partitions' stitching is unchanged since run r07).
 
 ==========  ==================================================================  ===============
 Chains      Flops                                                               Length
 ==========  ==================================================================  ===============
 4N to 4N+3  ``u_quadN`` (N = 0 to 3), through its ``scan_in`` and ``scan_out``  752, 752, 752
                                                                                 and 753
-16 to 21    top clk_core registers                                              624, and 625 in
-                                                                                chain 21
+16 to 21    top clk_core registers                                              646 in chain 16,
+                                                                                647 in 17 to 21
 22          clk_apb registers                                                   83
 23          clk_pix registers                                                   61
 ==========  ==================================================================  ===============
@@ -1285,32 +1293,32 @@ and r20 too, and the top in r19.
      - ``make flat-timing``, r21
    * - static IR drop
      - 3% per rail, 1.5% for each level
-     - partition 0.061%; top within its limit at its TopMetal2 pins
-     - sign-off ir check, r07, r16, r19 and r21
+     - partition 0.061%, top 0.234% (worst rail of each)
+     - sign-off ir check, r21
    * - partition utilization at RTL freeze
      - 52%
      - 51.2% after placement
-     - partition placement run, scripts/check_floorplan.py in CI
+     - partition placement of run r21, scripts/check_floorplan.py in CI
    * - plain channels between partitions
      - at most 40 µm
      - 39.84 µm
-     - top floorplan run
+     - final database of run r21
    * - event-to-commit latency
      - at most 8 cycles without contention
      - 7, and 6 for the histogram op alone
-     - ``commit_latency``, both benches
+     - ``commit_latency``, both benches, r21
    * - evenly spread events
      - one per cycle
      - 1000.00 permille, uniform and runs of eight
-     - ``spread_permille`` and ``runs8_permille``
+     - ``spread_permille`` and ``runs8_permille``, r21
    * - single hot zone
      - one per two cycles
      - 504.29 permille
-     - ``hot_permille``, both benches
+     - ``hot_permille``, both benches, r21
    * - size
      - about 74,000 cells and 18 SRAMs placed
-     - 64,644 cells at RTL freeze, 18 SRAMs
-     - first synthesis, see runs/
+     - 64,887 cells in the released build (64,644 at RTL freeze), 18 SRAMs
+     - synthesis of run r21 (r04 at the freeze)
 
 12. RTL freeze
 ==============

@@ -58,11 +58,16 @@ extraction, and bench figures from the whole runs' bench check.
 | Power, typical | - | top 103.99 mW with each partition at 15.5 mW | r21, f1356e2 |
 | Partition die | 1,767,300 um2 (locked goal) | 1,488.96 x 1,186.92 um = 1,767,282 um2 | r21, f1356e2 |
 | Top die | 9,983,000 um2 (locked goal) | 6,170.40 x 1,617.84 um = 9,982,780 um2 | r21, f1356e2 |
+| Partition utilization at RTL freeze | 52% | 51.2% after placement (894,318 um2 over the core) | r21 placement, f1356e2 |
+| Plain channels between partitions | at most 40 um | 39.84 um | r21, f1356e2 |
 | Event-to-commit latency | 8 cycles | 7 | r21 bench, test=latency, f1356e2 |
 | Spread events | 1000 permille | 1000.00 | r21 bench, test=workload, f1356e2 |
 | Hot zone | 500 permille | 504.29 | r21 bench, test=hot, f1356e2 |
 | Partition cells | about 15,000 (plan corrected to 10,200) | 10,199 at synthesis (first in r01) | r21 synthesis, f1356e2 |
 | Top cells | about 14,000 (plan corrected to 24,000) | 24,091 at synthesis, filter 19,011 (first in r14) | r21 synthesis, f1356e2 |
+
+The clock, IR and power items of both sign-off runs, the pixel port's slack and the
+clock arrivals per clock are excerpted in `runs/r21_clocks_ir_power.txt`.
 
 The scheduled offsets, written by `make offset-table` from r21's flat timing into
 `doc/offset_table.rst` (generated; specification section 8 shows the same table):
