@@ -13,25 +13,6 @@ review table in `doc/design_review.rst`.
 
 ![cabrera_hist routed (run r21): four hist_quad partitions in a row, the band of top logic above them with LB0 and LB1 at its north edge, the bypass corridor between the second and third partition](doc/images/cabrera_hist_routed.png)
 
-**Status: release 1.0 is commit 5e72afa (run r21). Both levels end SIGNOFF PASS in
-their whole runs and in their `--release` runs, and every own check of `make
-signoff` passes: scan shift, reset, flat timing across the hierarchy, the clock
-schedule and the hand-off views.**
-
-- `hist_quad`: SIGNOFF PASS in its whole run with `--record` in r21's `make signoff`
-  (`runs/r21_make_signoff.txt`) and in its `--release` run
-  (`runs/r21_hist_quad_release.txt`); its database is unchanged since d29c87a by
-  its content stamps, and passed in r07, r16, r19 and r20 as well.
-- `cabrera_hist`: SIGNOFF PASS in its whole run with `--record` in r21's `make
-  signoff` and in its `--release` run (`runs/r21_cabrera_hist_release.txt`).
-- r20 closed the last own miss of r19, flat-timing hold on two bypass inputs, by
-  delay cells beside the bypass registers in the repair rounds; its whole top run
-  then failed the routing check on minimum-area shapes that the antenna stage's
-  extraction had dropped, which r21 corrected (`runs/r20_bypass_hold.rst`). r19's
-  database (commit 79edd29) had also ended SIGNOFF PASS at the top in its whole
-  run and its `--release` run (`runs/r19_cabrera_hist_signoff.txt`,
-  `runs/r19_cabrera_hist_release.txt`).
-
 ## Targets
 
 The following table compares the specification's targets with the measured
@@ -69,19 +50,26 @@ extraction, and bench figures from the whole runs' bench check.
 The clock, IR and power items of both sign-off runs, the pixel port's slack and the
 clock arrivals per clock are excerpted in `runs/r21_clocks_ir_power.txt`.
 
-The scheduled offsets, written by `make offset-table` from r21's flat timing into
-`doc/offset_table.rst` (generated; specification section 8 shows the same table):
-
-| Group | Reason | Planned (slow) | Slow | Fast |
-|---|---|---|---|---|
-| A_CLK, B_CLK of the four bank macros in each partition | read side of the bank pipeline and the macros' input hold | -1.0 ns | -1.111 to -1.105 ns | -0.447 to -0.445 ns |
-| A_CLK, B_CLK of LB0 and LB1 | the line buffers' input hold at both corners and their read side, derived in specification section 8 | -2.0 ns | -2.017 to -2.016 ns | -0.895 ns |
-
-Hold buffers take 0.99% of standard-cell area over the hierarchy: 929 buffers and
-2.56% at the top, 54 and 0.27% in each partition (r21). At the top they include
-the bypass inputs' delay cells beside their registers.
-
 ## Sign-off status
+
+**Release 1.0 is commit 5e72afa (run r21), tagged `release-1.0`. Both levels end SIGNOFF PASS in
+their whole runs and in their `--release` runs, and every own check of `make
+signoff` passes: scan shift, reset, flat timing across the hierarchy, the clock
+schedule and the hand-off views.**
+
+- `hist_quad`: SIGNOFF PASS in its whole run with `--record` in r21's `make signoff`
+  (`runs/r21_make_signoff.txt`) and in its `--release` run
+  (`runs/r21_hist_quad_release.txt`); its database is unchanged since d29c87a by
+  its content stamps, and passed in r07, r16, r19 and r20 as well.
+- `cabrera_hist`: SIGNOFF PASS in its whole run with `--record` in r21's `make
+  signoff` and in its `--release` run (`runs/r21_cabrera_hist_release.txt`).
+- r20 closed the last own miss of r19, flat-timing hold on two bypass inputs, by
+  delay cells beside the bypass registers in the repair rounds; its whole top run
+  then failed the routing check on minimum-area shapes that the antenna stage's
+  extraction had dropped, which r21 corrected (`runs/r20_bypass_hold.rst`). r19's
+  database (commit 79edd29) had also ended SIGNOFF PASS at the top in its whole
+  run and its `--release` run (`runs/r19_cabrera_hist_signoff.txt`,
+  `runs/r19_cabrera_hist_release.txt`).
 
 Each level is judged by the installed `signoff` command, configured in
 `signoff/hist_quad.toml` and `signoff/cabrera_hist.toml`. `signoff/pending` lists
@@ -139,6 +127,21 @@ Left as they are:
   same filter path): the rounds' reroutes move it by up to 0.1 ns from one build
   to the next.
 
+## Scheduled offsets
+
+The following table gives the scheduled offsets, written by `make offset-table` from
+r21's flat timing into `doc/offset_table.rst` (generated; specification section 8
+shows the same table).
+
+| Group | Reason | Planned (slow) | Slow | Fast |
+|---|---|---|---|---|
+| A_CLK, B_CLK of the four bank macros in each partition | read side of the bank pipeline and the macros' input hold | -1.0 ns | -1.111 to -1.105 ns | -0.447 to -0.445 ns |
+| A_CLK, B_CLK of LB0 and LB1 | the line buffers' input hold at both corners and their read side, derived in specification section 8 | -2.0 ns | -2.017 to -2.016 ns | -0.895 ns |
+
+Hold buffers take 0.99% of standard-cell area over the hierarchy: 929 buffers and
+2.56% at the top, 54 and 0.27% in each partition (r21). At the top they include
+the bypass inputs' delay cells beside their registers.
+
 ## Building
 
 Tools: the `signoff` command (required; it is the project's sign-off), yosys 0.69
@@ -165,6 +168,9 @@ kit in `$PDK_ROOT`, Verilator 5, Icarus Verilog 13, KLayout and Python 3.11.
 Thread counts are pinned in the Makefile: 6 for the partition's stages and 8 for the
 top's. Outputs go to `build/`, which may be a link to a cache folder.
 
-The pictures in `doc/images` are copies of `build/<level>/reports/place.png`,
-written by `flow/report_placed.tcl` at the end of placement, and of
-`build/cabrera_hist/reports/routed.png`, written by `make pictures`.
+The pictures in `doc/images` come from run r21's build: `cabrera_hist_place.png`
+from `build/cabrera_hist/reports/place.png`, written by `flow/report_placed.tcl` at
+the end of placement, and both `*_routed.png` from `build/<level>/reports/routed.png`,
+written by `make pictures`. The placement picture and the partition's picture are
+reduced to 256 colours (and the partition's to 640 pixels wide) by ImageMagick's
+`convert`.
