@@ -435,7 +435,7 @@ the 8.51 ns period.
 
 The filter contains 18,888 cells at RTL freeze, not counting buffers. Of these,
 2,574 are flip-flops, 24 are clock gates and two are the line buffer macros. The
-18,922 cells given in section 3.5 also count 34 hierarchy markers, which remain in
+18,922 cells given above also count 34 hierarchy markers, which remain in
 the netlist when it is flattened for counting.
 
 The divider, the six window units and the sender are kept as modules by synthesis
