@@ -33,6 +33,7 @@ r19     both          sign-off     +0.117      0           +0.036    0         0
 r20     both          sign-off     +0.038      0           +0.051    0         n/a    n/a           r20_bypass_hold.rst
 r21     both          sign-off     +0.038      0           +0.051    0         0      585,150       r20_bypass_hold.rst
 r22     cabrera_hist  rebuild      n/a         n/a         n/a       n/a       n/a    n/a           r22_content_stamps.rst
+r24     cabrera_hist  synthesis    n/a         n/a         n/a       n/a       n/a    n/a           r24_filter_candidates.rst
 ======  ============  ===========  ==========  ==========  ========  ========  =====  ============  ==============================
 
 "n/a" marks a figure that the stage does not produce or that the run did not
@@ -53,4 +54,5 @@ stage's correction (figures of the top; ``r21_make_signoff.txt``), followed by
 both levels' ``--release`` runs. r22 is the content-stamp demonstration on a
 copy of r21's build folder: a new checkout reran nothing, and an edited antenna
 script reran that stage and the GDS, whose DEF and netlist equalled r21's
-(``r22_content_stamps.rst``).
+(``r22_content_stamps.rst``). r24 removes the filter's seven candidates for logic without a function on a
+trial of the RTL and runs the bench and synthesis (``r24_filter_candidates.rst``).
