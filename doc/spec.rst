@@ -568,10 +568,12 @@ about 270 cells or 1.4% of the filter in all: the sender's third buffer entry
 (117 cells, the only saving measured), a second register of the input word, the
 ``previous_*`` copies of the stage-4 tags, the low column bits of the stage tags,
 the unused ``guide_hold[7:0]``, edge registers repeated across the window units,
-two spare covariance bits and the pass tags of the last stages. The bench passes
-with the first seven removed together. They are left in this release, because
-each saving but the first lies within the 1% that the filter's mapping moves
-between syntheses, and the change would need a new top layout and sign-off run.
+two spare covariance bits and the pass tags of the last stages. Run r24 removed the
+first seven together on a trial of the RTL. The bench passed unchanged, and the
+filter lost 120 flip-flops and 491 cells (2.6%), more than the estimate of about
+270, although a single candidate's share is hidden by the 1% that the mapping
+moves between syntheses. Release 1.0 holds all eight, because the change needs a
+new top layout and sign-off run.
 The planned sizes are therefore corrected to about 10,200 cells per partition at
 ``FIFO_DEPTH`` 16 and about 24,000 at the top, against the first estimates of
 15,000 and 14,000 (design review R14).
