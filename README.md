@@ -95,8 +95,11 @@ against the requirements.
 
 Left as they are:
 
-- Eight candidates for logic without a function in the filter (about 270
-  cells) stay in (specification section 3.5).
+- Eight candidates for logic without a function in the filter stay in release
+  1.0 (specification section 3.5). Run r24 removed the first seven on a trial of
+  the RTL: the bench passed unchanged, with 120 flip-flops and 491 filter cells
+  fewer (`runs/r24_filter_candidates.rst`). Run r25 takes that RTL through layout
+  and sign-off.
 - Mutant survivors in r21 (both levels pass the mutant bar with them; the
   sign-off notes list them in `runs/r21_make_signoff.txt`). None changes a port
   in a way that the specification defines, so no directed test can catch it
