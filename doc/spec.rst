@@ -572,8 +572,10 @@ two spare covariance bits and the pass tags of the last stages. Run r24 removed 
 first seven together on a trial of the RTL. The bench passed unchanged, and the
 filter lost 120 flip-flops and 491 cells (2.6%), more than the estimate of about
 270, although a single candidate's share is hidden by the 1% that the mapping
-moves between syntheses. Release 1.0 holds all eight, because the change needs a
-new top layout and sign-off run.
+moves between syntheses. Release 1.0 holds all eight. The layout of the trimmed
+filter (run r25) failed the top's sign-off on the reset net's repair buffering,
+not on the trimmed logic, and the trim waits for a repair flow that sizes its own
+buffers against sign-off's extraction.
 The planned sizes are therefore corrected to about 10,200 cells per partition at
 ``FIFO_DEPTH`` 16 and about 24,000 at the top, against the first estimates of
 15,000 and 14,000 (design review R14).

@@ -34,6 +34,7 @@ r20     both          sign-off     +0.038      0           +0.051    0         n
 r21     both          sign-off     +0.038      0           +0.051    0         0      585,150       r20_bypass_hold.rst
 r22     cabrera_hist  rebuild      n/a         n/a         n/a       n/a       n/a    n/a           r22_content_stamps.rst
 r24     cabrera_hist  synthesis    n/a         n/a         n/a       n/a       n/a    n/a           r24_filter_candidates.rst
+r25     cabrera_hist  sign-off     -1.398      -30.93      n/a       0         n/a    n/a           r25_filter_trim_layout.rst
 ======  ============  ===========  ==========  ==========  ========  ========  =====  ============  ==============================
 
 "n/a" marks a figure that the stage does not produce or that the run did not
@@ -55,4 +56,5 @@ both levels' ``--release`` runs. r22 is the content-stamp demonstration on a
 copy of r21's build folder: a new checkout reran nothing, and an edited antenna
 script reran that stage and the GDS, whose DEF and netlist equalled r21's
 (``r22_content_stamps.rst``). r24 removes the filter's seven candidates for logic without a function on a
-trial of the RTL and runs the bench and synthesis (``r24_filter_candidates.rst``).
+trial of the RTL and runs the bench and synthesis (``r24_filter_candidates.rst``). r25 lays out that RTL and fails the top's sign-off on the reset net's
+repair buffering (``r25_filter_trim_layout.rst``).

@@ -1,0 +1,53 @@
+==================================================
+r23: make signoff from an empty build (81217c4)
+==================================================
+
+Purpose
+=======
+
+Show that ``make signoff`` in a clean checkout with an empty ``build/`` rebuilds
+every level from committed files and reproduces release 1.0. r21, the run behind
+the release, had reused stages of the build folder of r19 and r20 through the
+content stamps.
+
+Set-up
+======
+
+A clean clone of commit 81217c4, whose RTL, constraints and flow scripts are those
+of f1356e2 (r21) and whose Makefile adds the kit, tool-version and setting lines
+to the content stamps. ``build/`` was a link to an empty folder. Command::
+
+  make signoff RUN=r23 SIGNOFF_FLAGS=--record
+
+Thread counts as pinned in the Makefile (6 for the partition, 8 for the top).
+Run r25 shared the machine for most of the time, so the durations below are
+longer than on an idle machine.
+
+Rebuild
+=======
+
+The following table compares the databases of r23 with those of r21 by their
+MD5 sums.
+
+=========================================  ==================================  =========
+File                                       r21 and r23                         Same
+=========================================  ==================================  =========
+``hist_quad/6_final.def``                  f5cd86ffb058474c40b4187e794ee919    yes
+``hist_quad/6_final.v``                    6f0c5cf98e054bf666c3e42f4d1057ac    yes
+``hist_quad/hist_quad_{slow,fast}.lib``    d6fc60af..., de4f7ede...            yes
+``hist_quad/hist_quad.lef``                2fa3d6e125ca7828334e34d1cd0ce4a8    yes
+``cabrera_hist/6_route.def``               22be12b806a667117c39036139fa2611    yes
+``cabrera_hist/6_eco.def``                 d5bfd251e84c5eb163c02e2d3a2933ed    yes
+``cabrera_hist/6_eco2.def``                d88093c0e93cee0f59fa225e1003e229    yes
+``cabrera_hist/6_final.def``               3710d9bb888e1da3ee87f62bb8f7b49e    yes
+``cabrera_hist/6_final.v``                 72a7cdb34b91fc162c3f79f0c63a642e    yes
+=========================================  ==================================  =========
+
+Every stage at the pinned thread count gave r21's result exactly, from
+synthesis on. The flow's own readings on the way matched r21's and r18's
+records (global route after repair: setup WNS -0.379 ns, TNS -3.294 ns).
+
+Sign-off
+========
+
+RESULTS

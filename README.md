@@ -98,8 +98,11 @@ Left as they are:
 - Eight candidates for logic without a function in the filter stay in release
   1.0 (specification section 3.5). Run r24 removed the first seven on a trial of
   the RTL: the bench passed unchanged, with 120 flip-flops and 491 filter cells
-  fewer (`runs/r24_filter_candidates.rst`). Run r25 takes that RTL through layout
-  and sign-off.
+  fewer (`runs/r24_filter_candidates.rst`). Its layout in run r25 failed the
+  top's sign-off (setup -1.398 ns on the clk_core reset net through a repair
+  buffer, an `sg13g2_buf_1` at 358.5 fF, two antenna nets and five pins over
+  their load), so the trim did not land; the repair rounds must first size their
+  own buffers against sign-off's extraction (`runs/r25_filter_trim_layout.rst`).
 - Mutant survivors in r21 (both levels pass the mutant bar with them; the
   sign-off notes list them in `runs/r21_make_signoff.txt`). None changes a port
   in a way that the specification defines, so no directed test can catch it
