@@ -7,8 +7,8 @@ Purpose
 
 Take the RTL of run r24, the filter without its seven candidates for logic without
 a function, through the top's layout and sign-off, and land it if both levels
-pass. The RTL is ``runs/r24_filter_candidates.patch`` applied to 6c9ece2 (commit
-dc4dbe6 on a branch of its own). The partition is unchanged, and its databases
+pass. The RTL is ``runs/r24_filter_candidates.patch`` applied to 6c9ece2 (trial commit
+dc4dbe6, not kept). The partition is unchanged, and its databases
 were taken from r23 by their content stamps.
 
 Command::
