@@ -33,6 +33,7 @@ r19     both          sign-off     +0.117      0           +0.036    0         0
 r20     both          sign-off     +0.038      0           +0.051    0         n/a    n/a           r20_bypass_hold.rst
 r21     both          sign-off     +0.038      0           +0.051    0         0      585,150       r20_bypass_hold.rst
 r22     cabrera_hist  rebuild      n/a         n/a         n/a       n/a       n/a    n/a           r22_content_stamps.rst
+r23     both          sign-off     +0.038      0           +0.051    0         0      585,150       r23_make_signoff_empty.rst
 r24     cabrera_hist  synthesis    n/a         n/a         n/a       n/a       n/a    n/a           r24_filter_candidates.rst
 r25     cabrera_hist  sign-off     -1.398      -30.93      n/a       0         n/a    n/a           r25_filter_trim_layout.rst
 ======  ============  ===========  ==========  ==========  ========  ========  =====  ============  ==============================
@@ -55,6 +56,9 @@ stage's correction (figures of the top; ``r21_make_signoff.txt``), followed by
 both levels' ``--release`` runs. r22 is the content-stamp demonstration on a
 copy of r21's build folder: a new checkout reran nothing, and an edited antenna
 script reran that stage and the GDS, whose DEF and netlist equalled r21's
-(``r22_content_stamps.rst``). r24 removes the filter's seven candidates for logic without a function on a
-trial of the RTL and runs the bench and synthesis (``r24_filter_candidates.rst``). r25 lays out that RTL and fails the top's sign-off on the reset net's
-repair buffering (``r25_filter_trim_layout.rst``).
+(``r22_content_stamps.rst``). r24 removes the filter's seven candidates for
+logic without a function on a trial of the RTL and runs the bench and synthesis
+(``r24_filter_candidates.rst``). r25 lays out that RTL and fails the top's
+sign-off on the reset net's repair buffering (``r25_filter_trim_layout.rst``).
+r23 is ``make signoff`` from an empty ``build/``, which reproduced r21's
+databases and figures exactly (``r23_make_signoff_empty.rst``).

@@ -50,4 +50,28 @@ records (global route after repair: setup WNS -0.379 ns, TNS -3.294 ns).
 Sign-off
 ========
 
-RESULTS
+``make signoff`` ended FULL SIGNOFF PASS (``runs/r23_make_signoff.txt``)::
+
+  PASS  build_hist_quad           717 s
+  PASS  signoff_hist_quad         805 s
+  PASS  build_cabrera_hist       2496 s
+  PASS  signoff_cabrera_hist     3988 s
+  PASS  flat_timing               245 s
+  PASS  clock_schedule              0 s
+  PASS  scan_sim                  124 s
+  PASS  reset_sim                  60 s
+  PASS  views                      74 s
+  FULL SIGNOFF PASS (r23)
+
+Both whole runs wrote the same figures as r21 (``--record`` left
+``runs/signoff.csv`` unchanged), among them setup +0.574 ns and hold +0.045 ns
+at the partition, setup +0.038 ns and hold +0.051 ns at the top. The four
+reports of flat timing equal r21's line for line apart from the build path, and
+the offset table that the run wrote differs from ``doc/offset_table.rst`` only
+in the run's name. The top's DRC with the kit's extra rules took 3,983 s.
+
+Result
+======
+
+A clean checkout with an empty ``build/`` reproduces release 1.0 bit for bit
+through the final DEF and netlist, and every figure in the README.
