@@ -402,7 +402,9 @@ followed; release 1.0 is commit 5e72afa, whose design files are those of
 f1356e2. The partition had passed in r07, r16, r19 and r20 as well, and the top
 in r19 (commit 79edd29); r20 and r21 reran r19's two repair rounds, antenna
 stage and GDS on the same routed database, with delay cells added on the bypass
-inputs.
+inputs. Run r23, ``make signoff`` from an empty build folder at commit
+81217c4 (the design files of f1356e2), rebuilt both levels to the same final DEF
+and netlist and ended FULL SIGNOFF PASS with the same figures.
 
 Flat timing of both final netlists (r21) meets setup (+0.038 ns), hold (+0.045 ns,
 inside a partition; +0.052 ns on the bypass inputs), the register spread

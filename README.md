@@ -19,7 +19,10 @@ The following table compares the specification's targets with the measured
 figures. Run names refer to `runs/README.rst`. All figures come from run r21
 (commit f1356e2, `make signoff` on one build): partition and top figures from the
 whole sign-off runs, flat figures from `make flat-timing` on those runs'
-extraction, and bench figures from the whole runs' bench check.
+extraction, and bench figures from the whole runs' bench check. Run r23, `make
+signoff` in a clean checkout of 81217c4 with `build/` empty, rebuilt both levels
+to the same final DEF and netlist and gave every figure again
+(`runs/r23_make_signoff_empty.rst`).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -70,6 +73,12 @@ schedule and the hand-off views.**
   database (commit 79edd29) had also ended SIGNOFF PASS at the top in its whole
   run and its `--release` run (`runs/r19_cabrera_hist_signoff.txt`,
   `runs/r19_cabrera_hist_release.txt`).
+
+r23 repeated the whole of `make signoff` from an empty `build/` at commit
+81217c4, whose design files are those of f1356e2, and ended FULL SIGNOFF PASS
+with r21's databases and figures (`runs/r23_make_signoff.txt`). Its Makefile adds
+the kit's views, the tools' versions and each stage's settings to the content
+stamps, so a build folder made before 81217c4 reruns every stage once.
 
 Each level is judged by the installed `signoff` command, configured in
 `signoff/hist_quad.toml` and `signoff/cabrera_hist.toml`. `signoff/pending` lists
