@@ -70,6 +70,9 @@ reports of flat timing equal r21's line for line apart from the build path, and
 the offset table that the run wrote differs from ``doc/offset_table.rst`` only
 in the run's name. The top's DRC with the kit's extra rules took 3,983 s.
 
+A clean clone of commit de2204c, which changes only documents and records after
+81217c4, then ran ``make`` over r23's build folder in 6.4 s and reran no stage.
+
 Result
 ======
 
