@@ -55,8 +55,26 @@ The top's whole run failed on three checks (the partition's whole run passed)::
         u_core_reset/rst_n_out$_DFF_P_/Q to u_filter/u_sender/pixel[6]$_SDFFE_PP0P_/D;
         45 of 8264 endpoints miss, by 30.93 ns in all
 
-Bench, coverage, mutants, gate simulation, equivalence, crossings, LVS and IR
-drop passed on the trimmed RTL and its layout.
+The other 27 checks passed, DRC with the kit's extra rules among them, and so did
+bench, coverage, mutants, gate simulation, equivalence, crossings, LVS and IR
+drop on the trimmed RTL and its layout. ``make signoff`` ended::
+
+  FAIL  signoff_cabrera_hist     3892 s
+  FAIL  flat_timing               198 s
+  FULL SIGNOFF FAIL (r25)
+
+The following table compares the top's sign-off figures with r23.
+
+=======================================  ==========  ==========
+Figure                                   r23         r25
+=======================================  ==========  ==========
+setup slack, slow (ns)                   +0.038      -1.398
+hold slack (ns)                          +0.051      +0.027
+cells, sign-off's synthesis              25,415      24,882
+standard-cell area (µm²)                 585,150     572,840
+power, typical (mW)                      103.99      104.26
+=======================================  ==========  ==========
+
 
 Diagnosis
 =========
@@ -87,5 +105,5 @@ repair rounds to size their own buffers against sign-off's extraction (and the
 antenna stage to cover the nets that the second round creates) before the
 trimmed RTL is laid out again.
 
-Not run: a second layout of the trim, and its flat timing, scan and reset
-simulation are of a failed layout and were not read.
+Not run: a second layout of the trim. Its flat timing failed with the top, and
+its scan and reset simulation passed but belong to a layout that did not land.
