@@ -147,11 +147,14 @@ model/test_model.py.
        34 hierarchy markers), against 8,000 planned: multipliers 26.8%, window
        sums 22.5%, divider 13.1% and the rest of the datapath 23.6%, each sum as
        wide as its largest value needs. Eight candidates for logic without a
-       function come to about 270 cells and stay in this release. The planned
-       sizes are now about 10,200 cells per partition and 24,000 at the top.
+       function stay in release 1.0. Removing the first seven saves 120
+       flip-flops and 491 filter cells (r24), and their layout (r25) failed the
+       top's sign-off on the reset net's repair buffering, so the trim waits for
+       a repair flow that sizes its own buffers. The planned sizes are now about
+       10,200 cells per partition and 24,000 at the top.
      - breakdown by sub-unit in specification section 3.5, made by
-       scripts/filter_sizes.sh, with the top bench run on the RTL with seven of
-       the candidates removed
+       scripts/filter_sizes.sh; the top bench on the RTL with seven of the
+       candidates removed (r24) and that RTL's layout and sign-off (r25)
    * - R15
      - ``rst_pix_n`` in the middle of a frame leaves the counts of the rows not
        yet drained in the banks, and the next exposure adds to them.
