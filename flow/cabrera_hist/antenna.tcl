@@ -16,7 +16,6 @@ read_db $::env(IN_DB)
 
 set block   [ord::get_db_block]
 set reports $::env(LEVEL_DIR)/reports
-set diode   [[ord::get_db] findMaster sg13g2_antennanp]
 
 # The gate pins under a violated rule, from check_antennas' report: each
 # 'Pin:' block that holds a line marked VIOLATED
@@ -47,7 +46,12 @@ if {$before > 0 && ![llength $pins]} {
 
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
-if {[llength $pins]} {
+# A diode beside each marked gate pin, those nets routed again
+proc diode_pass {pins tag} {
+  set block   [ord::get_db_block]
+  set diode   [[ord::get_db] findMaster sg13g2_antennanp]
+  set reports $::env(LEVEL_DIR)/reports
+
   remove_fillers
   set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
   set_global_routing_layer_adjustment Metal2 0.50
@@ -55,8 +59,6 @@ if {[llength $pins]} {
   set_global_routing_layer_adjustment Metal4 0.15
   set_global_routing_layer_adjustment Metal5 0.10
   global_route -start_incremental
-
-  # Every other cell keeps its place
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
@@ -72,7 +74,7 @@ if {[llength $pins]} {
     }
     set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
     set net   [$iterm getNet]
-    set cell  [odb::dbInst_create $block $diode antenna_eco_[incr count]]
+    set cell  [odb::dbInst_create $block $diode antenna_${tag}_[incr count]]
     lassign [$inst getLocation] x y
     $cell setLocation $x $y
     $cell setPlacementStatus PLACED
@@ -90,13 +92,17 @@ if {[llength $pins]} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  puts "Antenna diodes: $count on [llength [lsort -unique $nets]] nets"
-  global_route -end_incremental -allow_congestion -congestion_report_file $reports/antenna_congestion.rpt
+  puts "Antenna diodes ($tag): $count on [llength [lsort -unique $nets]] nets"
+  global_route -end_incremental -allow_congestion -congestion_report_file $reports/antenna_${tag}_congestion.rpt
 
-  filler_placement $fill_cells
+  filler_placement $::fill_cells
   global_connect
   check_placement -verbose
-  detailed_route -output_drc $reports/antenna_drc.rpt -save_guide_updates -verbose 1
+  detailed_route -output_drc $reports/antenna_${tag}_drc.rpt -save_guide_updates -verbose 1
+}
+
+if {[llength $pins]} {
+  diode_pass $pins eco
 }
 
 set after [check_antennas -report_file $reports/antenna_after.rpt]
@@ -149,7 +155,24 @@ if {$after > 0} {
     set buffer [insert_buffer -load_pins [get_pins $name] -buffer_cell sg13g2_buf_4 -location [list $x $y] \
       -buffer_name $repeater -net_name $repeater]
     set buffer [$block findInst [get_full_name $buffer]]
-    lappend nets $net [[$buffer findITerm X] getNet]
+    set output [[$buffer findITerm X] getNet]
+    lappend nets $net $output
+
+    # The diodes beside the gate stay on its old net unless moved: the gate
+    # on the repeater's output kept its long Metal3 run without one and read
+    # a ratio of 417.9 at sign-off (r25)
+    foreach other [$net getITerms] {
+      set cell [$other getInst]
+      if {[[$cell getMaster] getName] ne "sg13g2_antennanp"} {
+        continue
+      }
+      lassign [$cell getLocation] cx cy
+      lassign [$inst getLocation] ix iy
+      if {abs($cx - $ix) + abs($cy - $iy) <= [ord::microns_to_dbu 20]} {
+        $other disconnect
+        $other connect $output
+      }
+    }
     puts [format "Antenna pin %s: repeater %s at %.0f %.0f um" $name [$buffer getName] $x $y]
   }
   detailed_placement
@@ -256,7 +279,25 @@ if {[llength $landed]} {
 set after [check_antennas -report_file $reports/antenna_landed.rpt]
 puts "Line-buffer input buffers: [llength $landed], antenna nets after them: $after"
 
-if {[llength $landed]} {
+# ---- Closing passes -----------------------------------------------------------
+
+# The repeaters' and landings' routes can break the rule on nets that were
+# clean before: net15074 into u_filter/fanout15076/A read a ratio of 540.9 at
+# sign-off (r25). Whatever the check still marks gets diodes, twice at most.
+set report  $reports/antenna_landed.rpt
+set closing 0
+while {$after > 0 && $closing < 2} {
+  set pins [violated_pins $report]
+  if {![llength $pins]} {
+    error "check_antennas found $after nets, but no marked pin was read from its report"
+  }
+  diode_pass $pins closing[incr closing]
+  set report $reports/antenna_closing$closing.rpt
+  set after  [check_antennas -report_file $report]
+  puts "Closing pass $closing: antenna nets after it: $after"
+}
+
+if {[llength $landed] || $closing} {
   write_db  $::env(OUT_DB)
   write_def $::env(OUT_DEF)
 }

@@ -128,6 +128,12 @@ remove_port_hold_cells
 # round's own reroute lengthens what it touches: without margins sign-off
 # read 0.28 ns more setup miss than the round (r12), and with 20% on slew
 # and load all slew misses went (r13).
+# The round's reroute lengthens the nets that its buffers split. A repair
+# buffer sg13g2_buf_1 on the clk_core reset net went from its estimate to
+# 358.5 fF once routed and extracted, took 1.68 ns at 2.25 ns of slew and cost
+# 1.4 ns of setup at sign-off (r25), so the rounds insert no buf_1.
+set_dont_use [get_lib_cells */sg13g2_buf_1]
+
 repair_design -slew_margin 20 -cap_margin 20
 land_macro_inputs RM_IHPSG13_2P_512x32_c2_bm_bist [expr {0.8 * 0.5952}]
 repair_timing -setup -skip_last_gasp -setup_margin $::env(SETUP_MARGIN)

@@ -25,7 +25,7 @@ module gf_sender (
   // straight into a buffer entry one cycle after the read, so the macro
   // output meets no logic before its register.
 
-  localparam int ENTRIES = 3;
+  localparam int ENTRIES = 2;
 
   logic        active;
   logic [6:0]  words_issued;

@@ -18,11 +18,11 @@ module gf_window #(
 );
 
   // column_edge marks the newest column: bit 0 column 0, bit 1 column 1,
-  // bit 2 column 2, bit 3 column 3 of a row. The sum made after pushing
-  // column j belongs to output column j-2, clamped to its own row.
+  // bit 2 column 2, bit 3 column 3 of a row. It is registered on clk_push
+  // outside, where windows of one push clock share it. The sum made after
+  // pushing column j belongs to output column j-2, clamped to its own row.
 
   logic [IN_WIDTH-1:0]  history [5];
-  logic [3:0]           edge_q;
   logic [IN_WIDTH-1:0]  first_term;
   logic [IN_WIDTH-1:0]  next_term;
   logic [SUM_WIDTH-1:0] first_wide;
@@ -43,24 +43,23 @@ module gf_window #(
     history[2] <= history[1];
     history[3] <= history[2];
     history[4] <= history[3];
-    edge_q     <= column_edge;
   end
 
   // ---- Term select with edge replication ------------------------------------
 
   always_comb begin
-    if (edge_q[0]) begin
+    if (column_edge[0]) begin
       first_term = history[1];
-    end else if (edge_q[1]) begin
+    end else if (column_edge[1]) begin
       first_term = history[2];
     end else begin
       first_term = history[0];
     end
 
     unique case (term)
-      2'd1:    next_term = edge_q[1] ? history[2] : history[1];
-      2'd2:    next_term = edge_q[2] ? history[2] : history[3];
-      2'd3:    next_term = edge_q[2] ? history[2] : (edge_q[3] ? history[3] : history[4]);
+      2'd1:    next_term = column_edge[1] ? history[2] : history[1];
+      2'd2:    next_term = column_edge[2] ? history[2] : history[3];
+      2'd3:    next_term = column_edge[2] ? history[2] : (column_edge[3] ? history[3] : history[4]);
       default: next_term = history[1];
     endcase
   end

@@ -80,8 +80,6 @@ module guided_filter (
   logic        frame_open;
   logic        running;
   logic [1:0]  init_count;
-  logic        int_pending;
-  logic [31:0] int_word;
   logic [15:0] depth_queue [2];
   logic [1:0]  depth_count;
   logic        write_intensity;
@@ -96,8 +94,8 @@ module guided_filter (
   // decided one cycle ahead: an external write, or a pipeline cycle that
   // advances and may make its own access
   assign clear           = abort || frame_start;
-  assign write_intensity = int_pending;
-  assign write_depth     = !int_pending && (depth_count != 2'd0);
+  assign write_intensity = int_valid;
+  assign write_depth     = !int_valid && (depth_count != 2'd0);
   assign external_write  = write_intensity || write_depth;
   assign advance_next    = running_next && !external_write;
 
@@ -111,10 +109,8 @@ module guided_filter (
 
   always_ff @(posedge clk) begin
     if (!rst_n || abort) begin
-      int_pending <= 1'b0;
       depth_count <= 2'd0;
     end else begin
-      int_pending <= int_valid;
       if (depth_valid && !write_depth) begin
         depth_count <= depth_count + 2'd1;
       end else if (!depth_valid && write_depth) begin
@@ -124,7 +120,6 @@ module guided_filter (
   end
 
   always_ff @(posedge clk) begin
-    int_word <= int_data;
     if (write_depth) begin
       depth_queue[0] <= depth_queue[1];
     end
@@ -221,9 +216,6 @@ module guided_filter (
   logic       following_valid;
   logic [7:0] following_pass;
   logic [4:0] following_group;
-  logic       previous_valid;
-  logic [7:0] previous_pass;
-  logic [4:0] previous_group;
   logic [6:0] pass_last_row;
   logic       pass_ready;
 
@@ -249,9 +241,6 @@ module guided_filter (
       following_valid <= 1'b0;
       following_pass  <= 8'd0;
       following_group <= 5'd0;
-      previous_valid  <= 1'b0;
-      previous_pass   <= 8'd0;
-      previous_group  <= 5'd0;
       next_pass       <= 8'd0;
     end else if (advance) begin
       cycle    <= cycle + 2'd1;
@@ -276,9 +265,6 @@ module guided_filter (
       end
 
       if ((step == 2'd3) && at_cycle[3]) begin
-        previous_valid <= current_valid;
-        previous_pass  <= current_pass;
-        previous_group <= current_group;
         current_valid  <= following_valid;
         current_pass   <= following_pass;
         current_group  <= following_group;
@@ -290,10 +276,17 @@ module guided_filter (
 
   logic [10:1] stage_valid;
   logic [7:0]  stage_pass   [1:10];
+  logic [4:0]  stage_group  [1:10];
   logic [6:0]  stage_column [1:10];
   logic [6:0] current_column;
 
   assign current_column = {current_group, step};
+
+  // An element moves one stage per step, so the low column bits of stage k
+  // are the step counter minus k and need no register
+  for (genvar k = 1; k < 11; k++) begin : g_stage_column
+    assign stage_column[k] = {stage_group[k], step - 2'(k)};
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
@@ -329,11 +322,11 @@ module guided_filter (
   end
 
   always_ff @(posedge clk_phase[3]) begin
-    stage_pass[1]   <= current_pass;
-    stage_column[1] <= current_column;
+    stage_pass[1]  <= current_pass;
+    stage_group[1] <= current_group;
     for (int k = 2; k < 11; k++) begin
-      stage_pass[k]   <= stage_pass[k - 1];
-      stage_column[k] <= stage_column[k - 1];
+      stage_pass[k]  <= stage_pass[k - 1];
+      stage_group[k] <= stage_group[k - 1];
     end
   end
 
@@ -477,9 +470,9 @@ module guided_filter (
 
   // Output pixels of the elements that entered the column stage one group
   // ago lie one group further back
-  assign guide_pass  = (previous_group == 5'd0) ? previous_pass - 8'd1 : previous_pass;
-  assign guide_group = previous_group - 5'd1;
-  assign guide_valid = previous_valid && (guide_pass >= 8'd2) && (guide_pass <= 8'd129);
+  assign guide_pass  = (stage_group[4] == 5'd0) ? stage_pass[4] - 8'd1 : stage_pass[4];
+  assign guide_group = stage_group[4] - 5'd1;
+  assign guide_valid = stage_valid[4] && (guide_pass >= 8'd2) && (guide_pass <= 8'd129);
   assign guide_slot  = 3'(guide_pass - 8'd2);
 
   assign pair_write_next = (position_next[1:0] == 2'd2) && pair_pending;
@@ -493,7 +486,7 @@ module guided_filter (
     if (write_intensity) begin
       request_write   = 1'b1;
       request_address = {1'b0, rows_in[2:0], words_in};
-      request_data    = int_word;
+      request_data    = int_data;
     end else if (write_depth) begin
       request_write   = 1'b1;
       request_address = {3'b110, zones_in[1:0], codes_in};
@@ -721,8 +714,15 @@ module guided_filter (
   logic [20:0] window_p_next;
   logic [28:0] window_ip;
   logic [3:0]  column_edge;
+  logic [3:0]  product_edge;
 
-  assign column_edge = edge_of(current_column);
+  always_ff @(posedge clk_push_column) begin
+    column_edge <= edge_of(current_column);
+  end
+
+  always_ff @(posedge clk_push_product) begin
+    product_edge <= edge_of(stage_column[1]);
+  end
 
   gf_window #(.IN_WIDTH(11), .SUM_WIDTH(13)) u_window_i (
     .clk_push    (clk_push_column),
@@ -758,7 +758,7 @@ module guided_filter (
     .clk_push    (clk_push_product),
     .clk_step    (clk_advance),
     .column      (product_column),
-    .column_edge (edge_of(stage_column[1])),
+    .column_edge (product_edge),
     .term        (cycle - 2'd2),
     .sum         (window_ip),
     .sum_next    ()
@@ -802,16 +802,23 @@ module guided_filter (
   logic [22:0] offset_index;
   logic [22:0] value_index;
   logic [7:0]  guide_next;
-  logic [31:0] guide_hold;
+  logic [31:8] guide_hold;
 
   // The guide word of a group is read before the last output of the group
-  // before it, so it waits here for the first output of its own group
+  // before it, so it waits here for the first output of its own group. Byte 0
+  // is read only at position 0, before this register loads, so it is not held.
   always_ff @(posedge clk_group) begin
-    guide_hold <= guide_word;
+    guide_hold <= guide_word[31:8];
   end
 
-  assign guide_next = (position == 4'd0) ? guide_word[8 * stage_column[8][1:0] +: 8]
-                                          : guide_hold[8 * stage_column[8][1:0] +: 8];
+  always_comb begin
+    unique case (stage_column[8][1:0])
+      2'd0:    guide_next = guide_word[7:0];
+      2'd1:    guide_next = guide_hold[15:8];
+      2'd2:    guide_next = guide_hold[23:16];
+      default: guide_next = guide_hold[31:24];
+    endcase
+  end
 
   // Wide: 16 x 23 in four slices of six bits, then one sum. Its operands
   // are registers loaded a cycle ahead, each from the value its source takes
@@ -886,21 +893,23 @@ module guided_filter (
 
   // ---- Variance and covariance (offsets 8-11) ------------------------------
 
-  logic signed [34:0] covariance;
+  logic signed [32:0] covariance;
   logic        [26:0] level;
   logic        [25:0] divisor;
   logic        [31:0] covariance_magnitude;
   logic               covariance_negative;
 
+  // 25 * SIP alone needs 34 bits, but the covariance lies within 33 bits
+  // signed, so it is formed modulo 2**33
   always_ff @(posedge clk_phase[2]) begin
-    covariance <= 35'(window_ip) * 35'd25 - 35'(wide_result[33:0]);
+    covariance <= 33'(window_ip) * 33'd25 - 33'(wide_result[32:0]);
     level      <= 27'(sum_ii_first) * 27'd25 + 27'(eps_term);
   end
 
   always_ff @(posedge clk_phase[3]) begin
     divisor              <= 26'(level - 27'(multiply_result[25:0]));
-    covariance_negative  <= covariance[34];
-    covariance_magnitude <= covariance[34] ? 32'(-covariance) : covariance[31:0];
+    covariance_negative  <= covariance[32];
+    covariance_magnitude <= covariance[32] ? 32'(-covariance) : covariance[31:0];
   end
 
   // ---- Slope division (offsets 12-19) --------------------------------------
@@ -1091,7 +1100,9 @@ module guided_filter (
   logic        mean_slope_negative;
   logic [17:0] slope_low_set;
 
-  assign smooth_edge = edge_of(smooth_late[6:0]);
+  always_ff @(posedge clk_push_smooth) begin
+    smooth_edge <= edge_of(smooth_late[6:0]);
+  end
 
   gf_window #(.IN_WIDTH(17), .SUM_WIDTH(19), .SIGNED(1'b1)) u_window_a (
     .clk_push    (clk_push_smooth),
