@@ -526,6 +526,28 @@ views: $(QUAD_VIEWS) $(TOP_VIEWS) $(wildcard flow/sdc/*.sdc)
 	$(call level_views,cabrera_hist)
 	cd $(VIEWS) && sha256sum * > SHA256SUMS
 
+# ---- Antenna ratios with diodes joined below ----------------------------------
+
+.PHONY: antenna-joined antenna-joined-broken
+
+# The merged top GDS under the kit's antenna deck with each diode counted
+# only at the layers that join it. Sign-off reads partitions and SRAMs as
+# abstracts without gate area, and the kit's deck counts a diode that only a
+# higher metal joins, so neither sees a gate behind a partition or SRAM pin
+# whose diode lies away from it.
+antenna-joined: $(TOP)/6_final.gds antenna-joined-broken
+	python3 scripts/antenna_joined.py --gds $(TOP)/6_final.gds --top cabrera_hist \
+	  --work $(TOP)/antenna_joined --threads $(TOP_THREADS)
+
+# A gate over the rule must fail, and be the only one listed
+antenna-joined-broken:
+	mkdir -p $(BUILD)/antenna_joined_over
+	python3 scripts/antenna_joined.py --work $(BUILD)/antenna_joined_over \
+	  --report tests/cases/antenna_joined_over/report.lyrdb > $(BUILD)/antenna_joined_over/result.txt; test $$? -eq 1
+	cat $(BUILD)/antenna_joined_over/result.txt
+	test $$(grep -c '^OVER' $(BUILD)/antenna_joined_over/result.txt) -eq 1
+	grep -q '^ANTENNA JOINED FAIL: 1 gates' $(BUILD)/antenna_joined_over/result.txt
+
 # ---- Offset table -----------------------------------------------------------
 
 .PHONY: offset-table offset-table-broken

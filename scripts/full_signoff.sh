@@ -61,6 +61,7 @@ step flat_timing          make flat-timing
 step clock_schedule       make offset-table RUN="$run"
 step scan_sim             make scan-sim
 step reset_sim            make reset-sim
+step antenna_joined       make antenna-joined
 step views                make views
 
 if [ $status -eq 0 ]; then
