@@ -75,7 +75,11 @@ proc diode_pass {pins tag} {
     set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
     set net   [$iterm getNet]
     set cell  [odb::dbInst_create $block $diode antenna_${tag}_[incr count]]
-    lassign [$inst getLocation] x y
+    if {[[$inst getMaster] isBlock]} {
+      lassign [$iterm getAvgXY] found x y
+    } else {
+      lassign [$inst getLocation] x y
+    }
     $cell setLocation $x $y
     $cell setPlacementStatus PLACED
     [$cell findITerm A] connect $net
@@ -101,6 +105,39 @@ proc diode_pass {pins tag} {
   detailed_route -output_drc $reports/antenna_${tag}_drc.rpt -save_guide_updates -verbose 1
 }
 
+# ---- Line-buffer inputs from afar ------------------------------------------------
+
+# The line buffers' LEF gives their inputs no antenna area that reaches the
+# gates behind them, which lie up to 50 um inside the macro. A stricter count
+# of the kit's antenna rule read 266 on LB1's B_ADDR[2], driven by a repair
+# buffer away from the pin and joined to it only on a high layer (release
+# 1.0, r27). Each input whose driving cell lies more than 20 um from its pin
+# gets a diode beside the pin.
+set far_inputs {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "RM_IHPSG13_2P_512x32_c2_bm_bist"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND}} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found px py
+    foreach other [$net getITerms] {
+      if {![$other isOutputSignal] || [string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} {
+        continue
+      }
+      lassign [$other getAvgXY] found dx dy
+      if {abs($dx - $px) + abs($dy - $py) > [ord::microns_to_dbu 20.0]} {
+        lappend far_inputs [$inst getName]/[[$iterm getMTerm] getName]
+      }
+    }
+  }
+}
+puts "Line-buffer inputs driven from more than 20 um: [llength $far_inputs]"
+
+set pins [lsort -unique [concat $pins $far_inputs]]
 if {[llength $pins]} {
   diode_pass $pins eco
 }

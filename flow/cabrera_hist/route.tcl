@@ -51,8 +51,7 @@ buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
 # Neither the chip's abstract of this block nor the partition's abstract
 # here carries antenna area, so a gate behind either edge can see a long
 # wire that the check never counts. Each gate that an input port or a
-# partition output drives gets a diode beside it. The partition's own
-# inputs have their diodes inside it.
+# partition output drives gets a diode beside it.
 set diode   [[ord::get_db] findMaster sg13g2_antennanp]
 set diodes  0
 set sources {}
@@ -86,9 +85,43 @@ foreach net $sources {
 }
 
 puts "Edge diodes: $diodes"
+
+# The partition's own diodes beside its input gates stand where the legalizer
+# found room in its crowded mouth, up to 30 um away, and the router joined
+# them on Metal4. A count of the kit's rule that takes a diode only where it
+# is joined read ratios up to 2,818 at those gates in release 1.0 (r27). Each
+# partition input pin gets a diode beside it in the top's rows, on the pin's
+# own Metal2.
+set pin_diodes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "hist_quad"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set cell [odb::dbInst_create $block $diode pin_diode_[expr {[llength $pin_diodes] / 3 + 1}]]
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    [$cell findITerm A] connect $net
+    lappend pin_diodes $cell $x $y
+  }
+}
 global_connect
 detailed_placement
 check_placement -verbose
+
+set far 0
+foreach {cell x y} $pin_diodes {
+  lassign [$cell getLocation] cx cy
+  if {abs($cx - $x) + abs($cy - $y) > [ord::microns_to_dbu 10.0]} {
+    incr far
+  }
+}
+puts "Partition pin diodes: [expr {[llength $pin_diodes] / 3}], more than 10 um from their pin: $far"
 
 # ---- Global route -----------------------------------------------------------
 
