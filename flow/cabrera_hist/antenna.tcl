@@ -251,8 +251,12 @@ if {$after > 0} {
 write_db  $::env(OUT_DB)
 write_def $::env(OUT_DEF)
 
+# Sign-off reads the slow corner with 1.12 times the extraction's
+# capacitance. The extraction here is scaled by 1.2 for both checks below,
+# which leaves 7% for the last routes.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+adjust_rc -cc_factor 1.2 -gndc_factor 1.2
 write_spef $::env(LEVEL_DIR)/antenna_check.spef
 read_spef  $::env(LEVEL_DIR)/antenna_check.spef
 
@@ -292,13 +296,61 @@ foreach inst [$block getInsts] {
     puts [format "Line-buffer input %s at %.3f ns gets %s" [get_full_name $pin] $slew [get_full_name $buffer]]
   }
 }
+
+# ---- Drivers over their load --------------------------------------------------
+
+# This stage's routes come after the last repair round, and the rounds'
+# repair_design found capacitance misses that it left as they were. r26's
+# whole run found four pins over their limit, worst place13519/X, an
+# sg13g2_buf_2 into two partition inputs, at 631.3 fF against 600. Each
+# driver over its limit on the scaled extraction takes the next drive
+# strength of its cell.
+report_check_types -max_capacitance -violators > $reports/antenna_capacitance.rpt
+set file [open $reports/antenna_capacitance.rpt]
+set lines [split [read $file] \n]
+close $file
+set resized {}
+foreach line $lines {
+  if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} {
+    continue
+  }
+  set inst_name [string range $name 0 [expr {[string last / $name] - 1}]]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+  }
+  if {$inst eq "NULL"} {
+    error "capacitance miss at $name: no such instance"
+  }
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(.*_)(\d+)$} $master -> family size]} {
+    puts "Driver $name ($master) over its load has no larger size, left to sign-off"
+    continue
+  }
+  set larger ""
+  foreach candidate {2 4 8 16} {
+    if {$candidate > $size && [[ord::get_db] findMaster $family$candidate] ne "NULL"} {
+      set larger $family$candidate
+      break
+    }
+  }
+  if {$larger eq "" || ![$inst swapMaster [[ord::get_db] findMaster $larger]]} {
+    puts "Driver $name ($master) over its load has no larger size, left to sign-off"
+    continue
+  }
+  $inst setPlacementStatus PLACED
+  lappend resized [$inst getName]
+  puts "Driver $name over its load: $master to $larger"
+}
+puts "Drivers resized for their load: [llength $resized]"
+
 detailed_placement
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
     $inst setPlacementStatus PLACED
   }
 }
-foreach name $landed {
+foreach name [concat $landed $resized] {
   foreach iterm [[$block findInst $name] getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getWire] ne "NULL" && ![$net isSpecial]} {
@@ -310,7 +362,7 @@ global_route -end_incremental -allow_congestion -congestion_report_file $reports
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
-if {[llength $landed]} {
+if {[llength $landed] || [llength $resized]} {
   detailed_route -output_drc $reports/antenna_landing_drc.rpt -save_guide_updates -verbose 1
 }
 set after [check_antennas -report_file $reports/antenna_landed.rpt]
@@ -334,7 +386,7 @@ while {$after > 0 && $closing < 2} {
   puts "Closing pass $closing: antenna nets after it: $after"
 }
 
-if {[llength $landed] || $closing} {
+if {[llength $landed] || [llength $resized] || $closing} {
   write_db  $::env(OUT_DB)
   write_def $::env(OUT_DEF)
 }
