@@ -346,13 +346,30 @@ $(eval $(call eco_round,2,6_eco,6_eco2,0.3))
 
 # A diode beside each gate pin that the antenna check marks on the rounds'
 # result, those nets routed again
-$(TOP)/stamps/6_final: $(TOP)/6_eco2.odb flow/cabrera_hist/antenna.tcl $(TOP_COMMON) FORCE
+$(TOP)/stamps/6_antenna: $(TOP)/6_eco2.odb flow/cabrera_hist/antenna.tcl $(TOP_COMMON) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(TOP)/6_antenna.odb $(TOP)/6_antenna.def &: $(TOP)/stamps/6_antenna
+	cd $(TOP) && LEVEL_DIR=$(TOP) LIBS_SLOW="$(cabrera_hist_LIBS_SLOW)" LIBS_FAST="$(cabrera_hist_LIBS_FAST)" \
+	  IN_DB=$(TOP)/6_eco2.odb OUT_DB=$(TOP)/6_antenna.odb OUT_DEF=$(TOP)/6_antenna.def \
+	  $(OPENROAD) $(FLOW_DIR)/cabrera_hist/antenna.tcl 2>&1 | tee $(TOP)/logs/antenna.log
+
+# Setup, slew and load repaired once more on sign-off's extraction of the
+# antenna stage's result, whose routes come after the last round
+$(eval $(call eco_extraction,6_antenna))
+
+$(TOP)/stamps/6_final: $(TOP)/6_antenna.odb $(TOP)/6_antenna_extraction/parasitics/slow_1p08V_125C.spef \
+                       $(TOP)/6_antenna_extraction/parasitics/fast_1p32V_m40C.spef \
+                       flow/cabrera_hist/eco_final.tcl $(TOP_COMMON) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(TOP)/6_final.odb $(TOP)/6_final.def &: $(TOP)/stamps/6_final
-	cd $(TOP) && LEVEL_DIR=$(TOP) LIBS_SLOW="$(cabrera_hist_LIBS_SLOW)" LIBS_FAST="$(cabrera_hist_LIBS_FAST)" \
-	  IN_DB=$(TOP)/6_eco2.odb OUT_DB=$(TOP)/6_final.odb OUT_DEF=$(TOP)/6_final.def \
-	  $(OPENROAD) $(FLOW_DIR)/cabrera_hist/antenna.tcl 2>&1 | tee $(TOP)/logs/antenna.log
+	cd $(TOP) && LEVEL_DIR=$(TOP) SDC_FILE=$(TOP_SDC) \
+	  LIBS_SLOW="$(cabrera_hist_LIBS_SLOW)" LIBS_FAST="$(cabrera_hist_LIBS_FAST)" \
+	  IN_DB=$(TOP)/6_antenna.odb IN_SPEF_SLOW=$(TOP)/6_antenna_extraction/parasitics/slow_1p08V_125C.spef \
+	  IN_SPEF_FAST=$(TOP)/6_antenna_extraction/parasitics/fast_1p32V_m40C.spef \
+	  OUT_DB=$(TOP)/6_final.odb OUT_DEF=$(TOP)/6_final.def \
+	  $(OPENROAD) $(FLOW_DIR)/cabrera_hist/eco_final.tcl 2>&1 | tee $(TOP)/logs/eco_final.log
 
 # The GDS takes the partition's own GDS in place of its abstract
 $(TOP)/stamps/final: $(TOP)/6_final.odb $(TOP)/6_final.def $(QUAD)/6_final.gds flow/cabrera_hist/final.tcl $(KIT_STAMP) FORCE

@@ -1,0 +1,195 @@
+# -----------------------------------------------------------------------------
+# eco_final.tcl
+# Last setup and slew repair against sign-off's extraction
+# -----------------------------------------------------------------------------
+
+# The antenna stage routes after the last repair round. In r28 its routes left
+# one filter path at -0.032 ns (u_filter/cycle[1] into u_window_ip/sum[24])
+# and one slew at 2.706 ns against 2.507 (wire17306/A) at sign-off. This
+# stage repairs setup, slew and load on sign-off's own extraction of the
+# antenna stage's result, without a clock trim, and routes the changed nets.
+
+source $::env(FLOW_DIR)/libraries.tcl
+
+read_db  $::env(IN_DB)
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+unset_case_analysis [get_ports scan_en]
+
+set block   [ord::get_db_block]
+set reports $::env(LEVEL_DIR)/reports
+
+# Sign-off writes its extraction with unescaped names and '|' as divider, as
+# read in the repair rounds (eco.tcl)
+set escaped {}
+foreach object [concat [$block getInsts] [$block getNets]] {
+  set name [$object getName]
+  if {[regsub -all {\\/} $name / plain]} {
+    $object rename $plain
+    lappend escaped $object $name
+  }
+}
+sta::set_path_divider [lindex [exec grep -m1 {^\*DIVIDER} $::env(IN_SPEF_SLOW)] 1]
+read_spef -corner slow $::env(IN_SPEF_SLOW)
+read_spef -corner fast $::env(IN_SPEF_FAST)
+sta::set_path_divider /
+set_propagated_clock [all_clocks]
+
+proc report_corners {stage} {
+  set slow [sta::find_scene slow]
+  set fast [sta::find_scene fast]
+  puts [format "%s: setup WNS %.3f TNS %.3f (slow), hold WNS %.3f (slow) %.3f (fast)" $stage \
+    [expr {[sta::worst_slack_scene $slow max] * 1e9}] \
+    [expr {[sta::total_negative_slack_scene_cmd $slow max] * 1e9}] \
+    [expr {[sta::worst_slack_scene $slow min] * 1e9}] \
+    [expr {[sta::worst_slack_scene $fast min] * 1e9}]]
+  report_checks -path_delay max -scenes slow -format end -group_path_count 20 > $::reports/${stage}_setup.rpt
+  report_checks -path_delay min -format end -group_path_count 20 > $::reports/${stage}_hold.rpt
+}
+report_corners eco_final_before
+
+# ---- Repair -----------------------------------------------------------------
+
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
+remove_fillers
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.50
+set_global_routing_layer_adjustment Metal3 0.25
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.10
+global_route -start_incremental
+
+# As in the rounds, no buf_1 (r25), and margins that cover this stage's own
+# reroute
+set_dont_use [get_lib_cells */sg13g2_buf_1]
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -skip_last_gasp -setup_margin 0.1
+repair_timing -hold -hold_margin 0.0
+
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  }
+}
+proc reroute {insts} {
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getWire] ne "NULL" && ![$net isSpecial]} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+}
+reroute $changed
+puts "Cells added or resized: [llength $changed]"
+
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_final_congestion.rpt
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+detailed_route -output_drc $reports/eco_final_drc.rpt -save_guide_updates -verbose 1
+
+# ---- Antenna ----------------------------------------------------------------
+
+# A rerouted net that breaks the rule gets a diode beside each marked gate,
+# twice at most, as in the antenna stage
+set diode  [[ord::get_db] findMaster sg13g2_antennanp]
+set passes 0
+set serial 0
+set after  [check_antennas -report_file $reports/eco_final_antennas.rpt]
+while {$after > 0 && $passes < 2} {
+  set pins {}
+  set pin  ""
+  set file [open $reports/eco_final_antennas.rpt]
+  while {[gets $file line] >= 0} {
+    if {[regexp {^\s*Pin:\s+(\S+)} $line -> name]} {
+      set pin $name
+    } elseif {[regexp {^Net:} $line]} {
+      set pin ""
+    } elseif {$pin ne "" && [string match *VIOLATED* $line]} {
+      lappend pins $pin
+      set pin ""
+    }
+  }
+  close $file
+  if {![llength $pins]} {
+    error "check_antennas found $after nets, but no marked pin was read from its report"
+  }
+
+  remove_fillers
+  global_route -start_incremental
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  set added {}
+  foreach name [lsort -unique $pins] {
+    set slash [string last / $name]
+    set inst  [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+    set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+    set cell  [odb::dbInst_create $block $diode eco_final_diode_[incr serial]]
+    if {[[$inst getMaster] isBlock]} {
+      lassign [$iterm getAvgXY] found x y
+    } else {
+      lassign [$inst getLocation] x y
+    }
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    [$cell findITerm A] connect [$iterm getNet]
+    lappend added $cell
+  }
+  incr passes
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  reroute $added
+  global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_final_congestion.rpt
+  filler_placement $fill_cells
+  global_connect
+  check_placement -verbose
+  detailed_route -output_drc $reports/eco_final_drc.rpt -save_guide_updates -verbose 1
+  set after [check_antennas -report_file $reports/eco_final_antennas.rpt]
+  puts "Antenna pass $passes: diodes [llength $added], antenna nets after it: $after"
+}
+
+foreach {object name} $escaped {
+  $object rename $name
+}
+write_db  $::env(OUT_DB)
+write_def $::env(OUT_DEF)
+
+# ---- Extraction -------------------------------------------------------------
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+adjust_rc -cc_factor 1.12 -gndc_factor 1.12
+write_spef $::env(LEVEL_DIR)/eco_final.spef
+read_spef  $::env(LEVEL_DIR)/eco_final.spef
+report_corners eco_final
+report_check_types -max_slew -max_capacitance -violators
