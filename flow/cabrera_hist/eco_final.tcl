@@ -64,11 +64,88 @@ set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.10
 global_route -start_incremental
 
-# As in the rounds, no buf_1 (r25), and margins that cover this stage's own
-# reroute
+# repair_design sizes by its own wire estimate, which it has none of on a
+# routed database (EST-0027), so it left r28's slew miss alone. Each pin
+# over its slew or load limit on sign-off's extraction is repaired here: a
+# load pin far from its driver gets a repeater half way, any other the next
+# drive strength of its driver. In r28, wire17306/A read 2.706 ns at the end
+# of 1.67 mm of wire from an sg13g2_buf_8.
+report_check_types -max_slew -max_capacitance -violators > $reports/eco_final_electrical.rpt
+set file [open $reports/eco_final_electrical.rpt]
+set lines [split [read $file] \n]
+close $file
+
+proc find_inst {name} {
+  set block [ord::get_db_block]
+  set inst  [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  }
+  if {$inst eq "NULL"} {
+    error "electrical miss: no instance $name"
+  }
+  return $inst
+}
+
+proc upsize {inst} {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(.*_)(\d+)$} $master -> family size]} {
+    return 0
+  }
+  foreach candidate {2 4 8 16} {
+    set larger [[ord::get_db] findMaster $family$candidate]
+    if {$candidate > $size && $larger ne "NULL" && [$inst swapMaster $larger]} {
+      $inst setPlacementStatus PLACED
+      puts "Driver [$inst getName]: $master to $family$candidate"
+      return 1
+    }
+  }
+  return 0
+}
+
+set repeaters 0
+foreach line $lines {
+  if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} {
+    continue
+  }
+  set slash [string last / $name]
+  set inst  [find_inst [string range $name 0 [expr {$slash - 1}]]]
+  set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+  if {[$iterm isOutputSignal]} {
+    if {![upsize $inst]} {
+      puts "Driver $name has no larger size, left to sign-off"
+    }
+    continue
+  }
+  set driver ""
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      set driver $other
+    }
+  }
+  if {$driver eq ""} {
+    puts "Load pin $name has no driving cell, left to sign-off"
+    continue
+  }
+  lassign [$driver getAvgXY] found dx dy
+  lassign [$iterm getAvgXY] found lx ly
+  if {abs($dx - $lx) + abs($dy - $ly) > [ord::microns_to_dbu 500.0]} {
+    set x [ord::dbu_to_microns [expr {($dx + $lx) / 2}]]
+    set y [ord::dbu_to_microns [expr {($dy + $ly) / 2}]]
+    set repeater eco_final_repeater_[incr repeaters]_
+    insert_buffer -load_pins [get_pins $name] -buffer_cell sg13g2_buf_8 -location [list $x $y] \
+      -buffer_name $repeater -net_name $repeater
+    puts [format "Load pin %s: repeater at %.0f %.0f um" $name $x $y]
+  } elseif {![upsize [$driver getInst]]} {
+    puts "Load pin $name: driver has no larger size, left to sign-off"
+  }
+}
+
+# Setup with a margin for this stage's reroute, and hold where it misses.
+# Pin swaps are left out: in r28's trial the swapped pins' reroute turned
+# -0.032 ns into -0.065 ns.
 set_dont_use [get_lib_cells */sg13g2_buf_1]
-repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -skip_last_gasp -setup_margin 0.1
+repair_timing -setup -skip_last_gasp -skip_pin_swap -setup_margin 0.1
 repair_timing -hold -hold_margin 0.0
 
 foreach inst [$block getInsts] {
