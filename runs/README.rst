@@ -36,6 +36,10 @@ r22     cabrera_hist  rebuild      n/a         n/a         n/a       n/a       n
 r23     both          sign-off     +0.038      0           +0.051    0         0      585,150       r23_make_signoff_empty.rst
 r24     cabrera_hist  synthesis    n/a         n/a         n/a       n/a       n/a    n/a           r24_filter_candidates.rst
 r25     cabrera_hist  sign-off     -1.398      -30.93      n/a       0         n/a    n/a           r25_filter_trim_layout.rst
+r26     cabrera_hist  sign-off     +0.042      0           +0.054    0         0      572,850       r26_trim_relayout.rst
+r27     cabrera_hist  antenna      n/a         n/a         n/a       n/a       n/a    n/a           r27_antenna_joined.rst
+r28     cabrera_hist  slack only   -0.032      -0.032      +0.040    n/a       n/a    n/a           r28_diodes_and_loads.rst
+r29     both          sign-off     +0.125      0           +0.040    0         0      576,645       r29_release_1_1.rst
 ======  ============  ===========  ==========  ==========  ========  ========  =====  ============  ==============================
 
 "n/a" marks a figure that the stage does not produce or that the run did not
@@ -61,4 +65,11 @@ logic without a function on a trial of the RTL and runs the bench and synthesis
 (``r24_filter_candidates.rst``). r25 lays out that RTL and fails the top's
 sign-off on the reset net's repair buffering (``r25_filter_trim_layout.rst``).
 r23 is ``make signoff`` from an empty ``build/``, which reproduced r21's
-databases and figures exactly (``r23_make_signoff_empty.rst``).
+databases and figures exactly (``r23_make_signoff_empty.rst``). r26 lays the trimmed RTL out again without ``buf_1`` in the repair rounds
+and fails the top's electrical check alone (``r26_trim_relayout.rst``). r27 runs
+the kit's antenna deck on release 1.0's merged GDS with diodes counted only where
+they are joined (``r27_antenna_joined.rst``). r28 builds the top with diodes at the
+partition pins and drivers sized for their load, and misses one setup path and one
+slew in sign-off's ``--only`` run (``r28_diodes_and_loads.rst``). r29 is ``make
+signoff`` with the last repair stage, whose databases are release 1.1
+(``r29_release_1_1.rst``).
