@@ -146,15 +146,17 @@ model/test_model.py.
        cycles of a pixel and takes 18,888 cells at RTL freeze (18,922 counted with
        34 hierarchy markers), against 8,000 planned: multipliers 26.8%, window
        sums 22.5%, divider 13.1% and the rest of the datapath 23.6%, each sum as
-       wide as its largest value needs. Eight candidates for logic without a
-       function stay in release 1.0. Removing the first seven saves 120
-       flip-flops and 491 filter cells (r24), and their layout (r25) failed the
-       top's sign-off on the reset net's repair buffering, so the trim waits for
-       a repair flow that sizes its own buffers. The planned sizes are now about
-       10,200 cells per partition and 24,000 at the top.
+       wide as its largest value needs. Seven of eight candidates for logic
+       without a function are removed in release 1.1, which saves 120 flip-flops
+       and 491 filter cells (r24); the eighth, the pass tags of stages 7 to 10,
+       stays (specification section 3.5). The trim's first layout (r25) failed
+       the top's sign-off on a weak repair buffer on the reset net, and its
+       second (r26) on four pins over their load, which the flow now repairs.
+       The planned sizes are now about 10,200 cells per partition and 24,000 at
+       the top.
      - breakdown by sub-unit in specification section 3.5, made by
-       scripts/filter_sizes.sh; the top bench on the RTL with seven of the
-       candidates removed (r24) and that RTL's layout and sign-off (r25)
+       scripts/filter_sizes.sh; the top bench on the trimmed RTL (r24), and its
+       layouts and sign-off runs (r25, r26, r29)
    * - R15
      - ``rst_pix_n`` in the middle of a frame leaves the counts of the rows not
        yet drained in the banks, and the next exposure adds to them.

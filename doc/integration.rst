@@ -14,7 +14,7 @@ chip can time and check the block flat.
 
 The outline and the placed objects are listed in the following table. Coordinates
 are those of the lower left corner in the block's own frame, with the block placed
-in R0 (figures from the final database of run r21).
+in R0 (figures from the final database of run r29, release 1.1).
 
 ========================  ===========================  =====================  ===========
 Object                    Size (µm)                    Origin (µm)            Orientation
@@ -28,7 +28,7 @@ LB0 (``u_filter/u_lb0``)  685.49 x 219.77              3,145.12, 1,390.51     R0
 LB1 (``u_filter/u_lb1``)  685.49 x 219.77              3,870.61, 1,390.51     R0
 ========================  ===========================  =====================  ===========
 
-The die area is 9.983 mm² and the partition's 1.767 mm² (r21). The
+The die area is 9.983 mm² and the partition's 1.767 mm² (r29). The
 abstract obstructs Metal1 to TopMetal2 over the whole outline, so no chip wire can
 cross the block. TopMetal2 is the kit's top metal, so the chip reaches the block's
 supply only at its edges (section 3).
@@ -45,7 +45,7 @@ at the north and south edges and on Metal3 at the west and east edges. Each
 inside the bypass corridor between ``u_quad1`` and ``u_quad2``, and the other groups
 are placed by the pin placer within a region of their edge. The groups are listed in
 the following table, with the span of their pin centres in the final database of
-run r21.
+run r29.
 
 =========================================  =====  ======  ==================  ====================
 Pins                                       Count  Side    Layers              Span (µm)
@@ -58,13 +58,15 @@ Pins                                       Count  Side    Layers              Sp
                                                           Metal4 (18)
 ``byp_out``                                96     north   Metal2 (88),        x 3,005.76 to 3,105.12
                                                           Metal4 (8)
-``clk_core``, ``rst_core_n``, ``scan_en``  3      north   Metal2              x 2,330.88 to 2,997.60
+``clk_core``, ``rst_core_n``, ``scan_en``  3      north   Metal2              x 2,801.76 to 2,997.60
 ``scan_in``, ``scan_out``                  48     north   Metal2              x 2,321.28 to 3,005.28
-``apb_*``, ``clk_apb``, ``rst_apb_n``      90     west    Metal3              y 1,228.50 to 1,610.28
-``pix_*``, ``clk_pix*``, ``rst_pix_n``     21     east    Metal3              y 1,392.30 to 1,483.86
+``apb_*``, ``clk_apb``, ``rst_apb_n``      90     west    Metal3              y 1,226.82 to 1,610.28
+``pix_*``, ``clk_pix*``, ``rst_pix_n``     21     east    Metal3              y 1,383.90 to 1,492.68
 =========================================  =====  ======  ==================  ====================
 
-The exact positions are those of the abstract delivered with the release. The
+The exact positions are those of the abstract delivered with the release. The pin
+placer follows the netlist, so positions inside a group moved between releases
+1.0 and 1.1. The
 route stage buffers the ports with ``sg13g2_buf_4`` and puts an
 ``sg13g2_antennanp`` diode beside each gate that an input other than a clock drives,
 because the abstract carries no antenna area for the chip's checker.
@@ -75,7 +77,7 @@ because the abstract carries no antenna area for the chip's checker.
 The chip never connects to a partition, but its pins matter for flat checks. The
 partition's pins lie in two mouths of about 110 µm between its bank macros, as
 listed in the following table, with the span of the pin shapes' edges (partition
-abstract of run r21, unchanged since run r07).
+abstract of run r29, unchanged since run r07).
 
 ==========================================  =====  ======  ===============  =====================
 Pins                                        Count  Side    Layers           Span (µm)
@@ -89,7 +91,7 @@ every other signal pin                      131    north   Metal2, Metal4   x 69
 =========
 
 The block has one supply, VDD at 1.2 V nominal, and its ground VSS. The supply pins
-of both levels are listed in the following table (final databases of run r21).
+of both levels are listed in the following table (final databases of run r29).
 
 =========  ======  =========  =========  ============================================
 Level      Net     Layer      Straps     Placement
@@ -114,23 +116,23 @@ partitions and reach their TopMetal1 pins through vias only.
 The specification's static IR-drop limit of 3% per rail is shared between the
 levels, because their drops add. Each share is measured with ideal supplies on the
 pin shapes of its own level, at the power of the workload run at the typical corner.
-The shares and the measured drops of run r21 are listed in the following table.
+The shares and the measured drops of run r29 are listed in the following table.
 
 ==============  =====  ================  ================  ========
 Level           Share  VDD               VSS               Run
 ==============  =====  ================  ================  ========
-each partition  1.5%   0.060% (0.72 mV)  0.061% (0.73 mV)  r21
-top             1.5%   0.234% (2.80 mV)  0.178% (2.14 mV)  r21
-sum             3%     0.29%             0.24%             r21
+each partition  1.5%   0.060% (0.72 mV)  0.061% (0.73 mV)  r29
+top             1.5%   0.179% (2.14 mV)  0.166% (1.99 mV)  r29
+sum             3%     0.24%             0.23%             r29
 ==============  =====  ================  ================  ========
 
 By allocation the chip has no share of the 3%. Against the measured drops, the chip
-may add up to 2.71% on VDD and 2.76% on VSS at the block's pins before the sum
+may add up to 2.76% on VDD and 2.77% on VSS at the block's pins before the sum
 reaches 3%. Note that sign-off fed the top's straps along their whole length. The
 chip feeds them only at their ends, so the drop along 6.16 mm of each strap is not
 in the block's figures and must be counted in the chip's analysis. The top's power
-in the workload run is 103.99 mW, with each partition counted at the 15.5 mW of its
-own run (r21).
+in the workload run is 104.20 mW, with each partition counted at the 15.5 mW of its
+own run (r29).
 
 4. Clocks
 =========
@@ -145,21 +147,21 @@ balance against. The figures are listed in the following table. The mean is take
 over the top's registers by sign-off's clocks check. The insertion delay is the
 latest register clock pin, for clk_core in the whole hierarchy by ``make
 flat-timing`` and for clk_apb and clk_pix, which clock only the top, in sign-off's
-timing data of the top. These are the figures of run r21, the final run.
+timing data of the top. These are the figures of run r29, the run of release 1.1.
 
 ===============  =====  ==========  ==========  ==========  ==========  ==========  ==========
 Clock            Side   func (ns)   shift (ns)  Mean slow   Mean fast   Insertion   Insertion
                                                 (ns)        (ns)        slow (ns)   fast (ns)
 ===============  =====  ==========  ==========  ==========  ==========  ==========  ==========
-``clk_core``     north  8.510       40          4.034       1.781       4.645       2.076
-``clk_apb``      west   40          40          0.799       0.341       0.875       0.374
-``clk_pix``      east   10          40          0.553       0.236       0.568       0.242
+``clk_core``     north  8.510       40          4.031       1.775       4.618       2.051
+``clk_apb``      west   40          40          0.807       0.347       0.894       0.386
+``clk_pix``      east   10          40          0.541       0.229       0.558       0.237
 ``clk_pix_fwd``  east   10 (out)    40 (out)    none        none        none        none
 ===============  =====  ==========  ==========  ==========  ==========  ==========  ==========
 
 The specification limits the clk_core insertion delay to 5.1 ns from the block's
-pin. The partitions' registers have a mean of 3.959 to 3.974 ns at the slow corner
-(r21, flat).
+pin. The partitions' registers have a mean of 3.932 to 4.010 ns at the slow corner
+(r29, flat).
 
 4.2 Scheduled groups
 --------------------
@@ -168,16 +170,16 @@ Two groups of macro clock pins are scheduled early against the mean register
 arrival of their own level, to give the SRAM read paths their time. They lie inside
 the block and ask nothing of the chip, but they are part of the insertion figures
 above. The groups are listed in the following table with the offsets measured flat
-on both final netlists with sign-off's extraction (r21).
+on both final netlists with sign-off's extraction (r29).
 
 =================================  ===============  =================  =================
 Group                              Planned (slow)   Slow               Fast
 =================================  ===============  =================  =================
 A_CLK and B_CLK of the 16 banks    -1.0 ± 0.2 ns    -1.105 to -1.111   -0.445 to -0.447
-A_CLK and B_CLK of LB0 and LB1     -2.0 ± 0.2 ns    -2.016 to -2.017   -0.895
+A_CLK and B_CLK of LB0 and LB1     -2.0 ± 0.2 ns    -1.972 to -1.974   -0.868 to -0.872
 =================================  ===============  =================  =================
 
-Both groups are within 0.2 ns of their plan at the slow corner (r21).
+Both groups are within 0.2 ns of their plan at the slow corner (r29).
 
 4.3 What the chip's clock tree must provide
 -------------------------------------------
@@ -228,9 +230,9 @@ The pixel window requires ``pix_data``, ``pix_line`` and ``pix_frame`` to be sta
 from 2.0 ns before to 2.0 ns after each rising edge of ``clk_pix_fwd`` at the block's
 pins. The data launch on the rising edge of clk_pix, and ``clk_pix_fwd`` rises half a
 period later. The pads and the board take the rest of the receiver's window, so the
-chip must match the routes of the four signals from the pins to the pads. In r21 the
-window was met with 1.778 ns to spare before the edge (``pix_frame`` at the slow
-corner) and 3.055 ns to spare after it (``pix_data[8]`` at the fast corner).
+chip must match the routes of the four signals from the pins to the pads. In r29 the
+window was met with 1.683 ns to spare before the edge (``pix_line`` at the slow
+corner) and 3.052 ns to spare after it (``pix_data[4]`` at the fast corner).
 
 The reset pins are asynchronous and carry no budget. Each is bounded by a maximum
 delay of one period of its domain's clock from the pin to the first stage of its
@@ -298,7 +300,7 @@ starts an exposure. The bypass registers have no reset, so ``byp_out`` follows
 
 The design has full scan with 24 chains, which are stitched by location within one
 level and one clock. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. The chains
-are listed in the following table with their lengths from the stitching of run r21
+are listed in the following table with their lengths from the stitching of run r29
 (the partitions' stitching is unchanged since run r07).
 
 ============  =========  ========================================================  ==============
@@ -306,8 +308,8 @@ Chains        Clock      Flops                                                  
 ============  =========  ========================================================  ==============
 4N to 4N+3    clk_core   ``u_quadN`` (N = 0 to 3), through its ``scan_in[3:0]``    752, 752, 752,
                          and ``scan_out[3:0]``                                     753
-16 to 21      clk_core   top clk_core registers                                    646 in chain
-                                                                                   16, 647 in
+16 to 21      clk_core   top clk_core registers                                    626 in chain
+                                                                                   16, 627 in
                                                                                    17 to 21
 22            clk_apb    clk_apb registers                                         83
 23            clk_pix    clk_pix registers                                         61
@@ -332,7 +334,7 @@ Clock gates take ``scan_en`` as their test enable, so they stay open in shift.
 ``scan_en`` is not registered, and neither mode times its transitions,
 because each holds it constant. The tester must therefore change ``scan_en`` well
 away from the active clock edges. ``make scan-sim`` shifts a pattern through every
-chain of both final netlists, and it passed on all 24 chains in r21.
+chain of both final netlists, and it passed on all 24 chains in r29.
 
 8. Hand-off views
 =================
@@ -396,24 +398,24 @@ pads.
 9.1 Status
 ----------
 
-Both levels' whole sign-off runs end with SIGNOFF PASS in run r21 (``make
-signoff`` on one build of commit f1356e2), and so do both ``--release`` runs that
-followed; release 1.0 is commit 5e72afa, whose design files are those of
-f1356e2. The partition had passed in r07, r16, r19 and r20 as well, and the top
-in r19 (commit 79edd29); r20 and r21 reran r19's two repair rounds, antenna
-stage and GDS on the same routed database, with delay cells added on the bypass
-inputs. Run r23, ``make signoff`` from an empty build folder at commit
-81217c4 (the design files of f1356e2), rebuilt both levels to the same final DEF
-and netlist and ended FULL SIGNOFF PASS with the same figures.
+Both levels' whole sign-off runs end with SIGNOFF PASS in run r29 (``make
+signoff`` on one build of the design files of commit 83797e1), and so do both
+``--release`` runs; release 1.1 is the commit tagged ``release-1.1``. Release 1.0
+(commit 5e72afa, run r21) passed the same runs, and its merged GDS later read seven
+cells over the antenna rule with diodes counted only where joined (r27), which
+release 1.1 brings down to four between 200.1 and 214.4 (section 9.3). The
+partition's database is release 1.0's by its content stamps and was signed off
+again in r29. ``make signoff`` of r29 ends FULL SIGNOFF FAIL on that count alone, the
+project's own ``make antenna-joined``.
 
-Flat timing of both final netlists (r21) meets setup (+0.038 ns), hold (+0.045 ns,
-inside a partition; +0.052 ns on the bypass inputs), the register spread
-(0.652 ns slow), the insertion delay (4.645 ns slow) and both scheduled offsets.
-It counts the port budgets from the whole hierarchy's mean register arrival
-(1.721 ns fast), sign-off and section 4.1 from the top's own (1.781 ns). In r19
-that difference left the bypass inputs 0.021 ns short of hold in flat timing
-while the top met it; r21's repair rounds give those inputs 0.08 ns more hold
-margin, so the block meets hold against either reference.
+Flat timing of both final netlists (r29) meets setup (+0.125 ns), hold (+0.040 ns
+at the top, +0.045 ns inside a partition, +0.064 ns on the bypass inputs), the
+register spread (0.653 ns slow), the insertion delay (4.618 ns slow) and both
+scheduled offsets. It counts the port budgets from the whole hierarchy's mean
+register arrival (1.725 ns fast), sign-off and section 4.1 from the top's own
+(1.775 ns). The repair rounds give the bypass inputs 0.08 ns more hold margin by
+delay cells beside their registers, so the block meets hold against either
+reference.
 
 9.2 Checked
 -----------
@@ -423,7 +425,7 @@ corners, in both modes and with 5% derates. The checks that bear on integration 
 listed in the following table with the run of each level.
 
 =========================================  ===============  ===============
-Check                                      Partition (r21)  Top (r21)
+Check                                      Partition (r29)  Top (r29)
 =========================================  ===============  ===============
 setup and hold, both modes                 pass             pass
 port budgets and port-register skew        pass             pass
@@ -452,24 +454,30 @@ or typical-only model. Figures that rest on them are estimates.
      - No metal fill is inserted at either level (the flows place filler cells
        only), and DRC did not check density. The chip's fill and density check must
        cover the block.
-     - r21
+     - r29
    * - DRC and LVS inside the partitions and SRAMs
      - The top's DRC and LVS take each partition and SRAM as a black box. The
-       partition passed its own run (r21), and the SRAM is the kit's, checked by
+       partition passed its own run (r29), and the SRAM is the kit's, checked by
        neither level.
-     - r21
+     - r29
    * - Partition timing at the top
      - The top's sign-off times each partition by its Liberty view, not flat.
        ``make flat-timing`` covers the flat case.
-     - r21
-   * - Antennas at the partitions' inputs
-     - Not checked at the top, for want of antenna area in the partition's
-       abstract. The partition puts a diode at each of its input ports.
-     - r21
+     - r29
+   * - Antennas behind partition and SRAM pins
+     - Not checked by sign-off at the top, for want of gate area in the
+       partition's abstract and the SRAM's LEF. The top puts a diode beside each
+       partition input pin and beside each line-buffer input driven from more than
+       20 µm away. ``make antenna-joined`` runs the kit's antenna deck on the
+       merged GDS with each diode counted only at the layers that join it, and
+       finds four cells between 200.1 and 214.4 against the rule's 200 (release
+       1.0: seven cells, up to 2,818). Sign-off's DRC leaves antennas to its antenna
+       check, and the kit's deck as shipped was not run.
+     - r27, r29
    * - Parasitic corners
      - The kit's extraction rules are nominal only. The slow and fast files are the
        nominal capacitance times 1.12 and 0.88.
-     - r21
+     - r29
    * - SRAM fast corner
      - The SRAM's fast view is characterized at -55 C, the cells' at -40 C.
      - every run
@@ -478,21 +486,21 @@ or typical-only model. Figures that rest on them are estimates.
        so glitch power is left out. Each partition counts with the power of its own
        run. Supplies are ideal along each pin shape, and current density is not
        judged.
-     - r21
+     - r29
    * - Clock-pin slew
      - Checked at the typical corner only (150 ps).
-     - r21
+     - r29
    * - Clock-domain crossings
      - Structure only. Gray coding, pulse widths and data stability are left to the
        testbench, and mode shift was not searched.
-     - r21
+     - r29
    * - Equivalence
      - Compared with ``scan_en`` = 0 only, and the scan outputs were not compared.
        ``make scan-sim`` covers the chains.
-     - r21
+     - r29
    * - Reset pins
      - Timed by their maximum delays alone, with no port budget.
-     - r21
+     - r29
    * - Pixel window at the pads
      - Held at the block's pins only. The routes to the pads are the chip's.
      - every run

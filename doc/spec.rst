@@ -48,26 +48,27 @@ The size estimate is 15,000 cells for a partition and 14,000 for the top, which
 gives 29,000 unique and 74,000 placed cells. The first synthesis (OpenROAD flow
 scripts, hierarchical, area script, synthesis buffers removed, runs r01 and r04)
 gives the counts in the following table, with those at RTL freeze and in the
-released build (run r21). The top is counted without its partitions.
+released build (release 1.1, run r29). The top is counted without its partitions.
 
 =================================  ========  ===============  =============  ========
 Level                              Estimate  First synthesis  At RTL freeze  Released
 =================================  ========  ===============  =============  ========
 ``hist_quad``                      15,000    10,199           10,199         10,199
-``cabrera_hist``                   14,000    23,307           23,848         24,091
-unique (one partition and top)     29,000    33,506           34,047         34,290
-placed (four partitions and top)   74,000    64,103           64,644         64,887
+``cabrera_hist``                   14,000    23,307           23,848         23,572
+unique (one partition and top)     29,000    33,506           34,047         33,771
+placed (four partitions and top)   74,000    64,103           64,644         64,368
 =================================  ========  ===============  =============  ========
 
 The released top adds the ``g_return`` register stage by each partition's north
-mouth (section 7.2) to the RTL of the freeze. Sign-off's size check counts its own
-synthesis of the RTL rather than the flow's netlist, and gives 10,608 and 25,415
-cells in run r21.
+mouth (section 7.2) to the RTL of the freeze, and leaves out seven of the filter's
+candidates for logic without a function (section 3.5). Sign-off's size check
+counts its own synthesis of the RTL rather than the flow's netlist, and gives
+10,608 and 24,882 cells in run r29.
 
 
 The partition comes out smaller than its estimate, and section 6 sets
 ``FIFO_DEPTH`` from that. The top comes out larger because the guided filter alone
-takes 18,922 cells at RTL freeze (19,011 released) against the 8,000 planned
+takes 18,922 cells at RTL freeze (18,520 released) against the 8,000 planned
 (section 3.5). The counts of each unit
 are given in sections 3.1 and 6.
 
@@ -234,7 +235,7 @@ three.
 ---------
 
 The top units are listed in the following table, with their cells at the first
-synthesis (run r04) and in the released build (run r21).
+synthesis (run r04) and in the released build (release 1.1, run r29).
 
 .. list-table::
    :header-rows: 1
@@ -263,11 +264,11 @@ synthesis (run r04) and in the released build (run r21).
    * - ``guided_filter``
      - clk_core
      - two 5x5 box-sum passes, two-unit divider, line buffers LB0 and LB1, output line sender
-     - 18,373 (19,011)
+     - 18,373 (18,520)
    * - ``pix_out``
      - clk_core, clk_pix
      - asynchronous FIFO of 16 words with Gray pointers, line and frame flags, forwarded clock
-     - 1,163 (1,163)
+     - 1,163 (1,135)
    * - ``byp_pipe``
      - clk_core
      - exactly two register stages from ``byp_in`` to ``byp_out``, no reset
@@ -568,14 +569,15 @@ about 270 cells or 1.4% of the filter in all: the sender's third buffer entry
 (117 cells, the only saving measured), a second register of the input word, the
 ``previous_*`` copies of the stage-4 tags, the low column bits of the stage tags,
 the unused ``guide_hold[7:0]``, edge registers repeated across the window units,
-two spare covariance bits and the pass tags of the last stages. Run r24 removed the
-first seven together on a trial of the RTL. The bench passed unchanged, and the
-filter lost 120 flip-flops and 491 cells (2.6%), more than the estimate of about
-270, although a single candidate's share is hidden by the 1% that the mapping
-moves between syntheses. Release 1.0 holds all eight. The layout of the trimmed
-filter (run r25) failed the top's sign-off on the reset net's repair buffering,
-not on the trimmed logic, and the trim waits for a repair flow that sizes its own
-buffers against sign-off's extraction.
+two spare covariance bits and the pass tags of the last stages. The first seven
+are removed from the RTL of release 1.1. The bench passed unchanged, and the
+filter lost 120 flip-flops and 491 cells (2.6%, run r24), more than the estimate
+of about 270, although a single candidate's share is hidden by the 1% that the
+mapping moves between syntheses. The eighth, the pass tags of stages 7 to 10
+(32 flip-flops), stays, because stage 10 reads its tag for the output address,
+and taking that from an earlier stage's tag rests on a relation that the probes
+of r24 did not check. Release 1.0 held all eight.
+
 The planned sizes are therefore corrected to about 10,200 cells per partition at
 ``FIFO_DEPTH`` 16 and about 24,000 at the top, against the first estimates of
 15,000 and 14,000 (design review R14).
@@ -914,7 +916,7 @@ Die                                core plus 3.84 µm at each side, 3.78 µm at 
                                    top and bottom
 =================================  ===============================================  ========================
 
-After placement the utilization is 51.2% (894,318 µm² over the core, run r21).
+After placement the utilization is 51.2% (894,318 µm² over the core, run r29).
 
 Two macros sit flush with the south corners, mirrored (MX) with their pins facing
 north. The other two sit flush with the north corners, in R0 with their pins facing
@@ -932,7 +934,7 @@ registered inside the partition next to its pin.
 -------
 
 flow/cabrera_hist/floorplan.tcl derives the top's sizes as listed in the following
-table (final database of run r21). A channel is 40 µm rounded down to the 0.48 µm
+table (final database of run r29). A channel is 40 µm rounded down to the 0.48 µm
 site grid, so that every partition pin lands on the top's tracks. The side strips west of
 ``u_quad0`` and east of ``u_quad3`` are as wide as a channel.
 
@@ -1162,7 +1164,7 @@ flow/cabrera_hist/cts.tcl builds the top's trees in five steps (runs r09).
    gives as its latency (``max_clock_tree_path``).
 
 The results across the hierarchy, on both levels' final netlists with sign-off's
-extraction of each (``make flat-timing``, run r21, commit f1356e2), are listed in
+extraction of each (``make flat-timing``, run r29, design files of 83797e1), are listed in
 the following table. An offset is taken against the mean at the group's own
 level. ``make offset-table`` writes the same figures, with each group's pins,
 reason and window, into ``doc/offset_table.rst`` (generated by
@@ -1175,23 +1177,23 @@ u_quad0 banks     -1.000  -1.200 to -0.800  -1.111 to -1.105  -0.447 to -0.445
 u_quad1 banks     -1.000  -1.200 to -0.800  -1.111 to -1.105  -0.447 to -0.445
 u_quad2 banks     -1.000  -1.200 to -0.800  -1.111 to -1.105  -0.447 to -0.445
 u_quad3 banks     -1.000  -1.200 to -0.800  -1.111 to -1.105  -0.447 to -0.445
-top line buffers  -2.000  -2.200 to -1.800  -2.017 to -2.016  -0.895
+top line buffers  -2.000  -2.200 to -1.800  -1.974 to -1.972  -0.872 to -0.868
 ================  ======  ================  ================  ================
 
 =====================================  ===============  ================  ================
 Item                                   Plan or limit    Slow corner       Fast corner
 =====================================  ===============  ================  ================
-mean register arrival, top             about 3.9 ns     4.034 ns          1.781 ns
-mean register arrival, partitions      about 3.9 ns     3.959 to 3.974    1.698 to 1.707
-register spread, whole hierarchy       at most 0.8 ns   0.652 ns          0.354 ns
-insertion delay from the port          at most 5.1 ns   4.645 ns          2.076 ns
-hold buffers, both levels              under 10%        0.99%             -
+mean register arrival, top             about 3.9 ns     4.031 ns          1.775 ns
+mean register arrival, partitions      about 3.9 ns     3.932 to 4.010    1.691 to 1.725
+register spread, whole hierarchy       at most 0.8 ns   0.653 ns          0.337 ns
+insertion delay from the port          at most 5.1 ns   4.618 ns          2.051 ns
+hold buffers, both levels              under 10%        0.93%             -
 =====================================  ===============  ================  ================
 
 Every item is met. Against r12 (spread 0.941 ns, line buffers -1.75 ns), the
 routed trim on sign-off's extraction (``flow/clock_trim.tcl``) brought each top
 group to the partitions' mean and the line buffers to their plan. The hold
-buffers are 929 cells (2.56%) at the top and 54 (0.27%) in each partition (r21),
+buffers are 854 cells (2.39%) at the top and 54 (0.27%) in each partition (r29),
 the top's with the bypass inputs' delay cells beside their registers.
 
 Every offset is hold exposure at the fast corner. The early macro clock helps the
@@ -1239,15 +1241,15 @@ from west to east and walks each stripe as a snake that starts and ends at the n
 edge, where the scan ports are. A chain never mixes clocks. The partition is
 stitched first, and the top's chains 0 to 15 pass through the partitions' chains.
 The chains are listed in the following table with their lengths from the stitching
-of run r21 (the partitions' stitching is unchanged since run r07).
+of run r29 (the partitions' stitching is unchanged since run r07).
 
 ==========  ==================================================================  ===============
 Chains      Flops                                                               Length
 ==========  ==================================================================  ===============
 4N to 4N+3  ``u_quadN`` (N = 0 to 3), through its ``scan_in`` and ``scan_out``  752, 752, 752
                                                                                 and 753
-16 to 21    top clk_core registers                                              646 in chain 16,
-                                                                                647 in 17 to 21
+16 to 21    top clk_core registers                                              626 in chain 16,
+                                                                                627 in 17 to 21
 22          clk_apb registers                                                   83
 23          clk_pix registers                                                   61
 ==========  ==================================================================  ===============
@@ -1259,9 +1261,9 @@ both levels and checks that each bit leaves after exactly the chain's length.
 ===========
 
 The specification's targets are listed in the following table with the results so
-far. Both levels are signed off in run r21 (``make signoff`` on one build of commit
-f1356e2, then both ``--release`` runs); the partition had passed in r07, r16, r19
-and r20 too, and the top in r19.
+far. Both levels are signed off in run r29 (``make signoff`` on one build of the
+design files of commit 83797e1, then both ``--release`` runs), which is release
+1.1; release 1.0 was signed off in run r21.
 
 .. list-table::
    :header-rows: 1
@@ -1273,56 +1275,56 @@ and r20 too, and the top in r19.
      - Source
    * - clk_core frequency, setup and hold
      - 117.5 MHz, slow corner with OCV, hold also at the fast corner, both modes
-     - partition: setup +0.574 ns, hold +0.045 ns; top: setup +0.038 ns, hold
-       +0.051 ns; flat: setup +0.038 ns, hold +0.045 ns (bypass inputs +0.052 ns,
+     - partition: setup +0.574 ns, hold +0.045 ns; top: setup +0.125 ns, hold
+       +0.040 ns; flat: setup +0.125 ns, hold +0.040 ns (bypass inputs +0.064 ns,
        with the port budgets counted from the whole hierarchy's mean)
-     - sign-off run r21, ``make flat-timing`` r21
+     - sign-off run r29, ``make flat-timing`` r29
    * - clk_core skew outside scheduled groups
      - 0.8 ns
-     - 0.652 ns at the slow corner and 0.354 ns at the fast corner across the
+     - 0.653 ns at the slow corner and 0.337 ns at the fast corner across the
        hierarchy
-     - ``make flat-timing``, r21
+     - ``make flat-timing``, r29
    * - scheduled offsets
      - within 0.2 ns of plan at the slow corner
-     - bank macros -1.111 to -1.105 ns against -1.0 ns; line buffers -2.017 to
-       -2.016 ns against -2.0 ns
-     - ``make flat-timing``, r21
+     - bank macros -1.111 to -1.105 ns against -1.0 ns; line buffers -1.974 to
+       -1.972 ns against -2.0 ns
+     - ``make flat-timing``, r29
    * - clk_core insertion delay from the port
      - at most 5.1 ns
-     - 4.645 ns at slow, 2.076 ns at fast
-     - ``make flat-timing``, r21
+     - 4.618 ns at slow, 2.051 ns at fast
+     - ``make flat-timing``, r29
    * - hold buffers
      - under 10% of standard-cell area
-     - 0.99% over both levels, 1,145 buffers
-     - ``make flat-timing``, r21
+     - 0.93% over both levels, 1,070 buffers
+     - ``make flat-timing``, r29
    * - static IR drop
      - 3% per rail, 1.5% for each level
-     - partition 0.061%, top 0.234% (worst rail of each)
-     - sign-off ir check, r21
+     - partition 0.061%, top 0.179% (worst rail of each)
+     - sign-off ir check, r29
    * - partition utilization at RTL freeze
      - 52%
      - 51.2% after placement
-     - partition placement of run r21, scripts/check_floorplan.py in CI
+     - partition placement of run r29, scripts/check_floorplan.py in CI
    * - plain channels between partitions
      - at most 40 µm
      - 39.84 µm
-     - final database of run r21
+     - final database of run r29
    * - event-to-commit latency
      - at most 8 cycles without contention
      - 7, and 6 for the histogram op alone
-     - ``commit_latency``, both benches, r21
+     - ``commit_latency``, both benches, r29
    * - evenly spread events
      - one per cycle
      - 1000.00 permille, uniform and runs of eight
-     - ``spread_permille`` and ``runs8_permille``, r21
+     - ``spread_permille`` and ``runs8_permille``, r29
    * - single hot zone
      - one per two cycles
      - 504.29 permille
-     - ``hot_permille``, both benches, r21
+     - ``hot_permille``, both benches, r29
    * - size
      - about 74,000 cells and 18 SRAMs placed
-     - 64,887 cells in the released build (64,644 at RTL freeze), 18 SRAMs
-     - synthesis of run r21 (r04 at the freeze)
+     - 64,368 cells in the released build (64,644 at RTL freeze), 18 SRAMs
+     - synthesis of run r29 (r04 at the freeze)
 
 12. RTL freeze
 ==============
