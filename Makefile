@@ -167,7 +167,7 @@ $(QUAD)/stamps/pdn: $(QUAD)/3_scan.odb flow/hist_quad/pdn.tcl $(QUAD_COMMON) FOR
 $(QUAD)/4_pdn.odb: $(QUAD)/stamps/pdn
 	$(call stage,hist_quad,pdn,$(QUAD_SDC))
 
-$(QUAD)/stamps/place: $(QUAD)/4_pdn.odb flow/hist_quad/place.tcl flow/buffer_chains.tcl flow/report_placed.tcl $(QUAD_COMMON) FORCE
+$(QUAD)/stamps/place: $(QUAD)/4_pdn.odb flow/hist_quad/place.tcl flow/spare_cells.tcl flow/buffer_chains.tcl flow/report_placed.tcl $(QUAD_COMMON) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(QUAD)/5_place.odb: $(QUAD)/stamps/place
@@ -267,7 +267,7 @@ $(TOP)/stamps/pdn: $(TOP)/3_scan.odb flow/cabrera_hist/pdn.tcl $(TOP_COMMON) FOR
 $(TOP)/4_pdn.odb: $(TOP)/stamps/pdn
 	$(call stage,cabrera_hist,pdn,$(TOP_SDC))
 
-$(TOP)/stamps/place: $(TOP)/4_pdn.odb flow/cabrera_hist/place.tcl flow/pull_registers.tcl flow/buffer_chains.tcl flow/report_placed.tcl $(TOP_COMMON) FORCE
+$(TOP)/stamps/place: $(TOP)/4_pdn.odb flow/cabrera_hist/place.tcl flow/spare_cells.tcl flow/pull_registers.tcl flow/buffer_chains.tcl flow/report_placed.tcl $(TOP_COMMON) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(TOP)/5_place.odb: $(TOP)/stamps/place
@@ -346,7 +346,7 @@ $(eval $(call eco_round,2,6_eco,6_eco2,0.3))
 
 # A diode beside each gate pin that the antenna check marks on the rounds'
 # result, those nets routed again
-$(TOP)/stamps/6_antenna: $(TOP)/6_eco2.odb flow/cabrera_hist/antenna.tcl $(TOP_COMMON) FORCE
+$(TOP)/stamps/6_antenna: $(TOP)/6_eco2.odb flow/cabrera_hist/antenna.tcl flow/eco_fixes.tcl $(TOP_COMMON) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(TOP)/6_antenna.odb $(TOP)/6_antenna.def &: $(TOP)/stamps/6_antenna
@@ -360,7 +360,7 @@ $(eval $(call eco_extraction,6_antenna))
 
 $(TOP)/stamps/6_final: $(TOP)/6_antenna.odb $(TOP)/6_antenna_extraction/parasitics/slow_1p08V_125C.spef \
                        $(TOP)/6_antenna_extraction/parasitics/fast_1p32V_m40C.spef \
-                       flow/cabrera_hist/eco_final.tcl $(TOP_COMMON) FORCE
+                       flow/cabrera_hist/eco_final.tcl flow/eco_fixes.tcl $(TOP_COMMON) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(TOP)/6_final.odb $(TOP)/6_final.def &: $(TOP)/stamps/6_final
@@ -564,6 +564,24 @@ antenna-joined-broken:
 	cat $(BUILD)/antenna_joined_over/result.txt
 	test $$(grep -c '^OVER' $(BUILD)/antenna_joined_over/result.txt) -eq 1
 	grep -q '^ANTENNA JOINED FAIL: 1 gates' $(BUILD)/antenna_joined_over/result.txt
+
+# ---- Spare pool ---------------------------------------------------------------
+
+.PHONY: spare-fit spare-fit-broken
+
+# The sizing example (a 16-bit register with its decode, comparator and read
+# path) mapped onto the spare kinds must fit the 15 clusters placed in the
+# register file and depth extraction (spec section 7.5)
+spare-fit: spare-fit-broken
+	python3 scripts/spare_fit.py --clusters 15 --liberty $(CELL_TYP) --work $(BUILD)/spare_fit
+
+# Twelve clusters leave three kinds short
+spare-fit-broken:
+	mkdir -p $(BUILD)/spare_fit_short
+	python3 scripts/spare_fit.py --clusters 12 --liberty $(CELL_TYP) \
+	  --work $(BUILD)/spare_fit_short > $(BUILD)/spare_fit_short/result.txt; test $$? -eq 1
+	cat $(BUILD)/spare_fit_short/result.txt
+	grep -q '^SPARE FIT FAIL' $(BUILD)/spare_fit_short/result.txt
 
 # ---- Offset table -----------------------------------------------------------
 

@@ -1009,6 +1009,91 @@ The routing layers are listed in the following table.
      - TopMetal1 and TopMetal2 straps, TopMetal2 joining each partition's TopMetal1
        pins by vias only
 
+7.5 Spare cells
+---------------
+
+Each level carries spare cells, so that a late functional fix can be made in the
+metal layers alone. They stand in clusters, and every cluster holds the cells listed
+in the following table.
+
+==================  ===================  =====  ===========
+Kind                Cell                 Count  Area (µm²)
+==================  ===================  =====  ===========
+Flip-flop           ``sg13g2_sdfrbpq_1``   2      127.01
+AOI21               ``sg13g2_a21oi_1``     4       36.29
+OAI21               ``sg13g2_o21ai_1``     2       18.14
+Inverter            ``sg13g2_inv_1``       4       21.77
+NAND2               ``sg13g2_nand2_1``     2       14.52
+NOR2                ``sg13g2_nor2_1``      2       14.52
+MUX2                ``sg13g2_mux2_1``      1       18.14
+XNOR2               ``sg13g2_xnor2_1``     1       14.52
+Tie low             ``sg13g2_tielo``       5       36.29
+Tie high            ``sg13g2_tiehi``       1        7.26
+==================  ===================  =====  ===========
+
+The inputs of the gates and the flops' D pins are tied low, at most eight to a tie
+cell (the Liberty's fanout limit), and the gates' outputs are left open. The spare
+flops are connected as every register of the level is. Their clock is the level's
+``clk_core`` net, so the tree is built with them as sinks, and they are stitched into
+the ``clk_core`` scan chains by location. Their RESET_B is tied high, because the
+design resets its registers synchronously. A register added by an ECO therefore keeps
+its clock and full scan, and neither the tree nor the chains change. The ECO moves a
+flop's D pin from its tie to the new logic and takes Q to the new loads, and a reset
+value comes from the logic in front of D, as elsewhere in the design.
+
+``flow/spare_cells.tcl`` places the clusters in the placement stage, after global
+placement and before repair and detailed placement. It finds a site for each cluster
+by querying the rows, macros, partitions and placement blockages, and lays the
+cluster on two rows. The cells are named by kind and number (``spare_a21oi_17``,
+``spare_flop_3``, ``spare_tielo_9``), so that an ECO script can find them by query.
+The gates and ties are ``dont_touch``, so repair and the tree neither size nor use
+them. The flops are not, because the tree builder stops at a ``dont_touch`` sink.
+After detailed placement every spare cell is held FIRM, and the later stages leave
+FIRM cells where they stand.
+
+Clusters stand on a regular grid across each level's standard-cell area and, more
+densely, at points inside the units where a late change is most likely. A unit's
+points are the medians of equal slices of its placed cells, cut from west to east.
+The pools are listed in the following table.
+
+=========  ============================  ====================================  ========  =====  ============  ===========
+Level      Grid                          Units                                 Clusters  Cells  Of synthesis  Area (µm²)
+=========  ============================  ====================================  ========  =====  ============  ===========
+Partition  2 x 2 over the logic band     ``u_readout`` 2, ``u_cfg`` 1,         8         144    1.4%          2,468
+                                         ``u_decode`` 1
+Top        6 x 1 along the band          ``u_regs`` 8, ``u_depth`` 7,          25        450    1.9%          7,711
+                                         ``u_frame`` 2, ``u_pix`` 2
+=========  ============================  ====================================  ========  =====  ============  ===========
+
+Cells count the spare cells without ties against the synthesized cells of the level
+(10,199 and 23,572). Area includes the ties. Each partition carries its own pool, so
+the four hold 576 spare cells.
+
+The top's pool is sized from one example, a 16-bit APB register with its write
+enable, a 16-bit magnitude comparator and its read path into the register file's
+read data, together with a 10-bit clear of a depth code
+(``tests/cases/spare_example/spare_example.v``). Synthesis onto the spare kinds
+alone maps it to 177 cells, as listed in the following table (``make spare-fit``).
+The 15 clusters placed in the register file and depth extraction hold every kind
+that it needs, and 1.53 times its cells. Twelve clusters leave three kinds short. The
+grid and frame control clusters within reach of both units add to that margin.
+
+=================  =======  ======================
+Cell               Example  Register file and depth
+=================  =======  ======================
+AOI21              56       60
+OAI21              27       30
+Inverter           53       60
+NAND2              8        30
+NOR2               17       30
+Flip-flop          16       30
+MUX2, XNOR2        0        15 each
+=================  =======  ======================
+
+The partition's pool holds the same kinds at about half the top's density. Its
+likely changes (a readout field, a configuration bit, an event code) are smaller than
+a register of the top.
+
 8. Clock schedule
 =================
 

@@ -257,66 +257,136 @@ proc regroup_far_sinks {reach limit stray_slew} {
 
 # ---- Edge diodes ------------------------------------------------------------
 
-# The routing stage puts a diode beside each gate that an input port drives
-# (route.tcl). A hold cell added later between the port and that gate leaves
-# the diode on the port net beside the far gate, and the port then drives the
-# corridor twice: byp_in[40] carried 1.29 pF against 1.2 and its diode saw
-# 3.13 ns of slew (r16 trial, check_s4b). The diode belongs beside the gate
-# that the port now drives, so every diode on an input port's net that stands
-# more than 20 um from each of the net's gates moves beside the gate nearest
-# the pin. Returns the diodes that moved.
+# The routing stage puts a diode beside each gate that an input port or a
+# partition output drives (route.tcl). A hold cell added later between the
+# edge and that gate leaves the diode beside the far gate. On a port net the
+# port then drives the corridor twice: byp_in[40] carried 1.29 pF against 1.2
+# and its diode saw 3.13 ns of slew (r16 trial, check_s4b). On a partition
+# output net the hold cell's own gate sees the long wire with no diode joined
+# below it: u_frame/hold16355 and u_regs/hold16236 read 204.2 and 203.7 in a
+# count of the kit's rule that takes a diode only where it is joined (r29).
+# Every gate on such a net gets a diode within 20 um, by moving a diode that
+# stands beside none of the net's gates or by adding one. Returns the diodes
+# that moved or were added.
 proc follow_edge_diodes {} {
-  set block [ord::get_db_block]
-  set moved {}
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_antennanp]
+  set reach  [ord::microns_to_dbu 20.0]
+  set moved  {}
+  set added  0
+
+  set nets {}
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
-    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+    if {[$bterm getIoType] eq "INPUT" && $net ne "NULL" && [$net getSigType] ne "CLOCK"} {
+      lappend nets $net
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "hist_quad"} {
       continue
     }
-    lassign [$bterm getFirstPinLocation] found pin_x pin_y
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} {
+        lappend nets [$iterm getNet]
+      }
+    }
+  }
+
+  foreach net [lsort -unique $nets] {
     set gates  {}
     set diodes {}
     foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
+      set cell [$iterm getInst]
+      if {![$iterm isInputSignal] || [[$cell getMaster] isBlock]} {
         continue
       }
-      if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} {
-        lappend diodes [$iterm getInst]
+      if {[[$cell getMaster] getName] eq "sg13g2_antennanp"} {
+        lappend diodes $cell
       } else {
-        lappend gates [$iterm getInst]
+        lappend gates $cell
       }
     }
-    if {![llength $gates] || ![llength $diodes]} {
-      continue
-    }
-    set nearest ""
-    foreach gate $gates {
-      lassign [$gate getLocation] x y
-      set d [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-      if {$nearest eq "" || $d < $nearest_d} {
-        set nearest   $gate
-        set nearest_d $d
-      }
-    }
+
+    # Diodes beside no gate are free to move
+    set free {}
     foreach diode $diodes {
       lassign [$diode getLocation] dx dy
       set beside 0
       foreach gate $gates {
         lassign [$gate getLocation] x y
-        if {abs($x - $dx) + abs($y - $dy) <= [ord::microns_to_dbu 20.0]} {
+        if {abs($x - $dx) + abs($y - $dy) <= $reach} {
           set beside 1
+          break
         }
       }
       if {!$beside} {
-        lassign [$nearest getLocation] x y
-        $diode setLocation $x $y
-        $diode setPlacementStatus PLACED
-        lappend moved $diode
+        lappend free $diode
       }
     }
+
+    foreach gate $gates {
+      lassign [$gate getLocation] x y
+      set covered 0
+      foreach diode $diodes {
+        lassign [$diode getLocation] dx dy
+        if {abs($x - $dx) + abs($y - $dy) <= $reach} {
+          set covered 1
+          break
+        }
+      }
+      if {$covered} {
+        continue
+      }
+      if {[llength $free]} {
+        set diode [lindex $free 0]
+        set free  [lrange $free 1 end]
+      } else {
+        set diode [odb::dbInst_create $block $master follow_diode_[incr ::follow_diode_count]]
+        [$diode findITerm A] connect $net
+        lappend diodes $diode
+        incr added
+      }
+      $diode setLocation $x $y
+      $diode setPlacementStatus PLACED
+      lappend moved $diode
+    }
   }
-  puts "Edge diodes moved to the gate that their port drives: [llength $moved]"
+  puts "Edge diodes moved or added beside the gates that their edge drives: [llength $moved], $added of them added"
   return $moved
+}
+set ::follow_diode_count 0
+
+# ---- Antenna marks -----------------------------------------------------------
+
+# Gate pins under a violated rule, or over the given share of a cumulative
+# area limit, from a report of check_antennas -verbose. OpenROAD's ratios ran
+# up to 3% under a count of the kit's own deck on the merged GDS: 199.82,
+# 199.62 and 198.01 against 203.7, 200.1 and 204.2 at the three cells over
+# 200 there (r29), so gates near the limit get a diode as well.
+proc antenna_marked_pins {report share} {
+  set pins  {}
+  set pin   ""
+  set ratio 0
+  set file  [open $report]
+  while {[gets $file line] >= 0} {
+    if {[regexp {^\s*Pin:\s+(\S+)} $line -> name]} {
+      set pin $name
+    } elseif {[regexp {^Net:} $line]} {
+      set pin ""
+    } elseif {$pin eq ""} {
+      continue
+    } elseif {[regexp {Cumulative area ratio:\s+([\d.]+)} $line -> ratio]} {
+      continue
+    } elseif {[string match *VIOLATED* $line]} {
+      lappend pins $pin
+    } elseif {[regexp {Required ratio:\s+([\d.]+)\s+\(Cumulative area\)} $line -> limit] &&
+              $limit > 0 && $ratio > $share * $limit} {
+      lappend pins $pin
+    }
+  }
+  close $file
+  return [lsort -unique $pins]
 }
 
 # ---- Macro inputs -----------------------------------------------------------

@@ -11,6 +11,7 @@
 # antenna check marks, routes those nets again on their own and checks again.
 
 source $::env(FLOW_DIR)/libraries.tcl
+source $::env(FLOW_DIR)/eco_fixes.tcl
 
 read_db $::env(IN_DB)
 
@@ -365,25 +366,27 @@ check_placement -verbose
 if {[llength $landed] || [llength $resized]} {
   detailed_route -output_drc $reports/antenna_landing_drc.rpt -save_guide_updates -verbose 1
 }
-set after [check_antennas -report_file $reports/antenna_landed.rpt]
+set after [check_antennas -verbose -report_file $reports/antenna_landed.rpt]
 puts "Line-buffer input buffers: [llength $landed], antenna nets after them: $after"
 
 # ---- Closing passes -----------------------------------------------------------
 
 # The repeaters' and landings' routes can break the rule on nets that were
 # clean before: net15074 into u_filter/fanout15076/A read a ratio of 540.9 at
-# sign-off (r25). Whatever the check still marks gets diodes, twice at most.
+# sign-off (r25). Whatever the check still marks, and every gate over 90% of
+# a cumulative limit, gets a diode, twice at most.
 set report  $reports/antenna_landed.rpt
 set closing 0
-while {$after > 0 && $closing < 2} {
-  set pins [violated_pins $report]
-  if {![llength $pins]} {
-    error "check_antennas found $after nets, but no marked pin was read from its report"
-  }
+set pins    [antenna_marked_pins $report 0.9]
+if {$after > 0 && ![llength $pins]} {
+  error "check_antennas found $after nets, but no marked pin was read from its report"
+}
+while {[llength $pins] && $closing < 2} {
   diode_pass $pins closing[incr closing]
   set report $reports/antenna_closing$closing.rpt
-  set after  [check_antennas -report_file $report]
-  puts "Closing pass $closing: antenna nets after it: $after"
+  set after  [check_antennas -verbose -report_file $report]
+  set pins   [antenna_marked_pins $report 0.9]
+  puts "Closing pass $closing: antenna nets after it: $after, gates over 90% or the rule: [llength $pins]"
 }
 
 if {[llength $landed] || [llength $resized] || $closing} {

@@ -120,14 +120,18 @@ remove_port_hold_cells
 
 # ---- Repair -----------------------------------------------------------------
 
-
 # The routing stage repaired hold at the fast corner on global-route wires.
 # Sign-off also holds the slow and typical corners, where the scan paths
 # between the filter's registers missed by up to 0.11 ns, and the SRAM
 # outputs' and long nets' loads went over their limits once extracted. The
 # round's own reroute lengthens what it touches: without margins sign-off
 # read 0.28 ns more setup miss than the round (r12), and with 20% on slew
-# and load all slew misses went (r13).
+# and load all slew misses went (r13). repair_design reads sign-off's
+# extraction for the nets it finds and no wire on the nets it splits
+# (EST-0027): in r29's first round it found 69 slew and 62 load misses,
+# resized 17 cells and put 83 buffers on 113 nets. A second call after hold
+# repair found 9 and 50 and changed nothing in either round, so it is gone,
+# and the last stage (eco_final.tcl) repairs what is left by hand.
 # The round's reroute lengthens the nets that its buffers split. A repair
 # buffer sg13g2_buf_1 on the clk_core reset net went from its estimate to
 # 358.5 fF once routed and extracted, took 1.68 ns at 2.25 ns of slew and cost
@@ -163,14 +167,10 @@ foreach inst [follow_edge_diodes] {
   dict unset before [$inst getName]
 }
 
-# A hold delay cell can take over a long net from a strong driver, as one of
-# the routing stage's did in the corridor (2.625 ns at u_byp/wire12891/A,
-# r15), so slew and load are repaired once more after hold
-repair_design -slew_margin 20 -cap_margin 20
-
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName] &&
+      [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
   }
 }

@@ -10,6 +10,7 @@
 # antenna stage's result, without a clock trim, and routes the changed nets.
 
 source $::env(FLOW_DIR)/libraries.tcl
+source $::env(FLOW_DIR)/eco_fixes.tcl
 
 read_db  $::env(IN_DB)
 set ::clock_tree_built 1
@@ -147,10 +148,12 @@ foreach line $lines {
 set_dont_use [get_lib_cells */sg13g2_buf_1]
 repair_timing -setup -skip_last_gasp -skip_pin_swap -setup_margin 0.1
 repair_timing -hold -hold_margin 0.0
+follow_edge_diodes
 
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName] &&
+      [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
   }
 }
@@ -195,26 +198,12 @@ detailed_route -output_drc $reports/eco_final_drc.rpt -save_guide_updates -verbo
 set diode  [[ord::get_db] findMaster sg13g2_antennanp]
 set passes 0
 set serial 0
-set after  [check_antennas -report_file $reports/eco_final_antennas.rpt]
-while {$after > 0 && $passes < 2} {
-  set pins {}
-  set pin  ""
-  set file [open $reports/eco_final_antennas.rpt]
-  while {[gets $file line] >= 0} {
-    if {[regexp {^\s*Pin:\s+(\S+)} $line -> name]} {
-      set pin $name
-    } elseif {[regexp {^Net:} $line]} {
-      set pin ""
-    } elseif {$pin ne "" && [string match *VIOLATED* $line]} {
-      lappend pins $pin
-      set pin ""
-    }
-  }
-  close $file
-  if {![llength $pins]} {
-    error "check_antennas found $after nets, but no marked pin was read from its report"
-  }
-
+set after  [check_antennas -verbose -report_file $reports/eco_final_antennas.rpt]
+set pins   [antenna_marked_pins $reports/eco_final_antennas.rpt 0.9]
+if {$after > 0 && ![llength $pins]} {
+  error "check_antennas found $after nets, but no marked pin was read from its report"
+}
+while {[llength $pins] && $passes < 2} {
   remove_fillers
   global_route -start_incremental
   foreach inst [$block getInsts] {
@@ -251,8 +240,9 @@ while {$after > 0 && $passes < 2} {
   global_connect
   check_placement -verbose
   detailed_route -output_drc $reports/eco_final_drc.rpt -save_guide_updates -verbose 1
-  set after [check_antennas -report_file $reports/eco_final_antennas.rpt]
-  puts "Antenna pass $passes: diodes [llength $added], antenna nets after it: $after"
+  set after [check_antennas -verbose -report_file $reports/eco_final_antennas.rpt]
+  set pins  [antenna_marked_pins $reports/eco_final_antennas.rpt 0.9]
+  puts "Antenna pass $passes: diodes [llength $added], antenna nets after it: $after, gates over 90% or the rule: [llength $pins]"
 }
 
 foreach {object name} $escaped {

@@ -72,6 +72,28 @@ proc landing_cell {iterm} {
 }
 set ::landing_count 0
 
+# Each line-buffer input that logic drives gets a buffer of its own beside the
+# pin. The macro's abstract carries no gate area, and a count of the kit's
+# antenna rule on the merged GDS read 214.4 behind LB0's A_DIN[16], whose
+# driver stood far off and whose diode beside the pin the router joined above
+# Metal3 (r29). The inputs have over 3 ns of setup slack (r29).
+proc input_landing {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    return ""
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+    return ""
+  }
+  set inst [$iterm getInst]
+  set name lb_input_landing_[incr ::input_landing_count]_
+  set buffer [insert_buffer -load_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]] \
+    -buffer_cell sg13g2_buf_2 -buffer_name $name -net_name $name]
+  return [[ord::get_db_block] findInst [get_full_name $buffer]]
+}
+set ::input_landing_count 0
+
 # A cell goes on the row nearest the edge (direction 1 up, -1 down) that has
 # room for it within 60 um of the pin's x, rows counted from row_y
 proc land {inst pin_x row_y direction} {
@@ -147,11 +169,16 @@ foreach inst [$block getInsts] {
         if {$cell ne ""} {
           land $cell [pin_x $iterm] $row_y -1
         }
+      } elseif {[$iterm isInputSignal]} {
+        set cell [input_landing $iterm]
+        if {$cell ne ""} {
+          land $cell [pin_x $iterm] $row_y -1
+        }
       }
     }
   }
 }
-puts "Landing cells: [llength $landing], [set ::landing_count] of them buffers"
+puts "Landing cells: [llength $landing], [set ::landing_count] of them buffers, [set ::input_landing_count] at line-buffer inputs"
 
 # ---- Global placement (continued) -------------------------------------------
 
@@ -159,6 +186,13 @@ global_placement -skip_io -density $density
 place_pins -hor_layers {Metal3 Metal5} -ver_layers {Metal2 Metal4} \
   -min_distance 1 -min_distance_in_tracks
 global_placement -density $density -timing_driven -routability_driven
+
+# ---- Spare cells ------------------------------------------------------------
+
+# Six clusters on a grid along the band and nineteen inside the units where
+# a late change is most likely, set before the corridor opens
+source $::env(FLOW_DIR)/spare_cells.tcl
+place_spare_cells {6 1} {8 1215 6162 1605} {u_regs 8 u_depth 7 u_frame 2 u_pix 2} clk_core
 
 odb::dbBlockage_destroy $corridor
 
@@ -202,6 +236,7 @@ remove_buffer_chains
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+hold_spare_cells
 
 # Every placed cell's rails must now reach a supply pin
 check_power_grid -net VDD -error_file $::env(LEVEL_DIR)/reports/grid_vdd.rpt

@@ -20,6 +20,13 @@ global_placement -skip_io -density $density
 place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4}
 global_placement -density $density -timing_driven
 
+# ---- Spare cells ------------------------------------------------------------
+
+# Four clusters on a grid between the bank rows and four inside the units
+# where a late change is most likely
+source $::env(FLOW_DIR)/spare_cells.tcl
+place_spare_cells {2 2} {4 250 1485 937} {u_readout 2 u_cfg 1 u_decode 1} clk_core
+
 # ---- Repair -----------------------------------------------------------------
 
 estimate_parasitics -placement
@@ -36,6 +43,7 @@ remove_buffer_chains
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+hold_spare_cells
 
 # Every placed cell's rails must now reach a supply pin
 check_power_grid -net VDD -error_file $::env(LEVEL_DIR)/reports/grid_vdd.rpt
