@@ -295,8 +295,11 @@ while ``rst_apb_n`` holds the APB side. Software must wait for STATUS.ready befo
 starts an exposure. The bypass registers have no reset, so ``byp_out`` follows
 ``byp_in`` two clk_core cycles later through every reset.
 
-7. Scan
-=======
+7. Scan and spare cells
+=======================
+
+7.1 Scan
+--------
 
 The design has full scan with 24 chains, which are stitched by location within one
 level and one clock. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. The chains
@@ -335,6 +338,34 @@ Clock gates take ``scan_en`` as their test enable, so they stay open in shift.
 because each holds it constant. The tester must therefore change ``scan_en`` well
 away from the active clock edges. ``make scan-sim`` shifts a pattern through every
 chain of both final netlists, and it passed on all 24 chains in r29.
+
+7.2 Spare cells
+---------------
+
+Both levels carry spare cells for a fix in the metal layers alone. They stand in
+clusters of 18 cells, each with two ``sg13g2_sdfrbpq_1`` flops, four
+``sg13g2_a21oi_1``, two ``sg13g2_o21ai_1``, four ``sg13g2_inv_1``, two
+``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, one ``sg13g2_mux2_1`` and one
+``sg13g2_xnor2_1``, and six tie cells. The pools are listed in the following
+table (specification section 7.5).
+
+=========  ========  ===========  ================================================
+Level      Clusters  Spare cells  Where
+=========  ========  ===========  ================================================
+Partition  8         144          a 2 x 2 grid over the logic band, readout 2,
+                                  configuration 1, event decode 1
+Top        25        450          a 6 x 1 grid along the band, register file 8,
+                                  depth extraction 7, frame control 2, pixel
+                                  output 2
+=========  ========  ===========  ================================================
+
+The cells are named ``spare_KIND_N`` (``spare_a21oi_17``, ``spare_flop_3``) and
+their ties ``spare_tielo_N`` and ``spare_tiehi_N``, in both the netlists and the
+DEF. Gate inputs are tied low and outputs are open. The spare flops are clocked by
+``clk_core``, sit in the ``clk_core`` scan chains and have RESET_B tied high, so
+they count in the chain lengths of section 7.1 and are shifted by ``make
+scan-sim``. A chip-level ECO inside the block must keep the partition's four copies
+alike, since the partition is one hardened view.
 
 8. Hand-off views
 =================

@@ -121,9 +121,8 @@ proc spare_cluster {block obstructions x y clock_net} {
   lassign [spare_site $block $obstructions $x $y $row_width] sx sy
   set height [[[lindex [$block getRows] 0] getSite] getHeight]
 
-  set first_cell [llength $::spare_cells]
-  set low_pins   {}
-  set high_pins  {}
+  set low_pins  {}
+  set high_pins {}
   set cx $sx
   set cy $sy
   foreach {kind master} $cells {
@@ -173,14 +172,6 @@ proc spare_cluster {block obstructions x y clock_net} {
     }
   }
 
-  # Repair and the tree may neither size nor use the gates and ties. A
-  # spare flop stays free, because the tree builder stops at a dont_touch
-  # sink (ODB-0370).
-  foreach inst [lrange $::spare_cells $first_cell end] {
-    if {![string match spare_flop_* [$inst getName]]} {
-      $inst setDoNotTouch 1
-    }
-  }
 }
 
 # Clusters at each point of a cols x rows grid over the given area and at
@@ -213,6 +204,17 @@ proc place_spare_cells {grid area units clock} {
     puts [format "Spare cluster (%s) at %.1f %.1f um" $where [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
   }
   puts "Spare cells: [join [lmap {kind count} $::spare_count {format {%s %d} $kind $count}] {, }]"
+
+  # Supplies are joined first, since global_connect passes over dont_touch
+  # cells. Repair and the tree may then neither size nor use the gates and
+  # ties. A spare flop stays free, because the tree builder stops at a
+  # dont_touch sink (ODB-0370).
+  global_connect
+  foreach inst $::spare_cells {
+    if {![string match spare_flop_* [$inst getName]]} {
+      $inst setDoNotTouch 1
+    }
+  }
 }
 
 # After legalization the spares are held where they stand, so that later
