@@ -591,6 +591,32 @@ offset-table-broken:
 	grep -q '^OFFSET TABLE FAIL' $(BUILD)/offset_table_outside/result.txt
 	grep -q '^top line buffers .* no$$' $(BUILD)/offset_table_outside/offset_table.rst
 
+# ---- Cut to ready bound -----------------------------------------------------
+
+.PHONY: bench-ready-broken
+
+BENCH_WORK     := $(BUILD)/bench_ready_broken
+BENCH_THREADS  := 3
+BENCH_RTL      := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/cabrera_hist.json'))['files']))")
+CELL_MODELS    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+SRAM_MODELS    := $(SRAM_DIR)/verilog/$(SRAM).v $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+
+# The top bench's frame run with the bound lowered under its overlapping
+# cut, which STATUS.ready meets after about 650 cycles, must fail on that
+# cut and on nothing else
+bench-ready-broken:
+	mkdir -p $(BENCH_WORK)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -j $(BENCH_THREADS) \
+	  --Mdir $(BENCH_WORK)/obj --top-module cabrera_hist_tb -o bench \
+	  $(CELL_MODELS)/sg13g2_udp.v $(CELL_MODELS)/sg13g2_stdcell.v $(SRAM_MODELS) \
+	  $(BENCH_RTL) tb/cabrera_hist_tb.sv > $(BENCH_WORK)/build.log 2>&1
+	$(BENCH_WORK)/obj/bench +test=frame +READY_BOUND=600 +period_ns=8.51 > $(BENCH_WORK)/frame.log
+	grep 'STATUS.ready\|^ERROR\|^BENCH' $(BENCH_WORK)/frame.log
+	grep -q '^ERROR .*: STATUS.ready still 0 in a read taken 6[0-9][0-9] clk_core cycles after rst_pix_n, bound 600$$' $(BENCH_WORK)/frame.log
+	test $$(grep -c '^ERROR' $(BENCH_WORK)/frame.log) -eq 1
+	grep -q '^BENCH FAIL 1 errors' $(BENCH_WORK)/frame.log
+
 # Pictures of both routed levels, for doc/images
 .PHONY: pictures
 pictures: $(QUAD)/6_final.odb $(TOP)/6_final.odb

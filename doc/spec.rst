@@ -776,6 +776,32 @@ no exposure until that is complete. A cut while the filter finishes a frame whos
 readout is over stops the filter only. Both set STATUS bit 3 (abandoned). After
 ``rst_core_n`` the partitions' own post-reset clear empties the banks.
 
+The longest time from a cut to STATUS.ready, whose bound is given in
+doc/interface.rst, section 5, arises when ``frame_ctrl`` issues a histogram drain
+to ``u_quad0`` in the very cycle in which ``frame_cut`` rises. The cut blocks every
+later command, so the abort waits for no longer command than this one. The steps
+are listed in the following table in clk_core cycles, counted from the fall of
+``rst_pix_n`` at its pin.
+
+==========================================================  ============
+Step                                                        Cycles
+==========================================================  ============
+``rst_pix_n`` through ``reset_sync`` (3 x 10 ns)            4
+``u_pix_reset_core`` and the cut register in ``pix_out``    3
+op 0 in flight (128 words and 10 register stages)           138
+settle count before the clear, and its command              8
+op 2 on all four partitions (512 words and 10 stages)       522
+settle count in ``S_INIT``                                  8
+==========================================================  ============
+
+A cut at any other point ends sooner. With no command in flight the abort is
+immediate and ready follows about 545 cycles after the pin, and a cut after the
+readout leaves ready as it is. After ``rst_core_n`` ready follows its rise at the
+pin by the synchronizer (3 cycles) and the partitions' post-reset clear (520
+cycles). The top bench checks the bound on every cut that it applies (section 9).
+Because the simulation never spends the synchronizer's third clk_pix period, the
+largest time that a bench run can show is 682 cycles.
+
 The minimum length of every reset at its pin is 8 clk_apb periods (320 ns). The
 longest chain that a reset must complete while its pin is low is the round trip of
 the APB handshake for ``rst_apb_n``. Each synchronizer takes up to three periods

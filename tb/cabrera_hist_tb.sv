@@ -270,6 +270,86 @@ module cabrera_hist_tb;
     end
   end
 
+  // ---- Frame cut to STATUS.ready ---------------------------------------------------
+
+  // A cut is counted from the fall of rst_pix_n or the rise of rst_core_n at
+  // its pin. A STATUS read taken READY_BOUND or more clk_core cycles after it
+  // samples the register at least one edge later, so a ready bit still 0
+  // there fails the run, once for each cut. The reported time ends with the
+  // first read that sees the bit set, so it may lie one read above the truth.
+  int          ready_bound      = 683;
+  bit          cut_watch        = 1'b0;
+  string       cut_source       = "";
+  int unsigned cut_cycle        = 0;
+  int unsigned status_taken     = 0;
+  int          status_low_cycle = -1;
+  bit          expo_written     = 1'b0;
+  int          cuts_measured    = 0;
+  int          cuts_unmeasured  = 0;
+  int          worst_low        = -1;
+  int          worst_seen       = 0;
+
+  task automatic watch_cut(input string source);
+    if (cut_watch) cuts_unmeasured++;
+    cut_watch        = 1'b1;
+    cut_source       = source;
+    cut_cycle        = core_cycle;
+    status_low_cycle = -1;
+  endtask
+
+  // An exposure requested at the cut keeps ready low for its own sake, so
+  // such cuts are not timed.
+  always @(negedge rst_pix_n)
+    if (rst_core_n && !expo_written && !cut_watch) watch_cut("rst_pix_n");
+
+  always @(negedge rst_core_n) begin
+    if (cut_watch) cuts_unmeasured++;
+    cut_watch = 1'b0;
+  end
+
+  always @(posedge rst_core_n) begin
+    expo_written = 1'b0;
+    watch_cut("rst_core_n");
+  end
+
+  always @(posedge clk_apb) begin
+    int elapsed;
+    #(SAMPLE_NS);
+    if (rst_apb_n && apb_psel && !apb_penable) status_taken = core_cycle;
+    if (rst_apb_n && apb_psel && apb_penable && apb_pready && !apb_pslverr) begin
+      if (apb_pwrite && apb_paddr == CTRL) begin
+        expo_written = apb_pwdata[0];
+        if (apb_pwdata[0]) cut_watch = 1'b0;
+      end
+
+      if (!apb_pwrite && apb_paddr == STATUS && cut_watch) begin
+        elapsed = int'(status_taken - cut_cycle);
+        if (!apb_prdata[2]) begin
+          if (elapsed >= ready_bound && status_low_cycle < ready_bound)
+            error($sformatf("STATUS.ready still 0 in a read taken %0d clk_core cycles after %s, bound %0d",
+                            elapsed, cut_source, ready_bound));
+          status_low_cycle = elapsed;
+        end
+        else begin
+          elapsed = int'(core_cycle - cut_cycle);
+          $display("%s at clk_core cycle %0d: STATUS.ready 0 at cycle %0d, seen 1 by cycle %0d", cut_source,
+                   cut_cycle, status_low_cycle, elapsed);
+          if (status_low_cycle > worst_low) worst_low = status_low_cycle;
+          if (elapsed > worst_seen) worst_seen = elapsed;
+          cuts_measured++;
+          cut_watch = 1'b0;
+        end
+      end
+    end
+  end
+
+  task automatic report_cuts();
+    if (cut_watch) cuts_unmeasured++;
+    $display("cut to STATUS.ready: %0d cuts timed, ready 0 up to cycle %0d, seen 1 by cycle %0d, bound %0d",
+             cuts_measured, worst_low, worst_seen, ready_bound);
+    if (cuts_unmeasured > 0) $display("cut to STATUS.ready: %0d cuts without a read of ready set", cuts_unmeasured);
+  endtask
+
   // ---- Pixel port monitor ---------------------------------------------------------
 
   logic [15:0] frame_got      [PIXELS];
@@ -1966,6 +2046,9 @@ module cabrera_hist_tb;
     apb_read(STATUS, status);
     abandoned = status[3];
 
+    // A frame that waits for the pixel side is read out in full before ready
+    if (!abandoned) cut_watch = 1'b0;
+
     if (abandoned) begin
       wait_status(BUSY, 0, {what, ": clear"});
       apb_expect(STATUS, READY | ABANDONED, {what, ": STATUS after the clear"});
@@ -2140,6 +2223,7 @@ module cabrera_hist_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("READY_BOUND=%d", ready_bound));
     void'($urandom(seed));
     $timeformat(-9, 1, " ns", 12);
     for (int p = 0; p < 4; p++) evt_data[p] = '0;
@@ -2159,6 +2243,7 @@ module cabrera_hist_tb;
       "review":     run_review();
       default:      error({"unknown test ", test_name});
     endcase
+    report_cuts();
     if (probe_idle_late > 1) error($sformatf("probe idle rose after rdo_done in %0d commands", probe_idle_late));
     if (probe_cfg_responses != probe_cfg_requests)
       error($sformatf("%0d probe cfg requests, %0d responses", probe_cfg_requests, probe_cfg_responses));

@@ -161,7 +161,7 @@ kit in `$PDK_ROOT`, Verilator 5, Icarus Verilog 13, KLayout and Python 3.11.
 
 | Command | Result |
 |---|---|
-| `.ci/run` | the test command: model tests, lock, design, bench, coverage and mutants at both levels, the partition flow through scan stitching, early sign-off of both levels, the floorplan check with its bad input, and the bad inputs of the offset table and the joined-diode antenna count |
+| `.ci/run` | the test command: model tests, lock, design, bench, coverage and mutants at both levels, the partition flow through scan stitching, early sign-off of both levels, the floorplan check with its bad input, and the bad inputs of the offset table, the joined-diode antenna count and the top bench's cut-to-ready bound |
 | `make` | both levels to GDS: the partition with its views, then the top through its clock tree, routing, two rounds of clock trim and repair each against sign-off's extraction of the round before, an antenna stage, a last repair on sign-off's extraction of the antenna stage's result, and GDS; each stage reruns only when the content of its inputs changes (`scripts/content_stamp.py`: scripts, constraints, RTL, upstream databases, the partition's views, the kit's views, the tools' versions and the stage's settings such as its thread count; run r22 shows a new checkout over a kept build rerunning nothing and an edited stage script rerunning that stage and those after it, `runs/r22_content_stamps.rst`) |
 | `make signoff` | every level rebuilt, both whole sign-off runs, flat timing, offset table, scan and reset simulation, the joined-diode antenna count and the views, one summary line a check in `build/signoff_summary.txt` (hours, not in CI) |
 | `make views` | both levels' hand-off views in `build/views` (doc/integration.rst section 8) |
@@ -169,6 +169,7 @@ kit in `$PDK_ROOT`, Verilator 5, Icarus Verilog 13, KLayout and Python 3.11.
 | `make scan-sim` | shift simulation through every scan chain of both levels' final netlists |
 | `make reset-sim` | four-state reset simulation of the top's final netlist, and its bad input |
 | `make antenna-joined` | the kit's antenna deck on the merged top GDS with each diode counted only where joined (`scripts/antenna_joined.py`); `make antenna-joined-broken` is its bad input, run in CI |
+| `make bench-ready-broken` | the top bench's frame run with the cut-to-ready bound lowered to 600 cycles (`+READY_BOUND=600`), which must fail on its overlapping cut alone (about 1.5 minutes, in CI) |
 | `make flat-timing` | flat timing of both final netlists, four sessions (slow and fast, func and shift), after a sign-off run of each level |
 | `make clock-schedule` | the partition's offset table, skew, insertion and hold-buffer share after its clock tree |
 | `make pictures` | pictures of both routed levels |
