@@ -45,32 +45,38 @@ The fixed names are listed in the following table.
      - ``FIFO_DEPTH``, entries of each bank input FIFO (section 6)
 
 The size estimate is 15,000 cells for a partition and 14,000 for the top, which
-gives 29,000 unique and 74,000 placed cells. The first synthesis (OpenROAD flow
-scripts, hierarchical, area script, synthesis buffers removed, runs r01 and r04)
-gives the counts in the following table, with those at RTL freeze and in the
-released build (release 1.1, run r29). The top is counted without its partitions.
+gives 29,000 unique and 74,000 placed cells. Sizes are counted as logic cells, the
+standard cells of the flow's synthesized netlist (``1_2_yosys.v``) without buffers,
+delay cells and ties, which sign-off reports as ``logic_cells``. The top is
+counted without its partitions and SRAMs. The counts of the released RTL (release
+1.1, synthesis of run r29, counted in run r30) are given in the following table,
+with sign-off's ``synth_cells`` beside them. That figure counts every standard
+cell of the same netlist, buffers and ties included.
 
-=================================  ========  ===============  =============  ========
-Level                              Estimate  First synthesis  At RTL freeze  Released
-=================================  ========  ===============  =============  ========
-``hist_quad``                      15,000    10,199           10,199         10,199
-``cabrera_hist``                   14,000    23,307           23,848         23,572
-unique (one partition and top)     29,000    33,506           34,047         33,771
-placed (four partitions and top)   74,000    64,103           64,644         64,368
-=================================  ========  ===============  =============  ========
+=================================  ========  ===========  ===============
+Level                              Estimate  Logic cells  ``synth_cells``
+=================================  ========  ===========  ===============
+``hist_quad``                      15,000    10,014       10,608
+``cabrera_hist``                   14,000    23,448       24,882
+unique (one partition and top)     29,000    33,462       35,490
+placed (four partitions and top)   74,000    63,504       67,314
+=================================  ========  ===========  ===============
 
-The released top adds the ``g_return`` register stage by each partition's north
-mouth (section 7.2) to the RTL of the freeze, and leaves out seven of the filter's
-candidates for logic without a function (section 3.5). Sign-off's size check
-counts its own synthesis of the RTL rather than the flow's netlist, and gives
-10,608 and 24,882 cells in run r29.
-
+The flow's own unit report (``reports/cell_count.txt``, written by
+``flow/cell_count.tcl``) gives the counts of each unit in sections 3.1 and 6 and
+the floorplan's cell area in section 7.1. Its totals, 10,199 for the partition
+and 23,572 for the top, leave out buffers but keep ties, SRAMs, partition
+instances and the markers (``$scopeinfo``) that yosys leaves for each flattened
+scope, 159 in the partition and 81 at the top. In that report the first synthesis
+(runs r01 and r04) gave 10,199 and 23,307 and RTL freeze 10,199 and 23,848. The
+released top adds the ``g_return`` register stage by each partition's north mouth
+(section 7.2) to the RTL of the freeze, and leaves out seven of the filter's
+candidates for logic without a function (section 3.5).
 
 The partition comes out smaller than its estimate, and section 6 sets
 ``FIFO_DEPTH`` from that. The top comes out larger because the guided filter alone
-takes 18,922 cells at RTL freeze (18,520 released) against the 8,000 planned
-(section 3.5). The counts of each unit
-are given in sections 3.1 and 6.
+takes 18,922 cells at RTL freeze and 18,520 released in the flow's report (18,469
+logic cells) against the 8,000 planned (section 3.5).
 
 2. Partition hist_quad
 ======================

@@ -45,8 +45,14 @@ bench check.
 | Event-to-commit latency | 8 cycles | 7 | r29 bench, test=latency, 83797e1 |
 | Spread events | 1000 permille | 1000.00 | r29 bench, test=workload, 83797e1 |
 | Hot zone | 500 permille | 504.29 | r29 bench, test=hot, 83797e1 |
-| Partition cells | about 15,000 (plan corrected to 10,200) | 10,199 at synthesis (first in r01) | r29 synthesis, 83797e1 |
-| Top cells | about 14,000 (plan corrected to 24,000) | 23,572 at synthesis, filter 18,520 (first in r14) | r29 synthesis, 83797e1 |
+| Partition cells | about 15,000 (plan corrected to 10,200) | 10,014 logic cells at synthesis; sign-off's `synth_cells` 10,608 | r29 synthesis, 83797e1; logic cells r30 |
+| Top cells | about 14,000 (plan corrected to 24,000) | 23,448 logic cells at synthesis, filter 18,469; sign-off's `synth_cells` 24,882 | r29 synthesis, 83797e1; logic cells r30 |
+
+Logic cells are the standard cells of the flow's synthesized netlist
+(`1_2_yosys.v`) without buffers, delay cells and ties, the figure that sign-off
+calls `logic_cells`. The top's count leaves out its partitions and SRAMs. Sign-off's
+`synth_cells` counts every standard cell of the same netlist. The two differ by 594
+buffers and ties in the partition and 1,434 at the top (specification section 1).
 
 The clock, IR and power items of both sign-off runs, the pixel port's slack and the
 clock arrivals per clock are excerpted in `runs/r29_clocks_ir_power.txt`.
