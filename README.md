@@ -118,13 +118,17 @@ Open, and left as they are:
   in a way that the specification defines, so no directed test can catch it
   within the specified clocks and reset lengths; the design stays as it is:
   - top 96, `frame_ctrl` `cut_start = frame_cut && cut_q`: the cut acts one
-    clk_core cycle later and for as long as `frame_cut` is high. The
-    specification's bound on the cut's arrival (64 ns) governs only whether a
-    readout starts, which `S_QUIESCE` decides from `frame_cut` itself; what
-    remains is a readout command that may issue in the cut's first cycle and
-    lengthen the abort, and the specification gives no bound on the time from a
-    cut to STATUS.ready. A sweep of `rst_pix_n` over 311 clk_core cycles found
-    no port difference (r15, `runs/r15_top_rounds.rst`).
+    clk_core cycle later and for as long as `frame_cut` is high, so a readout
+    command may still issue in the cut's first cycle and the abort then waits
+    for it. The interface bounds the time from a cut to STATUS.ready at 683
+    clk_core cycles (`doc/interface.rst` section 5), and the top bench checks
+    that bound on every cut. The mutant adds one cycle to the worst case, which
+    in simulation reaches 683 cycles, still within the bound. It would pass the
+    bound by one cycle only where the pixel reset's synchronizer also spends its
+    third clk_pix period, which an RTL simulation never does. With the mutant
+    alone the bench passes every run, and its worst cut reaches STATUS.ready
+    682 cycles after the pin against 680 without it (r30,
+    `runs/r30_cut_ready.rst`).
   - top 101 and 106, `pix_out`: 101 stops the reader's drop of a word that is
     not a line start between lines outside the post-reset discard, and 106
     changes the column count only while the FIFO is dry in mid-line. Lines
