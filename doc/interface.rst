@@ -209,9 +209,9 @@ The STATUS bits are defined in the following table.
 A frame cut is a reset of ``rst_pix_n`` or ``rst_core_n`` while a frame is in
 progress (section 7). While CTRL.EXPO stays 0, STATUS.ready is set at most 683
 clk_core cycles after the fall of ``rst_pix_n`` or the rise of ``rst_core_n`` at its
-pin, so software can wait that long instead of polling. The bound holds for a cut during the readout, during the filtering and
-while the last words leave the port, and the derivation is given in doc/spec.rst,
-section 5. It does not cover a frame whose exposure has ended and which still waits
+pin, so software can wait that long instead of polling. The bound holds for a cut
+during the readout, during the filtering and while the last words leave the port,
+and its derivation is given in doc/spec.rst, section 5. It does not cover a frame whose exposure has ended and which still waits
 for the filter when ``rst_pix_n`` falls. That frame is not cut, and ready is set
 after its readout as in a normal frame (section 9).
 

@@ -100,8 +100,8 @@ also took its third period. The design was not changed.
 The README gave 10,199 and 23,572 cells, sign-off's ``synth_cells`` 10,608 and
 24,882, and its size note 10,014 for the partition. All four come from the flow's
 synthesized netlist (``1_2_yosys.v``) and differ only in what they count. The top
-netlist was synthesized again for r30 (``make build/cabrera_hist/1_2_yosys.v`` in a separate build folder)
-and reproduced r29's ``synth_cells`` of 24,882. The partition's netlist is r29's.
+netlist was synthesized again for r30 in a separate build folder and reproduced
+r29's ``synth_cells`` of 24,882. The partition's netlist is r29's.
 The counts are listed in the following table.
 
 ===========================================  =========  ============
