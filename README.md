@@ -45,8 +45,14 @@ bench check.
 | Event-to-commit latency | 8 cycles | 7 | r29 bench, test=latency, 83797e1 |
 | Spread events | 1000 permille | 1000.00 | r29 bench, test=workload, 83797e1 |
 | Hot zone | 500 permille | 504.29 | r29 bench, test=hot, 83797e1 |
-| Partition cells | about 15,000 (plan corrected to 10,200) | 10,199 at synthesis (first in r01) | r29 synthesis, 83797e1 |
-| Top cells | about 14,000 (plan corrected to 24,000) | 23,572 at synthesis, filter 18,520 (first in r14) | r29 synthesis, 83797e1 |
+| Partition cells | about 15,000 (plan corrected to 10,200) | 10,014 logic cells at synthesis; sign-off's `synth_cells` 10,608 | r29 synthesis, 83797e1; logic cells r30 |
+| Top cells | about 14,000 (plan corrected to 24,000) | 23,448 logic cells at synthesis, filter 18,469; sign-off's `synth_cells` 24,882 | r29 synthesis, 83797e1; logic cells r30 |
+
+Logic cells are the standard cells of the flow's synthesized netlist
+(`1_2_yosys.v`) without buffers, delay cells and ties, the figure that sign-off
+calls `logic_cells`. The top's count leaves out its partitions and SRAMs. Sign-off's
+`synth_cells` counts every standard cell of the same netlist. The two differ by 594
+buffers and ties in the partition and 1,434 at the top (specification section 1).
 
 The clock, IR and power items of both sign-off runs, the pixel port's slack and the
 clock arrivals per clock are excerpted in `runs/r29_clocks_ir_power.txt`.
@@ -112,13 +118,17 @@ Open, and left as they are:
   in a way that the specification defines, so no directed test can catch it
   within the specified clocks and reset lengths; the design stays as it is:
   - top 96, `frame_ctrl` `cut_start = frame_cut && cut_q`: the cut acts one
-    clk_core cycle later and for as long as `frame_cut` is high. The
-    specification's bound on the cut's arrival (64 ns) governs only whether a
-    readout starts, which `S_QUIESCE` decides from `frame_cut` itself; what
-    remains is a readout command that may issue in the cut's first cycle and
-    lengthen the abort, and the specification gives no bound on the time from a
-    cut to STATUS.ready. A sweep of `rst_pix_n` over 311 clk_core cycles found
-    no port difference (r15, `runs/r15_top_rounds.rst`).
+    clk_core cycle later and for as long as `frame_cut` is high, so a readout
+    command may still issue in the cut's first cycle and the abort then waits
+    for it. The interface bounds the time from a cut to STATUS.ready at 683
+    clk_core cycles (`doc/interface.rst` section 5), and the top bench checks
+    that bound on every cut. The mutant adds one cycle to the worst case, which
+    in simulation reaches 683 cycles, still within the bound. It would pass the
+    bound by one cycle only where the pixel reset's synchronizer also spends its
+    third clk_pix period, which an RTL simulation never does. With the mutant
+    alone the bench passes every run, and its worst cut reaches STATUS.ready
+    682 cycles after the pin against 680 without it (r30,
+    `runs/r30_cut_ready.rst`).
   - top 101 and 106, `pix_out`: 101 stops the reader's drop of a word that is
     not a line start between lines outside the post-reset discard, and 106
     changes the column count only while the FIFO is dry in mid-line. Lines
@@ -161,7 +171,7 @@ kit in `$PDK_ROOT`, Verilator 5, Icarus Verilog 13, KLayout and Python 3.11.
 
 | Command | Result |
 |---|---|
-| `.ci/run` | the test command: model tests, lock, design, bench, coverage and mutants at both levels, the partition flow through scan stitching, early sign-off of both levels, the floorplan check with its bad input, and the bad inputs of the offset table and the joined-diode antenna count |
+| `.ci/run` | the test command: model tests, lock, design, bench, coverage and mutants at both levels, the partition flow through scan stitching, early sign-off of both levels, the floorplan check with its bad input, and the bad inputs of the offset table, the joined-diode antenna count and the top bench's cut-to-ready bound |
 | `make` | both levels to GDS: the partition with its views, then the top through its clock tree, routing, two rounds of clock trim and repair each against sign-off's extraction of the round before, an antenna stage, a last repair on sign-off's extraction of the antenna stage's result, and GDS; each stage reruns only when the content of its inputs changes (`scripts/content_stamp.py`: scripts, constraints, RTL, upstream databases, the partition's views, the kit's views, the tools' versions and the stage's settings such as its thread count; run r22 shows a new checkout over a kept build rerunning nothing and an edited stage script rerunning that stage and those after it, `runs/r22_content_stamps.rst`) |
 | `make signoff` | every level rebuilt, both whole sign-off runs, flat timing, offset table, scan and reset simulation, the joined-diode antenna count and the views, one summary line a check in `build/signoff_summary.txt` (hours, not in CI) |
 | `make views` | both levels' hand-off views in `build/views` (doc/integration.rst section 8) |
@@ -169,6 +179,7 @@ kit in `$PDK_ROOT`, Verilator 5, Icarus Verilog 13, KLayout and Python 3.11.
 | `make scan-sim` | shift simulation through every scan chain of both levels' final netlists |
 | `make reset-sim` | four-state reset simulation of the top's final netlist, and its bad input |
 | `make antenna-joined` | the kit's antenna deck on the merged top GDS with each diode counted only where joined (`scripts/antenna_joined.py`); `make antenna-joined-broken` is its bad input, run in CI |
+| `make bench-ready-broken` | the top bench's frame run with the cut-to-ready bound lowered to 600 cycles (`+READY_BOUND=600`), which must fail on its overlapping cut alone (about 1.5 minutes, in CI) |
 | `make flat-timing` | flat timing of both final netlists, four sessions (slow and fast, func and shift), after a sign-off run of each level |
 | `make clock-schedule` | the partition's offset table, skew, insertion and hold-buffer share after its clock tree |
 | `make pictures` | pictures of both routed levels |
