@@ -1098,7 +1098,7 @@ Top        6 x 1 along the band          ``u_regs`` 8, ``u_depth`` 7,          2
 =========  ============================  ====================================  ========  =====  ============  ===========
 
 Cells count the spare cells without ties against the synthesized cells of the level
-(10,199 and 23,572). Area includes the ties. Each partition carries its own pool, so
+(10,014 and 23,448 logic cells, section 1). Area includes the ties. Each partition carries its own pool, so
 the four hold 576 spare cells.
 
 The top's pool is sized from one example, a 16-bit APB register with its write

@@ -62,6 +62,7 @@ step clock_schedule       make offset-table RUN="$run"
 step scan_sim             make scan-sim
 step reset_sim            make reset-sim
 step antenna_joined       make antenna-joined
+step spare_fit            make spare-fit
 step views                make views
 
 if [ $status -eq 0 ]; then
