@@ -1048,20 +1048,20 @@ Each level carries spare cells, so that a late functional fix can be made in the
 metal layers alone. They stand in clusters, and every cluster holds the cells listed
 in the following table.
 
-==================  ===================  =====  ===========
-Kind                Cell                 Count  Area (µm²)
-==================  ===================  =====  ===========
-Flip-flop           ``sg13g2_sdfrbpq_1``   2      127.01
-AOI21               ``sg13g2_a21oi_1``     4       36.29
-OAI21               ``sg13g2_o21ai_1``     2       18.14
-Inverter            ``sg13g2_inv_1``       4       21.77
-NAND2               ``sg13g2_nand2_1``     2       14.52
-NOR2                ``sg13g2_nor2_1``      2       14.52
-MUX2                ``sg13g2_mux2_1``      1       18.14
-XNOR2               ``sg13g2_xnor2_1``     1       14.52
-Tie low             ``sg13g2_tielo``       5       36.29
-Tie high            ``sg13g2_tiehi``       1        7.26
-==================  ===================  =====  ===========
+==========  ======================  =====  ==========
+Kind        Cell                    Count  Area (µm²)
+==========  ======================  =====  ==========
+Flip-flop   ``sg13g2_sdfrbpq_1``    2      127.01
+AOI21       ``sg13g2_a21oi_1``      4      36.29
+OAI21       ``sg13g2_o21ai_1``      2      18.14
+Inverter    ``sg13g2_inv_1``        4      21.77
+NAND2       ``sg13g2_nand2_1``      2      14.52
+NOR2        ``sg13g2_nor2_1``       2      14.52
+MUX2        ``sg13g2_mux2_1``       1      18.14
+XNOR2       ``sg13g2_xnor2_1``      1      14.52
+Tie low     ``sg13g2_tielo``        5      36.29
+Tie high    ``sg13g2_tiehi``        1      7.26
+==========  ======================  =====  ==========
 
 The inputs of the gates and the flops' D pins are tied low, at most eight to a tie
 cell (the Liberty's fanout limit), and the gates' outputs are left open. The spare
@@ -1162,15 +1162,15 @@ limits in the following table, and the place-stage report of the top (run r14, i
 clocks, derates and uncertainty from the SDC) gives the slack that each side has at
 a zero offset.
 
-===========================================  ==============  ==============
-Item                                         Slow corner     Fast corner
-===========================================  ==============  ==============
-clock-to-output of A_DOUT and B_DOUT          6.45 to 6.86    2.35 to 2.51
-setup of address, data and enables            up to 0.97      up to 0.51
-hold of address, data and enables             up to 1.38      up to 0.64
-read path slack at zero offset (place stage)  +0.02           -
-write path slack at zero offset (place stage) +5.97           -
-===========================================  ==============  ==============
+=============================================  ==============  ==============
+Item                                           Slow corner     Fast corner
+=============================================  ==============  ==============
+clock-to-output of A_DOUT and B_DOUT           6.45 to 6.86    2.35 to 2.51
+setup of address, data and enables             up to 0.97      up to 0.51
+hold of address, data and enables              up to 1.38      up to 0.64
+read path slack at zero offset (place stage)   +0.02           -
+write path slack at zero offset (place stage)  +5.97           -
+=============================================  ==============  ==============
 
 An offset o (the line buffers' clock pin against the top's mean register arrival)
 moves slack between the four sides. The unshared clock path is the line buffers'
