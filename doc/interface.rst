@@ -174,6 +174,7 @@ Address                Name         Access  Bits                                
 0x014                  EPS          RW      [15:0] ``eps``, a write of 0 stores 1                         1
 0x018                  FRAMES       RO      [15:0] frames handed to the pixel FIFO, wrapping              0
 0x01C                  COUNT_CLEAR  WO      any write clears every partition's counters
+0x020                  PEAK_MIN     RW      [15:0] minimum peak count of a zone, release 1.3              0
 0x100 + 16N            EVENTS_N     RO      EVENTS of partition N                                         0
 0x104 + 16N            DROPS_N      RO      DROPS of partition N                                          0
 0x108 + 16N            DISCARDS_N   RO      DISCARDS of partition N                                       0
@@ -211,6 +212,15 @@ GATE and BIN_SHIFT read back the top's copy. A write with ``apb_pstrb`` equal to
 is ignored, and any other value writes the whole word. ``apb_pprot`` is ignored.
 Software uses word-aligned addresses, and an access with ``apb_paddr[1:0]`` not 0
 has no specified effect beyond its single response.
+
+PEAK_MIN exists from release 1.3, and in the frozen design address 0x020 is
+unmapped. A zone whose peak count is below PEAK_MIN gives depth code 0
+(doc/spec.rst, section 3.9). Bits [31:16] read 0. A write takes effect in the
+clk_core cycle after it reaches the register file, and each zone is compared with
+the value held when its last histogram word reaches depth extraction. Software
+writes PEAK_MIN only while STATUS bit 0 (exposing) or bit 2 (ready) is set, so that
+every zone of the next frame sees the new value. A write at another time may fall
+inside a readout, and the outcome is then as given in section 9.
 
 6. APB transfers
 ================
@@ -319,6 +329,13 @@ the following table.
    * - EPS written during a frame
      - The filter keeps the value that it sampled when the frame's readout started.
        The new value applies from the next frame.
+   * - PEAK_MIN written during a readout (release 1.3)
+     - Zones whose last histogram word reaches depth extraction in the cycle after
+       the write or later are compared with the new value, and the zones before
+       with the old one. Which zone is the first to see the new value is not
+       specified, so the frame may mix both.
+   * - PEAK_MIN written while STATUS bit 0 or bit 2 is set (release 1.3)
+     - Every zone of the next frame read out is compared with the new value.
    * - APB access while clk_core's logic is in reset
      - Exactly one response, with ``apb_pslverr`` 1 and ``apb_prdata`` 0. A write
        has no effect.

@@ -340,7 +340,8 @@ lowest index of the maximum, ``hm = h[p-1]`` (0 when p = 0) and ``hp = h[p+1]``
 A measured depth of 0 is thus coded as 1, and code 0 stays reserved for an empty
 zone. The code is at most 31 * 2048 = 63,488, so it fits 16 bits. One depth unit is
 1/2048 of a bin. The unit takes one drained word a cycle without backpressure and
-gives one code for every 16 words.
+gives one code for every 16 words. Release 1.3 also gives code 0 to a zone whose
+peak is below a programmed minimum (section 3.9).
 
 3.4 Guided filter
 -----------------
@@ -636,6 +637,58 @@ north of the partition row and stage 2 at the north edge (section 7.3).
 The APB register map and the partition configuration map are given in
 doc/interface.rst. Every register of both maps lives in the clk_core domain, in ``core_regs`` and
 the partitions.
+
+3.9 Minimum peak (release 1.3)
+------------------------------
+
+Release 1.3 adds the register PEAK_MIN, made as a metal-only ECO on the frozen
+release 1.2 database from the spare cells of section 7.5. The other sections
+describe the frozen design, which has no such register and leaves address 0x020
+unmapped.
+
+Under ambient light a zone without a target still collects a nearly flat histogram,
+and its highest bin is a random one. Such a zone is reported as empty. A zone whose
+peak count ``h[p]`` is below PEAK_MIN gives code 0, as an empty zone does, and every
+other zone gives the code of section 3.3. PEAK_MIN resets to 0, at which no zone is
+below it, so every zone is then extracted as in the frozen design. The register is
+listed in doc/interface.rst, section 5.
+
+``depth_extract`` compares each zone's peak with PEAK_MIN once, in the cycle after
+the zone's last histogram word has arrived, against the value that the register
+holds in that cycle. The register and the comparison are both in the clk_core
+domain, and a write takes effect in the cycle after its request reaches
+``core_regs``, as for every other register. A write during a readout therefore
+applies to the zones whose last word arrives after it, and the zones before keep
+the old value. The APB crossing has no fixed latency, so the first zone to see the
+new value is not specified.
+
+The drains of a frame run only from the end of its exposure until STATUS.ready is
+set again (section 3.2). Software that needs one value for the whole of a frame
+writes PEAK_MIN only while STATUS bit 0 (exposing) or bit 2 (ready) is set. The
+value then applies to every zone of the next frame read out.
+
+The value is compared live instead of being copied when a readout starts, as EPS
+is (section 3.4). A copy would need 16 more flip-flops and a load enable, and the
+15 spare clusters of the register file and depth extraction hold 30 flip-flops, so
+the register and its copy would not fit. No synchronizer is needed, because the
+register and the comparison share clk_core.
+
+The change adds the logic in the following table.
+
+==================  ===================  ==========================================================
+Part                Unit                 Logic
+==================  ===================  ==========================================================
+register            ``core_regs``        16 flip-flops, synchronous reset to 0 and write enable
+write decode        ``core_regs``        word address 0x008 and a write request
+read path           ``core_regs``        bits [15:0] ORed into the local read data at 0x020
+comparator          ``depth_extract``    ``h[p] < PEAK_MIN``, 16 bits
+code clear          ``depth_extract``    one gate on the empty flag of the zone
+==================  ===================  ==========================================================
+
+The RTL and testbench of release 1.3 are kept as a patch on the frozen files
+(``eco/peak_min.patch``), which ``make eco-rtl`` applies to a copy and ``make
+eco-bench`` simulates. The reference model holds the threshold as ``peak_min`` of
+``depth_code`` and as the PEAK_MIN register of ``CabreraHist``, both 0 by default.
 
 4. Clocks and modes
 ===================

@@ -45,6 +45,7 @@ APB_BIN_SHIFT   = 0x010
 APB_EPS         = 0x014
 APB_FRAMES      = 0x018
 APB_COUNT_CLEAR = 0x01C
+APB_PEAK_MIN    = 0x020
 APB_COUNTERS    = 0x100
 APB_OFFSETS     = 0x400
 APB_END         = 0xFFF
@@ -214,8 +215,8 @@ def int_words_to_pixels(words):
 
 # ---- Depth extraction -------------------------------------------------------
 
-def depth_code(bins):
-    if not any(bins):
+def depth_code(bins, peak_min=0):
+    if not any(bins) or max(bins) < peak_min:
         return 0
 
     peak   = bins.index(max(bins))
@@ -286,6 +287,7 @@ class CabreraHist:
         self.eps       = 1
         self.expo      = 0
         self.frames    = 0
+        self.peak_min  = 0
 
     # ---- APB ----------------------------------------------------------------
 
@@ -305,6 +307,8 @@ class CabreraHist:
         elif addr == APB_COUNT_CLEAR:
             for quad in self.quads:
                 quad.config_write(CFG_CLEAR_COUNTS, 0)
+        elif addr == APB_PEAK_MIN:
+            self.peak_min = data & 0xFFFF
         elif APB_OFFSETS <= addr < APB_OFFSETS + 0x100 * QUADS:
             self.quads[(addr >> 8) & 0x3].config_write((addr & 0xFF) >> 2, data)
 
@@ -321,6 +325,8 @@ class CabreraHist:
             return self.eps
         if addr == APB_FRAMES:
             return self.frames
+        if addr == APB_PEAK_MIN:
+            return self.peak_min
         if APB_COUNTERS <= addr < APB_COUNTERS + 16 * QUADS and addr & 0xF < 12:
             return self.quads[(addr >> 4) & 0x3].counts()[(addr & 0xF) >> 2]
         if APB_OFFSETS <= addr < APB_OFFSETS + 0x100 * QUADS:
@@ -341,7 +347,8 @@ class CabreraHist:
         for quad in (west, east):
             words = self.quads[quad].drain_hist(zone_row % 8)
             for zone_col in range(8):
-                codes.append(depth_code(hist_words_to_bins(words[16 * zone_col:16 * zone_col + 16])))
+                bins = hist_words_to_bins(words[16 * zone_col:16 * zone_col + 16])
+                codes.append(depth_code(bins, self.peak_min))
         return codes
 
     def read_pixel_row(self, row):

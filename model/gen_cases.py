@@ -391,11 +391,88 @@ def top_hot():
     return config, quad_events
 
 
+# Peaks of the zones of top_peak_min, with PEAK_MIN_STEPS[0] as the threshold
+PEAK_MIN_ZONES = {
+    'below':  20,
+    'at':     21,
+    'above':  22,
+    'weak':   16,
+    'strong': 90,
+    'single': 1,
+}
+
+# PEAK_MIN of the frames that follow the first, which keeps the reset value
+PEAK_MIN_STEPS = [21, 22]
+
+
+def peak_min_bins(rng, kind):
+    bins = [0] * model.BINS
+    if kind == 'empty':
+        return bins
+
+    # Ambient only: Poisson-like noise, or level 20 with one bin at 21
+    if kind == 'ambient':
+        return [int(count) for count in rng.poisson(4.0, model.BINS)]
+    if kind == 'ambient_at':
+        bins = [20] * model.BINS
+        bins[int(rng.integers(1, model.BINS - 1))] = 21
+        return bins
+
+    # Target on ambient of 8 a bin
+    if kind == 'target_on_ambient':
+        bins = [8] * model.BINS
+        peak = int(rng.integers(1, model.BINS - 1))
+        bins[peak] = 40
+        bins[peak + 1] = 19
+        return bins
+
+    # Target: peak, two neighbours and a few stray counts
+    count = PEAK_MIN_ZONES[kind]
+    peak  = int(rng.integers(2, model.BINS - 2))
+    bins[peak] = count
+    if count > 1:
+        bins[peak - 1] = count // 3
+        bins[peak + 1] = count // 2
+        for stray in rng.choice([k for k in range(model.BINS) if abs(k - peak) > 1], 4, replace=False):
+            bins[int(stray)] = 1
+    return bins
+
+
+def top_peak_min():
+    rng = np.random.default_rng(205)
+    shift = 2
+    config = [(model.APB_COUNT_CLEAR, 0), (model.APB_GATE, gate_word(0, 4095)),
+              (model.APB_BIN_SHIFT, shift), (model.APB_EPS, 40)]
+
+    # Zone rows 0 and 1 of the two north quadrants; every other zone stays empty
+    kinds = list(PEAK_MIN_ZONES) + ['empty', 'ambient_at', 'target_on_ambient'] + ['ambient'] * 7
+    rows, cols = np.mgrid[0:16, 0:128]
+    reflect = 0.5 + 0.4 * np.sin(rows / 3.0) * np.cos(cols / 5.0)
+
+    quad_events = [[] for _ in range(4)]
+    for quad in range(2):
+        for zone, kind in zip(range(16), rng.permutation(kinds)):
+            pixels = zone_pixels(zone)
+            weight = np.array([reflect[r, 64 * quad + c] for r, c in pixels])
+            weight = weight / weight.sum()
+            for k, count in enumerate(peak_min_bins(rng, str(kind))):
+                for _ in range(count):
+                    row, col = pixels[int(rng.choice(64, p=weight))]
+                    time = (k << shift) + int(rng.integers(0, 1 << shift))
+                    quad_events[quad].append(event_word(row, col, time))
+        rng.shuffle(quad_events[quad])
+    return config, quad_events
+
+
 TOP_CASES = {
     'top_frame':  top_frame,
     'top_review': top_review,
     'top_spread': top_spread,
     'top_hot':    top_hot,
+}
+
+PEAK_MIN_CASES = {
+    'top_peak_min': top_peak_min,
 }
 
 
@@ -424,6 +501,16 @@ def write_top_case(folder, config, quad_events):
     return top.counts()
 
 
+def write_peak_min_case(folder, config, quad_events):
+    counts = write_top_case(folder, config, quad_events)
+    write_hex(folder / 'peak_min.hex', PEAK_MIN_STEPS, 4)
+    for step, peak_min in enumerate(PEAK_MIN_STEPS, 1):
+        top, frame, depth, intensity = run_top_case(config + [(model.APB_PEAK_MIN, peak_min)], quad_events)
+        write_hex(folder / f'frame_{step}.hex', frame.flatten(), 4)
+        write_hex(folder / f'depth_{step}.hex', depth.flatten(), 4)
+    return counts
+
+
 # ---- Main -------------------------------------------------------------------
 
 def main():
@@ -432,14 +519,16 @@ def main():
     parser.add_argument('--only', nargs='*')
     args = parser.parse_args()
 
-    for name, build in {**QUAD_CASES, **TOP_CASES}.items():
+    for name, build in {**QUAD_CASES, **TOP_CASES, **PEAK_MIN_CASES}.items():
         if args.only and name not in args.only:
             continue
         config, events = build()
         if name in QUAD_CASES:
             counts = write_quad_case(args.out / name, config, events)
-        else:
+        elif name in TOP_CASES:
             counts = write_top_case(args.out / name, config, events)
+        else:
+            counts = write_peak_min_case(args.out / name, config, events)
         print(f'{name:22s} counts {counts}')
 
 

@@ -247,6 +247,74 @@ class DepthExtraction(unittest.TestCase):
         self.assertEqual(model.depth_code(bins), 31 * 2048)
 
 
+class MinimumPeak(unittest.TestCase):
+
+    def target(self, peak):
+        bins = [0] * 32
+        bins[11] = peak // 3
+        bins[12] = peak
+        bins[13] = peak // 2
+        bins[27] = 1
+        return bins
+
+    def test_below_minimum_is_empty(self):
+        self.assertNotEqual(model.depth_code(self.target(20)), 0)
+        self.assertEqual(model.depth_code(self.target(20), 21), 0)
+
+    def test_at_minimum_keeps_code(self):
+        bins = self.target(21)
+        self.assertEqual(model.depth_code(bins, 21), model.depth_code(bins))
+        self.assertNotEqual(model.depth_code(bins, 21), 0)
+
+    def test_above_minimum_keeps_code(self):
+        bins = self.target(22)
+        self.assertEqual(model.depth_code(bins, 21), model.depth_code(bins))
+
+    def test_reset_value_changes_nothing(self):
+        rng = np.random.default_rng(11)
+        shapes = [dict(shape) for shape in gen_cases.HISTOGRAM_SHAPES.values()]
+        shapes += [{int(k): int(v) for k, v in enumerate(rng.integers(0, 40, 32))} for _ in range(50)]
+        for shape in shapes:
+            bins = [shape.get(k, 0) for k in range(32)]
+            self.assertEqual(model.depth_code(bins, 0), model.depth_code(bins))
+        self.assertEqual(model.CabreraHist().apb_read(model.APB_PEAK_MIN), 0)
+
+    def test_flat_ambient_zone(self):
+        bins = [5] * 32
+        bins[17] = 6
+        self.assertEqual(model.depth_code(bins), 17 * 2048)
+        self.assertEqual(model.depth_code(bins, 6), 17 * 2048)
+        self.assertEqual(model.depth_code(bins, 7), 0)
+
+    def test_every_threshold_bit(self):
+        for bit in range(16):
+            bins = [0] * 32
+            bins[5] = 1 << bit
+            self.assertNotEqual(model.depth_code(bins, 1 << bit), 0)
+            self.assertEqual(model.depth_code(bins, (1 << bit) + 1), 0)
+
+    def test_register(self):
+        top = model.CabreraHist()
+        top.apb_write(model.APB_PEAK_MIN, 0xFFFF1234)
+        self.assertEqual(top.apb_read(model.APB_PEAK_MIN), 0x1234)
+        self.assertEqual(top.apb_read(model.APB_EPS), 1)
+        top.apb_write(model.APB_EPS, 0x20)
+        self.assertEqual(top.apb_read(model.APB_PEAK_MIN), 0x1234)
+
+    def test_write_between_frames(self):
+        top = model.CabreraHist()
+        events = [event_word(3, 3, bin) for bin, count in enumerate(self.target(21)) for _ in range(count)]
+        codes = []
+        for peak_min in (0, 21, 22, 0):
+            top.apb_write(model.APB_PEAK_MIN, peak_min)
+            top.expose([events, [], [], []])
+            frame, depth, intensity = top.readout()
+            codes.append(int(depth[0, 0]))
+        self.assertNotEqual(codes[0], 0)
+        self.assertEqual(codes, [codes[0], codes[0], 0, codes[0]])
+        self.assertEqual(top.apb_read(model.APB_FRAMES), 4)
+
+
 # ---- Guided filter ----------------------------------------------------------
 
 class GuidedFilter(unittest.TestCase):
@@ -382,12 +450,15 @@ class TopFrame(unittest.TestCase):
     def test_generated_cases_are_current(self):
         cases = pathlib.Path(__file__).resolve().parent.parent / 'tests' / 'cases'
         with tempfile.TemporaryDirectory() as folder:
-            for name, build in {**gen_cases.QUAD_CASES, **gen_cases.TOP_CASES}.items():
+            cases_all = {**gen_cases.QUAD_CASES, **gen_cases.TOP_CASES, **gen_cases.PEAK_MIN_CASES}
+            for name, build in cases_all.items():
                 config, events = build()
                 if name in gen_cases.QUAD_CASES:
                     gen_cases.write_quad_case(pathlib.Path(folder) / name, config, events)
-                else:
+                elif name in gen_cases.TOP_CASES:
                     gen_cases.write_top_case(pathlib.Path(folder) / name, config, events)
+                else:
+                    gen_cases.write_peak_min_case(pathlib.Path(folder) / name, config, events)
                 for generated in sorted((pathlib.Path(folder) / name).iterdir()):
                     with self.subTest(file=f'{name}/{generated.name}'):
                         self.assertTrue(filecmp.cmp(generated, cases / name / generated.name, shallow=False))
