@@ -627,6 +627,30 @@ pictures: $(QUAD)/6_final.odb $(TOP)/6_final.odb
 signoff:
 	RUN="$(RUN)" SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" scripts/full_signoff.sh
 
+# ---- Release 1.3 ECO: RTL and bench -------------------------------------------
+
+.PHONY: eco-rtl eco-bench
+
+ECO_SRC        := $(BUILD)/eco/src
+ECO_PATCH      := $(PROJECT)/eco/peak_min.patch
+ECO_BENCH_OUT  ?= $(BUILD)/signoff/cabrera_hist_eco_bench
+
+# rtl/ and tb/ stay those of the frozen database. The patch must apply
+# exactly, without fuzz or offset, so that it is known to be against them.
+eco-rtl:
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	cd $(ECO_SRC) && patch -p1 --batch --fuzz=0 --no-backup-if-mismatch -i $(ECO_PATCH) > patch.log
+	cat $(ECO_SRC)/patch.log
+	! grep -q -e offset -e fuzz -e FAILED $(ECO_SRC)/patch.log
+
+# The configuration reads the copy at build/eco/src, so BUILD must be the
+# project's build folder
+eco-bench: eco-rtl
+	@test "$(BUILD)" -ef build || { echo "eco-bench: BUILD must be the project's build folder"; exit 1; }
+	signoff run signoff/cabrera_hist_eco.toml --only lock,design,bench --out $(ECO_BENCH_OUT) $(SIGNOFF_FLAGS)
+
 # ---- Continuous integration -------------------------------------------------
 
 # The partition through placement and scan stitching, and the top's netlist for its constraint
