@@ -9,7 +9,8 @@ the same review. R19 to R23 come from a later review of four areas
 of the top: the filter's divider pair and shared multiplier, the exposure that
 overlaps the filtering of the previous frame, the frame cut and bank clear after
 ``rst_pix_n``, and the line buffers' early clock. It found nothing serious in any of
-the four, and its five minor findings are listed last. The findings are listed in the
+the four, and its five minor findings are listed last. R24 was found with the minimum
+peak of release 1.3 and is open. The findings are listed in the
 following table, with the test or run that covers each. Top bench and partition bench
 runs are named by their ``+test`` argument, and model tests by their name in
 model/test_model.py.
@@ -240,3 +241,17 @@ model/test_model.py.
        and behavioural model keep ``B_DOUT`` unchanged while ``B_MEN`` is low
      - top bench runs ``workload`` and ``frame`` and every reset run with a whole
        frame, each with several hundred such captures in a frame
+   * - R24
+     - Release 1.3 gives code 0 to a zone whose peak is below PEAK_MIN, so that the
+       receiving processor can take it as empty. The filter blends the neighbours
+       of such a zone into its pixels. In top_peak_min at PEAK_MIN 21 every one of
+       the 22 zones with code 0 in zone rows 0 and 1 leaves the port with pixels
+       above 0. Zone (1, 6), cleared from 22,272, reads 101 to 18,311 and has no
+       pixel at 0.
+     - serious
+     - none in release 1.3, whose ECO leaves the filter as it is. A mark at the
+       port, such as q = 0 in every pixel whose own zone has code 0, is a filter
+       change and stays open
+     - model test ``test_zone_below_minimum_reads_zero_at_port`` (expected
+       failure), top bench run ``peak_min``, which holds the port to the model's
+       frames

@@ -653,6 +653,10 @@ other zone gives the code of section 3.3. PEAK_MIN resets to 0, at which no zone
 below it, so every zone is then extracted as in the frozen design. The register is
 listed in doc/interface.rst, section 5.
 
+Code 0 marks the zone as empty in the depth map only. The guided filter takes
+code 0 as depth 0 and blends the neighbouring zones into its pixels, so the pixels
+of such a zone are in general not 0 at the pixel port (design review R24).
+
 ``depth_extract`` compares each zone's peak with PEAK_MIN once, in the cycle after
 the zone's last histogram word has arrived, against the value that the register
 holds in that cycle. The register and the comparison are both in the clk_core
@@ -684,6 +688,9 @@ read path           ``core_regs``        bits [15:0] ORed into the local read da
 comparator          ``depth_extract``    ``h[p] < PEAK_MIN``, 16 bits
 code clear          ``depth_extract``    one gate on the empty flag of the zone
 ==================  ===================  ==========================================================
+
+This is the sizing example of section 7.5, with a clear of the zone's empty flag in
+place of the 10-bit clear of its code.
 
 The RTL and testbench of release 1.3 are kept as a patch on the frozen files
 (``eco/peak_min.patch``), which ``make eco-rtl`` applies to a copy and ``make

@@ -314,6 +314,16 @@ class MinimumPeak(unittest.TestCase):
         self.assertEqual(codes, [codes[0], codes[0], 0, codes[0]])
         self.assertEqual(top.apb_read(model.APB_FRAMES), 4)
 
+    # Design review R24, open: the filter blends the neighbours of a zone with
+    # code 0 into its pixels, so the port does not show the zone as empty.
+    @unittest.expectedFailure
+    def test_zone_below_minimum_reads_zero_at_port(self):
+        config, events = gen_cases.top_peak_min()
+        top, frame, depth, intensity = gen_cases.run_top_case(config + [(model.APB_PEAK_MIN, 21)], events)
+        for zone_row, zone_col in zip(*np.nonzero(depth[:2] == 0)):
+            with self.subTest(zone=(int(zone_row), int(zone_col))):
+                self.assertFalse(frame[8 * zone_row:8 * zone_row + 8, 8 * zone_col:8 * zone_col + 8].any())
+
 
 # ---- Guided filter ----------------------------------------------------------
 

@@ -169,6 +169,8 @@ kit in `$PDK_ROOT`, Verilator 5, Icarus Verilog 13, KLayout and Python 3.11.
 | `make scan-sim` | shift simulation through every scan chain of both levels' final netlists |
 | `make reset-sim` | four-state reset simulation of the top's final netlist, and its bad input |
 | `make antenna-joined` | the kit's antenna deck on the merged top GDS with each diode counted only where joined (`scripts/antenna_joined.py`); `make antenna-joined-broken` is its bad input, run in CI |
+| `make eco-rtl` | release 1.3's RTL and bench: `eco/peak_min.patch` applied to a copy of `rtl/` and `tb/` in `build/eco/src`, failing on any fuzz or offset (specification section 3.9) |
+| `make eco-bench` | lock, design and bench of `signoff/cabrera_hist_eco.toml` on that copy |
 | `make flat-timing` | flat timing of both final netlists, four sessions (slow and fast, func and shift), after a sign-off run of each level |
 | `make clock-schedule` | the partition's offset table, skew, insertion and hold-buffer share after its clock tree |
 | `make pictures` | pictures of both routed levels |
