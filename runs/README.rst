@@ -40,6 +40,7 @@ r26     cabrera_hist  sign-off     +0.042      0           +0.054    0         0
 r27     cabrera_hist  antenna      n/a         n/a         n/a       n/a       n/a    n/a           r27_antenna_joined.rst
 r28     cabrera_hist  slack only   -0.032      -0.032      +0.040    n/a       n/a    n/a           r28_diodes_and_loads.rst
 r29     both          sign-off     +0.125      0           +0.040    0         0      576,645       r29_release_1_1.rst
+r31     cabrera_hist  bench        n/a         n/a         n/a       n/a       n/a    n/a           r31_peak_min_bench.rst
 ======  ============  ===========  ==========  ==========  ========  ========  =====  ============  ==============================
 
 "n/a" marks a figure that the stage does not produce or that the run did not
@@ -72,4 +73,5 @@ they are joined (``r27_antenna_joined.rst``). r28 builds the top with diodes at 
 partition pins and drivers sized for their load, and misses one setup path and one
 slew in sign-off's ``--only`` run (``r28_diodes_and_loads.rst``). r29 is ``make
 signoff`` with the last repair stage, whose databases are release 1.1
-(``r29_release_1_1.rst``).
+(``r29_release_1_1.rst``). r31 runs the bench, coverage and mutants of release
+1.3's patched RTL before its ECO (``r31_peak_min_bench.rst``).
