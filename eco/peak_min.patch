@@ -159,7 +159,7 @@
    localparam logic [31:0] ID_VALUE    = 32'h4348_0100;
  
    localparam logic [31:0] EXPOSING    = 32'h1;
-@@ -1372,6 +1373,7 @@
+@@ -1452,6 +1453,7 @@
      apb_expect(EPS,         32'h1,    "reset value");
      apb_expect(FRAMES,      32'h0,    "reset value");
      apb_expect(COUNT_CLEAR, 32'h0,    "write-only read");
@@ -167,7 +167,7 @@
      for (int p = 0; p < ports; p++) begin
        for (int k = 0; k < 4; k++) apb_expect(12'h100 + 12'(16 * p + 4 * k), 32'h0, "counter reset value");
        for (int z = 0; z < zones; z++) apb_expect(12'h400 + 12'(256 * p + 4 * z), 32'h0, "OFFSET reset value");
-@@ -1418,7 +1420,7 @@
+@@ -1498,7 +1500,7 @@
      for (int k = 0; k < 24; k++) begin
        logic [11:0] addr;
        case (k % 4)
@@ -176,7 +176,7 @@
          1:       addr = 12'h10C + 12'(16 * $urandom_range(0, 3));
          2:       addr = 12'h140 + 12'(4 * $urandom_range(0, 175));
          default: addr = 12'h800 + 12'(4 * $urandom_range(0, 511));
-@@ -2112,6 +2114,90 @@
+@@ -2195,6 +2197,90 @@
      probe_burst_to_end();
    endtask
  
@@ -267,11 +267,11 @@
    // ---- Main -----------------------------------------------------------------------
  
    // Clocks stand in processes of their own, away from the long main sequence
-@@ -2157,6 +2243,7 @@
+@@ -2241,6 +2327,7 @@
        "reset_apb":  run_reset_apb();
        "reset_all":  run_reset_all();
        "review":     run_review();
 +      "peak_min":   run_peak_min();
        default:      error({"unknown test ", test_name});
      endcase
-     if (probe_idle_late > 1) error($sformatf("probe idle rose after rdo_done in %0d commands", probe_idle_late));
+     report_cuts();
