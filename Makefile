@@ -591,6 +591,49 @@ offset-table-broken:
 	grep -q '^OFFSET TABLE FAIL' $(BUILD)/offset_table_outside/result.txt
 	grep -q '^top line buffers .* no$$' $(BUILD)/offset_table_outside/offset_table.rst
 
+# ---- Clock offsets by SPICE -------------------------------------------------
+
+.PHONY: spice-offsets spice-offsets-broken
+
+SPICE_OFFSETS  := $(BUILD)/spice_offsets
+LATE_BANK      := tests/cases/spice_offsets_late_bank
+
+# The clk_core tree of both levels' final netlists in ngspice, one stage a
+# buffer, on sign-off's extraction at the slow and fast corners, beside static
+# timing without derate. RUN names the run, for example make spice-offsets RUN=r29.
+spice-offsets: $(QUAD)/6_final.v $(TOP)/6_final.v \
+               $(SIGNOFF_DIR)/hist_quad/$(SLOW_SPEF) $(SIGNOFF_DIR)/hist_quad/$(FAST_SPEF) \
+               $(SIGNOFF_DIR)/cabrera_hist/$(SLOW_SPEF) $(SIGNOFF_DIR)/cabrera_hist/$(FAST_SPEF) spice-offsets-broken
+	mkdir -p $(SPICE_OFFSETS)
+	python3 scripts/spice_offsets.py --run "$(RUN)" --processes 4 \
+	  --partition-netlist $(QUAD)/6_final.v --top-netlist $(TOP)/6_final.v \
+	  --partition-slow-spef $(SIGNOFF_DIR)/hist_quad/$(SLOW_SPEF) \
+	  --top-slow-spef $(SIGNOFF_DIR)/cabrera_hist/$(SLOW_SPEF) \
+	  --partition-fast-spef $(SIGNOFF_DIR)/hist_quad/$(FAST_SPEF) \
+	  --top-fast-spef $(SIGNOFF_DIR)/cabrera_hist/$(FAST_SPEF) \
+	  --slow-libs $(CELL_SLOW) $(SRAM_SLOW) --fast-libs $(CELL_FAST) $(SRAM_FAST) \
+	  --work $(SPICE_OFFSETS) --report $(SPICE_OFFSETS)/report.txt
+
+# A small tree whose bank branch passes as written must fail once that
+# branch's wire is made ten times longer, on the bank offset alone
+spice-offsets-broken:
+	mkdir -p $(BUILD)/spice_offsets_late_bank
+	python3 scripts/spice_offsets.py --run spice_offsets_late_bank --corners slow --processes 2 \
+	  --partition-netlist $(LATE_BANK)/hist_quad.v --top-netlist $(LATE_BANK)/cabrera_hist.v \
+	  --partition-slow-spef $(LATE_BANK)/hist_quad_slow.spef --top-slow-spef $(LATE_BANK)/cabrera_hist_slow.spef \
+	  --slow-libs $(CELL_SLOW) $(SRAM_SLOW) --work $(BUILD)/spice_offsets_late_bank/written \
+	  --report $(BUILD)/spice_offsets_late_bank/written.txt > /dev/null
+	python3 scripts/spice_offsets.py --run spice_offsets_late_bank --corners slow --processes 2 \
+	  --partition-netlist $(LATE_BANK)/hist_quad.v --top-netlist $(LATE_BANK)/cabrera_hist.v \
+	  --partition-slow-spef $(LATE_BANK)/hist_quad_slow.spef --top-slow-spef $(LATE_BANK)/cabrera_hist_slow.spef \
+	  --slow-libs $(CELL_SLOW) $(SRAM_SLOW) --work $(BUILD)/spice_offsets_late_bank/longer \
+	  --scale-net hist_quad:clock_bank=10 \
+	  --report $(BUILD)/spice_offsets_late_bank/longer.txt > $(BUILD)/spice_offsets_late_bank/result.txt; test $$? -eq 1
+	cat $(BUILD)/spice_offsets_late_bank/result.txt
+	grep -q '^FAIL: u_quad0 banks: offset .* by SPICE at the slow corner' $(BUILD)/spice_offsets_late_bank/result.txt
+	test $$(grep -c '^FAIL' $(BUILD)/spice_offsets_late_bank/result.txt) -eq 1
+	grep -q '^SPICE OFFSETS FAIL' $(BUILD)/spice_offsets_late_bank/result.txt
+
 # Pictures of both routed levels, for doc/images
 .PHONY: pictures
 pictures: $(QUAD)/6_final.odb $(TOP)/6_final.odb

@@ -59,6 +59,7 @@ grep -q '^FAIL' "$logs/partition_steps.txt" && status=1
 step signoff_cabrera_hist signoff_level cabrera_hist
 step flat_timing          make flat-timing
 step clock_schedule       make offset-table RUN="$run"
+step spice_offsets        make spice-offsets RUN="$run"
 step scan_sim             make scan-sim
 step reset_sim            make reset-sim
 step antenna_joined       make antenna-joined

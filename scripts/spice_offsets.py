@@ -630,7 +630,7 @@ def stage_network(stage, parasitics, scale):
     return aliases, resistors, caps
 
 
-def build_deck(batch, corner, paths, libraries, subcircuits, inputs, parasitics, scale, name):
+def build_deck(batch, corner, paths, libraries, subcircuits, inputs, parasitics, scale, name, stretch=1):
     setting  = CORNERS[corner]
     supply   = setting["supply"]
     lines    = [f"* {name}: clk_core stages, {corner} corner ({setting['liberty']})",
@@ -719,7 +719,7 @@ def build_deck(batch, corner, paths, libraries, subcircuits, inputs, parasitics,
             for label, share in levels.items():
                 measures.append((f"{tag}_{label}_{spice_name(str(probe))}", index, probe, label))
                 lines.append(f".meas tran {measures[-1][0]} when v({node})={share * supply:.4f} {edge}=1")
-    stop_time = longest + setting["window"] * 1e-9
+    stop_time = longest + setting["window"] * stretch * 1e-9
     lines += [f".tran 10p {stop_time:.4e}", ".end"]
     return "\n".join(lines) + "\n", measures
 
@@ -779,10 +779,12 @@ def run_deck(deck, path, osdi):
     problems = []
     if result.returncode != 0:
         problems.append(f"ngspice exit {result.returncode}")
-    for pattern in ("timestep too small", "singular matrix", "no convergence", "Error", "error:",
-                    "Unknown model type", "unknown subckt"):
-        if pattern in output:
-            problems.append(pattern)
+    for line in output.splitlines():
+        for pattern in ("timestep too small", "singular matrix", "no convergence", "Error", "error:",
+                        "Unknown model type", "unknown subckt"):
+            # A measure without its crossing is judged by the caller
+            if pattern in line and "measure" not in line:
+                problems.append(pattern)
     return values, problems, time.time() - started
 
 
@@ -815,7 +817,7 @@ def simulate(stages, corner, paths, libraries, subcircuits, inputs, parasitics, 
         pending = list(jobs.items())
         for start in range(0, len(pending), STAGES_PER_DECK):
             batches.append(pending[start:start + STAGES_PER_DECK])
-        with concurrent.futures.ThreadPoolExecutor(max_workers=processes) as pool:
+        with concurrent.futures.ThreadPoolExecutor(max_workers=processes()) as pool:
             futures = {}
             for batch in batches:
                 name = f"{corner}_{deck_count:04d}"
@@ -829,6 +831,13 @@ def simulate(stages, corner, paths, libraries, subcircuits, inputs, parasitics, 
                 name, batch, members, measures = futures[future]
                 values, problems, elapsed = future.result()
                 seconds += elapsed
+
+                # A slow stage gets one run with a window five times as long
+                if not problems and any(measure[0].lower() not in values for measure in measures):
+                    deck, measures = build_deck(members, corner, paths, libraries, subcircuits, inputs,
+                                                parasitics, scale, name, stretch=5)
+                    values, problems, elapsed = run_deck(deck, os.path.join(work, name + "_long.sp"), paths["osdi"])
+                    seconds += elapsed
                 if problems:
                     stop(f"{corner} deck {name}: {', '.join(sorted(set(problems)))} (see {work}/{name}.log)")
                 for index, (key, stage) in enumerate(batch):
@@ -989,6 +998,7 @@ def explain(pin, result, static, edge_of, libraries, parasitics, scale, points):
     """The stage that moves the path most, and why"""
     arrival, _, last = result
     worst = None
+    totals = {"cell": 0.0, "wire": 0.0}
     chain = path_stages(last)
     for position, stage in enumerate(chain):
         input_pin, output_pin = driver_pins(stage)
@@ -1004,15 +1014,28 @@ def explain(pin, result, static, edge_of, libraries, parasitics, scale, points):
         static_in  = static[input_pin][edge_of(stage, "in")][0] if input_pin else 0.0
         static_out = static[output_pin][edge_of(stage, "out")][0]
         static_end = static[end_pin][edge_of(stage, "out")][0]
+
+        # Static timing keeps no arrival at the port itself, so the port
+        # driver and its net are taken as one cell delay
+        if stage.driver is None and static_out is None:
+            spice_out, static_out = spice_end, static_end
         if None in (static_in, static_out, static_end):
             return f"static timing gives no arrival on the stage of {stage.key}"
         parts = {"cell": ((spice_out - spice_in), (static_out - static_in)),
                  "wire": ((spice_end - spice_out), (static_end - static_out))}
         for part, (spice_delay, static_delay) in parts.items():
             gap = spice_delay - static_delay
+            totals[part] += gap
             if worst is None or abs(gap) > abs(worst[0]):
                 worst = (gap, part, stage, spice_delay, static_delay, input_pin, end_pin)
     gap, part, stage, spice_delay, static_delay, input_pin, end_pin = worst
+    return (f"cells {totals['cell'] * 1e12:+.0f} ps, wires {totals['wire'] * 1e12:+.0f} ps over "
+            f"{len(chain)} stages; largest, " + cause(part, stage, spice_delay, static_delay, input_pin, end_pin,
+                                                      static, edge_of, libraries, parasitics, scale, points))
+
+
+def cause(part, stage, spice_delay, static_delay, input_pin, end_pin, static, edge_of, libraries, parasitics,
+          scale, points):
     cell = stage.driver["cell"] if stage.driver else PORT_DRIVER[0]
     name = stage.driver["instance"] if stage.driver else f"port driver {PORT_DRIVER[0]}"
     if part == "wire":
@@ -1145,7 +1168,11 @@ def main():
     # Static timing, both corners beside each other
     sessions = {corner: static_timing(corner, sorted(split(item) for item in pins), arguments, arguments.work)
                 for corner in corners}
-    spice_processes = max(1, arguments.processes - len(sessions))
+
+    # Static timing sessions count against the process limit while they run
+    def spice_processes():
+        running = sum(1 for process, _ in sessions.values() if process.poll() is None)
+        return max(1, arguments.processes - running)
 
     report = []
 
@@ -1170,6 +1197,9 @@ def main():
     say(f"Registers: " + ", ".join(f"{level} {len(registers.get(level, []))}"
                                     for level in ["top"] + PARTITION_INSTANCES))
     say(f"Macro clock pins: {sum(1 for sink in sinks if sink[2] == 'macro')}")
+    for (level, net), factor in sorted(scale.items()):
+        say(f"Scaled: {level} net {net}, resistance and capacitance times {factor:g} in SPICE only, "
+            f"static timing reads the SPEF as written")
 
     for corner in corners:
         nets = {}
@@ -1219,9 +1249,8 @@ def main():
     say()
     say(f"Run time {time.time() - started:.0f} s with at most {arguments.processes} processes")
     if failures:
-        say(f"SPICE OFFSETS FAIL: {len(failures)} failures")
-        for failure in failures:
-            say(f"FAIL: {failure}")
+        report.extend(f"FAIL: {failure}" for failure in failures)
+        say(f"SPICE OFFSETS FAIL: {len(failures)} {'failure' if len(failures) == 1 else 'failures'}")
     else:
         say("SPICE OFFSETS PASS")
     with open(arguments.report, "w") as handle:
