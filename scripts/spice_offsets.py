@@ -6,7 +6,6 @@
 
 import argparse
 import concurrent.futures
-import math
 import os
 import re
 import subprocess
@@ -21,13 +20,14 @@ TOP        = "cabrera_hist"
 
 # ---- Corners ----------------------------------------------------------------
 
-# Each Liberty corner is simulated with the kit's MOS corner section of the
-# same process, supply and temperature
+# Each Liberty corner is simulated with the kit's MOS and diode corner
+# sections of the same process, at its supply and temperature. A stage is
+# simulated for window ns after its input edge.
 CORNERS = {
-    "slow": {"liberty": "slow_1p08V_125C", "section": "mos_ss", "diodes": "dio_ss", "supply": 1.08, "temperature": 125.0,
-             "window": 3.0},
-    "fast": {"liberty": "fast_1p32V_m40C", "section": "mos_ff", "diodes": "dio_ff", "supply": 1.32, "temperature": -40.0,
-             "window": 1.5},
+    "slow": {"liberty": "slow_1p08V_125C", "section": "mos_ss", "diodes": "dio_ss",
+             "supply": 1.08, "temperature": 125.0, "window": 1.5},
+    "fast": {"liberty": "fast_1p32V_m40C", "section": "mos_ff", "diodes": "dio_ff",
+             "supply": 1.32, "temperature": -40.0, "window": 0.8},
 }
 
 # ---- Plan -------------------------------------------------------------------
@@ -45,8 +45,13 @@ SLEW_HIGH       = 0.8
 PORT_DRIVER     = ("sg13g2_buf_8", "A", "X")
 PORT_SLEW       = 1e-12
 
-# Stages whose input slews differ by less than this share one simulation
-SLEW_BUCKET     = 0.1e-12
+# Each stage is driven by the waveform that the stage before it gave at this
+# pin, as a piecewise-linear curve through these shares of the swing
+SHAPE_LEVELS    = {"c": 0.05, "a": SLEW_LOW, "m": 0.5, "b": SLEW_HIGH, "d": 0.95}
+
+# Stages whose input waveforms agree within this at every level share one
+# simulation
+SHAPE_BUCKET    = 0.2e-12
 STAGES_PER_DECK = 24
 
 failures = []
@@ -263,9 +268,7 @@ def tokens_of(text):
 
 
 def net_expression(items):
-    # Bit and part selects of a plain name join it, anything else is kept as text
-    text = "".join(value for _, value in items)
-    return text
+    return "".join(value for _, value in items)
 
 
 def read_verilog(path, modules):
@@ -579,7 +582,7 @@ def spice_name(text):
 
 
 class Network:
-    """RC network of one stage, its nodes numbered"""
+    """Nodes joined into sets"""
 
     def __init__(self):
         self.parent = {}
@@ -630,7 +633,8 @@ def stage_network(stage, parasitics, scale):
     return aliases, resistors, caps
 
 
-def build_deck(batch, corner, paths, libraries, subcircuits, inputs, parasitics, scale, name, stretch=1):
+def build_deck(batch, corner, paths, libraries, subcircuits, inputs, parasitics, scale, name, stretch=1,
+               length=None):
     setting  = CORNERS[corner]
     supply   = setting["supply"]
     lines    = [f"* {name}: clk_core stages, {corner} corner ({setting['liberty']})",
@@ -643,7 +647,7 @@ def build_deck(batch, corner, paths, libraries, subcircuits, inputs, parasitics,
                 f"vsupply vdd 0 {supply}"]
     measures = []
     longest  = 0.0
-    for index, (stage, rising, slew) in enumerate(batch):
+    for index, (stage, rising, shape) in enumerate(batch):
         tag = f"s{index}"
         network, resistors, caps = stage_network(stage, parasitics, scale)
         nodes = {}
@@ -670,14 +674,16 @@ def build_deck(batch, corner, paths, libraries, subcircuits, inputs, parasitics,
             driver_node = node_of(key)
         if cell not in subcircuits:
             stop(f"cell {cell} has no SPICE netlist")
-        ramp  = slew / (SLEW_HIGH - SLEW_LOW)
-        start = 0.05e-9
-        low, high = (0.0, supply) if rising else (supply, 0.0)
-        lines.append(f"v{tag} {tag}in 0 pwl(0 {low} {start:.4e} {low} {start + ramp:.4e} {high})")
+        start  = 0.05e-9
+        points = waveform(shape)
+        shift  = start - points[0][0]
+        curve  = " ".join(f"{time + shift:.5e} {(share if rising else 1 - share) * supply:.4f}"
+                          for time, share in points)
+        lines.append(f"v{tag} {tag}in 0 pwl(0 {(0 if rising else 1) * supply:.4f} {curve})")
         lines.append(tied_instance(f"x{tag}d", cell, subcircuits[cell], libraries[cell],
                                    {input_pin: f"{tag}in", output_pin: driver_node}, tag + "d"))
-        stage.middle = start + ramp / 2
-        longest = max(longest, start + ramp)
+        stage.middle = shift
+        longest = max(longest, points[-1][0] + shift)
 
         # Wires
         for number, (one, two, value) in enumerate(resistors):
@@ -714,14 +720,59 @@ def build_deck(batch, corner, paths, libraries, subcircuits, inputs, parasitics,
         for instance in stage.joins:
             probes.append((f"join:{instance}", node_of((instance, CLOCK_PORT)), CLOCK_PORT))
         edge   = "rise" if rising ^ stage_inverts(stage) else "fall"
-        levels = {"m": 0.5, "a": SLEW_LOW, "b": SLEW_HIGH}
         for probe, node, _ in probes:
-            for label, share in levels.items():
+            for label, share in SHAPE_LEVELS.items():
+                level = share if edge == "rise" else 1 - share
                 measures.append((f"{tag}_{label}_{spice_name(str(probe))}", index, probe, label))
-                lines.append(f".meas tran {measures[-1][0]} when v({node})={share * supply:.4f} {edge}=1")
-    stop_time = longest + setting["window"] * stretch * 1e-9
-    lines += [f".tran 10p {stop_time:.4e}", ".end"]
+                lines.append(f".meas tran {measures[-1][0]} when v({node})={level * supply:.4f} {edge}=1")
+    stop_time = length or longest + setting["window"] * stretch * 1e-9
+    lines += [f".tran 10p {stop_time:.4e} 0 20p", ".end"]
     return "\n".join(lines) + "\n", measures
+
+
+def whole_path(pin, result, corner, paths, libraries, subcircuits, inputs, parasitics, scale, work):
+    """One path from the port in a single deck, every stage joined to the next
+
+    Each following stage's driver takes its input from the node where the
+    stage before it loads that pin, in place of that pin's input model and
+    ramp, so the deck holds the path's real waveforms."""
+    chain = path_stages(result[2])
+    batch = [(stage, stage.rising, stage.shape_in) for stage in chain]
+    name  = f"{corner}_path_{spice_name(pin[0])}_{pin[1]}"
+    deck, measures = build_deck(batch, corner, paths, libraries, subcircuits, inputs, parasitics, scale, name,
+                                length=result[0] * 1.3 + CORNERS[corner]["window"] * 1e-9)
+    lines = deck.splitlines()
+    for index in range(1, len(chain)):
+        before = chain[index - 1]
+        number = next(position for position, load in enumerate(before.loads)
+                      if load["instance"] == chain[index].driver["instance"] and load["kind"] == "pass")
+        model  = next(line for line in lines if line.startswith(f"xs{index - 1}l{number} "))
+        node   = model.split()[1]
+        lines  = [line for line in lines if line is not model and not line.startswith(f"vs{index} ")]
+        lines  = [" ".join(node if field == f"s{index}in" else field for field in line.split())
+                  if line.startswith(f"xs{index}d ") else line for line in lines]
+    last   = chain[-1]
+    number = next(position for position, load in enumerate(last.loads)
+                  if (load["instance"], load["pin"]) == pin)
+    wanted = f"s{len(chain) - 1}_m_{number}"
+    values, problems, _ = run_deck("\n".join(lines) + "\n", os.path.join(work, name + ".sp"), paths["osdi"])
+    if problems or wanted not in values:
+        stop(f"{corner} whole-path deck of {pin[0]}/{pin[1]}: {', '.join(problems) or 'no crossing'}")
+    return values[wanted] - chain[0].middle
+
+
+def waveform(shape):
+    """Times and shares of the swing of an edge, from its crossings"""
+    early, low, high, late = shape
+    first = early - (low - early) * SHAPE_LEVELS["c"] / (SHAPE_LEVELS["a"] - SHAPE_LEVELS["c"])
+    last  = late + (late - high) * (1 - SHAPE_LEVELS["d"]) / (SHAPE_LEVELS["d"] - SHAPE_LEVELS["b"])
+    return [(first, 0.0), (early, SHAPE_LEVELS["c"]), (low, SHAPE_LEVELS["a"]), (0.0, 0.5),
+            (high, SHAPE_LEVELS["b"]), (late, SHAPE_LEVELS["d"]), (last, 1.0)]
+
+
+def ramp_shape(slew):
+    full = slew / (SLEW_HIGH - SLEW_LOW)
+    return tuple((SHAPE_LEVELS[label] - 0.5) * full for label in "cabd")
 
 
 def driver_node_key(stage):
@@ -758,7 +809,7 @@ def tied_instance(name, cell, pins, library, connected, tag):
     return f"{name} {' '.join(nodes)} {cell}"
 
 
-MEASURE = re.compile(r"^([sp]\d+_[mab]_\S+)\s*=\s*([-+0-9.eE]+)")
+MEASURE = re.compile(r"^([sp]\d+_[mabcd]_\S+)\s*=\s*([-+0-9.eE]+)")
 
 
 def run_deck(deck, path, osdi):
@@ -798,6 +849,7 @@ def simulate(stages, corner, paths, libraries, subcircuits, inputs, parasitics, 
     root = stages[0]
     root.arrival_in = 0.0
     root.slew_in    = PORT_SLEW
+    root.shape_in   = ramp_shape(PORT_SLEW)
     root.rising     = True
     results = {}
     cache   = {}
@@ -806,10 +858,11 @@ def simulate(stages, corner, paths, libraries, subcircuits, inputs, parasitics, 
     seconds = 0.0
     while ready:
         # Partition stages repeat in every instance, so one simulation serves
-        # every instance whose input slew falls in the same bucket
+        # every instance whose input waveform falls in the same bucket
         jobs = {}
         for stage in ready:
-            key = (stage_identity(stage), stage.rising, round(stage.slew_in / SLEW_BUCKET))
+            key = (stage_identity(stage), stage.rising,
+                   tuple(round(value / SHAPE_BUCKET) for value in stage.shape_in))
             stage.cache_key = key
             if key not in cache:
                 jobs.setdefault(key, stage)
@@ -822,7 +875,8 @@ def simulate(stages, corner, paths, libraries, subcircuits, inputs, parasitics, 
             for batch in batches:
                 name = f"{corner}_{deck_count:04d}"
                 deck_count += 1
-                members = [(stage, stage.rising, key[2] * SLEW_BUCKET) for key, stage in batch]
+                members = [(stage, stage.rising, tuple(value * SHAPE_BUCKET for value in key[2]))
+                           for key, stage in batch]
                 deck, measures = build_deck(members, corner, paths, libraries, subcircuits, inputs, parasitics,
                                             scale, name)
                 future = pool.submit(run_deck, deck, os.path.join(work, name + ".sp"), paths["osdi"])
@@ -850,26 +904,27 @@ def simulate(stages, corner, paths, libraries, subcircuits, inputs, parasitics, 
                             stop(f"{corner} deck {name}: no crossing at {probe_name(stage, probe)} "
                                  f"({label} level), stage driven by {stage.key}")
                         found.setdefault(probe, {})[label] = values[measure.lower()]
-                    cache[key] = {probe: (times["m"] - middle, abs(times["b"] - times["a"]) / 1.0)
+                    cache[key] = {probe: (times["m"] - middle, times["b"] - times["a"],
+                                          tuple(times[label] - times["m"] for label in "cabd"))
                                   for probe, times in found.items()}
         following = []
         for stage in ready:
             measured = cache[stage.cache_key]
             stage.edge_out = "rise" if stage.rising ^ stage_inverts(stage) else "fall"
-            delay, slew = measured["driver"]
+            delay, slew, _ = measured["driver"]
             stage.output = (stage.arrival_in + delay, slew)
             stage.probes = {}
-            for probe, (delay, slew) in measured.items():
-                stage.probes[probe] = (stage.arrival_in + delay, slew)
+            for probe, (delay, slew, shape) in measured.items():
+                stage.probes[probe] = (stage.arrival_in + delay, slew, shape)
             for number, load in enumerate(stage.loads):
                 if load["kind"] == "load":
                     continue
-                arrival, slew = stage.probes[number]
+                arrival, slew, _ = stage.probes[number]
                 results[(load["instance"], load["pin"])] = (arrival, slew, stage)
             for child in stage.children:
                 number = next(index for index, load in enumerate(stage.loads)
                               if load["instance"] == child.driver["instance"] and load["kind"] == "pass")
-                child.arrival_in, child.slew_in = stage.probes[number]
+                child.arrival_in, child.slew_in, child.shape_in = stage.probes[number]
                 child.rising = (stage.edge_out == "rise")
                 child.driver["inverts"] = stage.loads[number]["inverts"]
                 following.append(child)
@@ -995,10 +1050,10 @@ def stage_load(stage, libraries, parasitics, scale):
 
 
 def explain(pin, result, static, edge_of, libraries, parasitics, scale, points):
-    """The stage that moves the path most, and why"""
+    """The path's gap by cause, each with its largest stage"""
     arrival, _, last = result
-    worst = None
     totals = {"cell": 0.0, "wire": 0.0}
+    causes = {}
     chain = path_stages(last)
     for position, stage in enumerate(chain):
         input_pin, output_pin = driver_pins(stage)
@@ -1026,12 +1081,18 @@ def explain(pin, result, static, edge_of, libraries, parasitics, scale, points):
         for part, (spice_delay, static_delay) in parts.items():
             gap = spice_delay - static_delay
             totals[part] += gap
-            if worst is None or abs(gap) > abs(worst[0]):
-                worst = (gap, part, stage, spice_delay, static_delay, input_pin, end_pin)
-    gap, part, stage, spice_delay, static_delay, input_pin, end_pin = worst
-    return (f"cells {totals['cell'] * 1e12:+.0f} ps, wires {totals['wire'] * 1e12:+.0f} ps over "
-            f"{len(chain)} stages; largest, " + cause(part, stage, spice_delay, static_delay, input_pin, end_pin,
-                                                      static, edge_of, libraries, parasitics, scale, points))
+            category, text = cause(part, stage, spice_delay, static_delay, input_pin, end_pin, static, edge_of,
+                                   libraries, parasitics, scale, points)
+            entry = causes.setdefault(category, [0.0, 0, None, ""])
+            entry[0] += gap
+            entry[1] += 1
+            if entry[2] is None or abs(gap) > abs(entry[2]):
+                entry[2], entry[3] = gap, text
+    ranked = sorted(causes.items(), key=lambda item: -abs(item[1][0]))[:2]
+    return (f"cells {totals['cell'] * 1e12:+.0f} ps, wires {totals['wire'] * 1e12:+.0f} ps over {len(chain)} "
+            "stages; " + "; ".join(f"{category} {total * 1e12:+.0f} ps in {count} "
+                                   f"{'stage' if count == 1 else 'stages'}, largest {text}"
+                                   for category, (total, count, _, text) in ranked))
 
 
 def cause(part, stage, spice_delay, static_delay, input_pin, end_pin, static, edge_of, libraries, parasitics,
@@ -1039,8 +1100,8 @@ def cause(part, stage, spice_delay, static_delay, input_pin, end_pin, static, ed
     cell = stage.driver["cell"] if stage.driver else PORT_DRIVER[0]
     name = stage.driver["instance"] if stage.driver else f"port driver {PORT_DRIVER[0]}"
     if part == "wire":
-        return (f"wire model: net of {name} to {end_pin[0]}/{end_pin[1]}, SPICE {ns(spice_delay * 1e9)} ns, "
-                f"static timing {ns(static_delay * 1e9)} ns (full RC network against the reduced wire model)")
+        return ("wire model", f"net of {name} to {end_pin[0]}/{end_pin[1]}, SPICE {ns(spice_delay * 1e9)} ns, "
+                f"static timing {ns(static_delay * 1e9)} ns")
     static_slew = static[input_pin][edge_of(stage, "in")][1] if input_pin else 0.0
     spice_slew  = stage.slew_in
     load        = stage_load(stage, libraries, parasitics, scale)
@@ -1052,16 +1113,16 @@ def cause(part, stage, spice_delay, static_delay, input_pin, end_pin, static, ed
     if ranges:
         low_slew, high_slew, low_load, high_load = ranges
         if static_slew * 1e9 < low_slew or static_slew * 1e9 > high_slew:
-            return f"Liberty table's range: {text}, slew index {low_slew * 1e3:.1f} to {high_slew * 1e3:.1f} ps"
+            return "Liberty table's range", f"{text}, slew index {low_slew * 1e3:.1f} to {high_slew * 1e3:.1f} ps"
         if load * 1e12 < low_load or load * 1e12 > high_load:
-            return f"Liberty table's range: {text}, load index {low_load * 1e3:.1f} to {high_load * 1e3:.1f} fF"
+            return "Liberty table's range", f"{text}, load index {low_load * 1e3:.1f} to {high_load * 1e3:.1f} fF"
     if abs(spice_slew - static_slew) > 0.2 * max(static_slew, 1e-12):
-        return f"input slew: {text}"
+        return "input slew", text
     if cell in points:
         slew, load, liberty, spice = points[cell]
         text += (f"; at the table point {slew * 1e3:.1f} ps, {load * 1e3:.1f} fF the Liberty table gives "
                  f"{liberty * 1e3:.1f} ps and the cell's netlist {spice * 1e3:.1f} ps")
-    return f"cell model: {text}"
+    return "cell model", text
 
 
 # ---- Main -------------------------------------------------------------------
@@ -1229,6 +1290,23 @@ def main():
             say(f"{cell:<16} {slew * 1e3:>8.1f} {load * 1e3:>8.1f} {liberty * 1e3:>10.1f} {spice * 1e3:>9.1f} "
                 f"{(spice - liberty) / liberty * 100:>6.1f}")
 
+        # The stages' error: a few paths simulated whole
+        macros  = sorted(pin for pin in results if any(load["kind"] == "macro" and
+                                                        (load["instance"], load["pin"]) == pin
+                                                        for load in results[pin][2].loads))
+        samples = [pin for pin in macros if level_of(pin[0])][:1] + [pin for pin in macros if not level_of(pin[0])][:1]
+        for level in ["top"] + PARTITION_INSTANCES[:1]:
+            pins = sorted(registers.get(level, []), key=lambda pin: results[pin][0])
+            samples += [pins[0], pins[-1]] if pins else []
+        say()
+        say(f"Whole paths in one deck against the stages, {corner} corner, ns from the clk_core port")
+        say(f"{'pin':<44} {'stages':>7} {'whole':>7} {'ps':>7}")
+        for pin in samples:
+            whole = whole_path(pin, results[pin], corner, paths, libraries[corner], subcircuits, inputs, nets,
+                               scale, os.path.join(arguments.work, corner))
+            say(f"{pin[0] + '/' + pin[1]:<44} {results[pin][0] * 1e9:>7.3f} {whole * 1e9:>7.3f} "
+                f"{(results[pin][0] - whole) * 1e12:>7.1f}")
+
         process, output = sessions[corner]
         if process.wait() != 0:
             stop(f"static timing at the {corner} corner failed (see {arguments.work}/sta_{corner}.log)")
@@ -1302,7 +1380,7 @@ def report_corner(say, corner, results, static, registers, sinks, stages, static
     say()
     say(f"Register arrivals, {corner} corner, ns from the clk_core port")
     say(f"{'level':<10} {'registers':>9} {'SPICE mean':>10} {'STA mean':>9} {'ps':>7} {'%':>6} "
-        f"{'SPICE first':>11} {'SPICE last':>10} {'over 5%':>8}")
+        f"{'SPICE first':>11} {'SPICE last':>10} {'over 5%':>8} {'mean from pin':>13}")
     means = {}
     register_over = []
     for level in ["top"] + PARTITION_INSTANCES:
@@ -1321,7 +1399,8 @@ def report_corner(say, corner, results, static, registers, sinks, stages, static
         gap = means[level][0] - means[level][1]
         say(f"{level:<10} {len(pins):>9} {means[level][0] * 1e9:>10.3f} {means[level][1] * 1e9:>9.3f} "
             f"{gap * 1e12:>7.1f} {gap / means[level][1] * 100:>6.1f} {min(spice) * 1e9:>11.3f} "
-            f"{max(spice) * 1e9:>10.3f} {count:>8}")
+            f"{max(spice) * 1e9:>10.3f} {count:>8} "
+            f"{ns((means[level][0] - entries[level]) * 1e9) if level in entries else '-':>13}")
 
     # Offsets
     say()
