@@ -600,12 +600,14 @@ LATE_BANK      := tests/cases/spice_offsets_late_bank
 
 # The clk_core tree of both levels' final netlists in ngspice, one stage a
 # buffer, on sign-off's extraction at the slow and fast corners, beside static
-# timing without derate. RUN names the run, for example make spice-offsets RUN=r29.
+# timing without derate. Every fourth leaf stage of the register trees is
+# simulated, with those of each level's first and last register. RUN names the
+# run, for example make spice-offsets RUN=r29.
 spice-offsets: $(QUAD)/6_final.v $(TOP)/6_final.v \
                $(SIGNOFF_DIR)/hist_quad/$(SLOW_SPEF) $(SIGNOFF_DIR)/hist_quad/$(FAST_SPEF) \
                $(SIGNOFF_DIR)/cabrera_hist/$(SLOW_SPEF) $(SIGNOFF_DIR)/cabrera_hist/$(FAST_SPEF) spice-offsets-broken
 	mkdir -p $(SPICE_OFFSETS)
-	python3 scripts/spice_offsets.py --run "$(RUN)" --processes 4 \
+	python3 scripts/spice_offsets.py --run "$(RUN)" --processes 4 --sample 4 \
 	  --partition-netlist $(QUAD)/6_final.v --top-netlist $(TOP)/6_final.v \
 	  --partition-slow-spef $(SIGNOFF_DIR)/hist_quad/$(SLOW_SPEF) \
 	  --top-slow-spef $(SIGNOFF_DIR)/cabrera_hist/$(SLOW_SPEF) \

@@ -562,7 +562,8 @@ def trace_tree(modules, libraries):
             if net is None:
                 stop(f"{load['instance']}/{load['output']} is not connected")
             driver = {"instance": load["instance"], "cell": load["cell"], "input": load["pin"],
-                      "output": load["output"], "prefix": load["prefix"], "local": load["local"]}
+                      "output": load["output"], "prefix": load["prefix"], "local": load["local"],
+                      "inverts": load["inverts"]}
             child = Stage(load["instance"], driver, [])
             child.joins = []
             grow(child, load["prefix"], net)
@@ -726,7 +727,7 @@ def build_deck(batch, corner, paths, libraries, subcircuits, inputs, parasitics,
                 measures.append((f"{tag}_{label}_{spice_name(str(probe))}", index, probe, label))
                 lines.append(f".meas tran {measures[-1][0]} when v({node})={level * supply:.4f} {edge}=1")
     stop_time = length or longest + setting["window"] * stretch * 1e-9
-    lines += [f".tran 10p {stop_time:.4e} 0 20p", ".end"]
+    lines += [f".tran 10p {stop_time:.4e}", ".end"]
     return "\n".join(lines) + "\n", measures
 
 
@@ -839,7 +840,7 @@ def run_deck(deck, path, osdi):
     return values, problems, time.time() - started
 
 
-def simulate(stages, corner, paths, libraries, subcircuits, inputs, parasitics, scale, work, processes):
+def simulate(stages, corner, paths, libraries, subcircuits, inputs, parasitics, scale, work, processes, keep):
     """Stage by stage from the port, each stage driven by its parent's slew"""
     os.makedirs(work, exist_ok=True)
 
@@ -926,8 +927,8 @@ def simulate(stages, corner, paths, libraries, subcircuits, inputs, parasitics, 
                               if load["instance"] == child.driver["instance"] and load["kind"] == "pass")
                 child.arrival_in, child.slew_in, child.shape_in = stage.probes[number]
                 child.rising = (stage.edge_out == "rise")
-                child.driver["inverts"] = stage.loads[number]["inverts"]
-                following.append(child)
+                if keep(child):
+                    following.append(child)
         ready = following
     return results, deck_count, seconds, len(cache)
 
@@ -984,6 +985,44 @@ def table_points(corner, cells, paths, libraries, subcircuits, work):
             stop(f"{corner} table point deck: no crossing at the output of {cell}")
         result[cell] = (slew, load, liberty, (values[measure] - middle) * 1e9)
     return result
+
+
+# ---- Register sample --------------------------------------------------------
+
+def output_edge(stage):
+    rising = True
+    for member in path_stages(stage):
+        if member.driver and member.driver["inverts"]:
+            rising = not rising
+    return "rise" if rising else "fall"
+
+
+def leaf(stage):
+    return not stage.children and any(load["kind"] == "register" for load in stage.loads)
+
+
+def sampled_leaves(stages, static, every):
+    """Every n-th leaf stage by name, and those of each level's first and last register"""
+    names = sorted({stage_identity(stage) for stage in stages if leaf(stage)})
+    chosen = set(names[::every])
+    extremes = {}
+    for stage in stages:
+        if not leaf(stage):
+            continue
+        for load in stage.loads:
+            if load["kind"] != "register":
+                continue
+            arrival = static[(load["instance"], load["pin"])][output_edge(stage)][0]
+            level = level_of(load["instance"]) or "top"
+            first, last = extremes.get(level, ((None, None), (None, None)))
+            if first[0] is None or arrival < first[0]:
+                first = (arrival, stage_identity(stage))
+            if last[0] is None or arrival > last[0]:
+                last = (arrival, stage_identity(stage))
+            extremes[level] = (first, last)
+    for first, last in extremes.values():
+        chosen |= {first[1], last[1]}
+    return chosen
 
 
 # ---- Static timing ----------------------------------------------------------
@@ -1143,6 +1182,8 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--run", default="unnamed")
     parser.add_argument("--processes", type=int, default=4)
+    parser.add_argument("--sample", type=int, default=1,
+                        help="simulate every n-th leaf stage of the register trees, and the extremes")
     arguments = parser.parse_args()
     started = time.time()
 
@@ -1230,6 +1271,16 @@ def main():
     sessions = {corner: static_timing(corner, sorted(split(item) for item in pins), arguments, arguments.work)
                 for corner in corners}
 
+    static_read = {}
+
+    def static_of(corner):
+        if corner not in static_read:
+            process, output = sessions[corner]
+            if process.wait() != 0:
+                stop(f"static timing at the {corner} corner failed (see {arguments.work}/sta_{corner}.log)")
+            static_read[corner] = read_static(output, corner)
+        return static_read[corner]
+
     # Static timing sessions count against the process limit while they run
     def spice_processes():
         running = sum(1 for process, _ in sessions.values() if process.poll() is None)
@@ -1249,6 +1300,7 @@ def main():
         setting = CORNERS[corner]
         say(f"{corner:<8} {setting['liberty']:<18} {setting['section']:<8} {setting['supply']:>5.2f} V "
             f"{setting['temperature']:>10.0f} C")
+    pin_stage = {(load["instance"], load["pin"]): stage for stage in stages for load in stage.loads}
     registers = {}
     for instance, pin, kind in sinks:
         if kind == "register":
@@ -1272,9 +1324,19 @@ def main():
             if absent:
                 stop(f"{level} net {sorted(absent)[0]} and {len(absent) - 1} more not in the {corner} SPEF")
         corner_started = time.time()
+        # Leaf stages are chosen once static timing has given the extremes
+        chosen = {}
+
+        def keep(stage):
+            if arguments.sample <= 1 or not leaf(stage):
+                return True
+            if not chosen:
+                chosen.update(dict.fromkeys(sampled_leaves(stages, static_of(corner), arguments.sample)))
+            return stage_identity(stage) in chosen
+
         results, decks, seconds, simulations = simulate(
             stages, corner, paths, libraries[corner], subcircuits, inputs, nets, scale,
-            os.path.join(arguments.work, corner), spice_processes)
+            os.path.join(arguments.work, corner), spice_processes, keep)
         say()
         say(f"{corner} corner: {simulations} stage simulations in {decks} decks, "
             f"{time.time() - corner_started:.0f} s ({seconds:.0f} s of ngspice)")
@@ -1296,7 +1358,7 @@ def main():
                                                         for load in results[pin][2].loads))
         samples = [pin for pin in macros if level_of(pin[0])][:1] + [pin for pin in macros if not level_of(pin[0])][:1]
         for level in ["top"] + PARTITION_INSTANCES[:1]:
-            pins = sorted(registers.get(level, []), key=lambda pin: results[pin][0])
+            pins = sorted((pin for pin in registers.get(level, []) if pin in results), key=lambda pin: results[pin][0])
             samples += [pins[0], pins[-1]] if pins else []
         say()
         say(f"Whole paths in one deck against the stages, {corner} corner, ns from the clk_core port")
@@ -1307,10 +1369,7 @@ def main():
             say(f"{pin[0] + '/' + pin[1]:<44} {results[pin][0] * 1e9:>7.3f} {whole * 1e9:>7.3f} "
                 f"{(results[pin][0] - whole) * 1e12:>7.1f}")
 
-        process, output = sessions[corner]
-        if process.wait() != 0:
-            stop(f"static timing at the {corner} corner failed (see {arguments.work}/sta_{corner}.log)")
-        static = read_static(output, corner)
+        static = static_of(corner)
 
         def edge_of(stage, side):
             if side == "in":
@@ -1318,8 +1377,7 @@ def main():
             return stage.edge_out
 
         def static_arrival(instance, pin):
-            stage = results[(instance, pin)][2]
-            return static[(instance, pin)][stage.edge_out][0]
+            return static[(instance, pin)][output_edge(pin_stage[(instance, pin)])][0]
 
         report_corner(say, corner, results, static, registers, sinks, stages, static_arrival, edge_of,
                       libraries[corner], nets, scale, points)
@@ -1379,7 +1437,7 @@ def report_corner(say, corner, results, static, registers, sinks, stages, static
     # Register means
     say()
     say(f"Register arrivals, {corner} corner, ns from the clk_core port")
-    say(f"{'level':<10} {'registers':>9} {'SPICE mean':>10} {'STA mean':>9} {'ps':>7} {'%':>6} "
+    say(f"{'level':<10} {'registers':>12} {'SPICE mean':>10} {'STA mean':>9} {'ps':>7} {'%':>6} "
         f"{'SPICE first':>11} {'SPICE last':>10} {'over 5%':>8} {'mean from pin':>13}")
     means = {}
     register_over = []
@@ -1388,16 +1446,21 @@ def report_corner(say, corner, results, static, registers, sinks, stages, static
         if not pins:
             fail(f"clk_core reaches no register in {level}")
             continue
+        # A sample's mean is static timing's mean of every register plus
+        # the sample's mean gap, which varies far less than the arrivals
+        every = [static_arrival(*pin) for pin in pins]
+        pins  = [pin for pin in pins if pin in results]
         spice = [results[pin][0] for pin in pins]
         stat  = [static_arrival(*pin) for pin in pins]
-        means[level] = (sum(spice) / len(spice), sum(stat) / len(stat))
+        static_mean = sum(every) / len(every)
+        means[level] = (static_mean + (sum(spice) - sum(stat)) / len(pins), static_mean)
         count = 0
         for pin, one, two in zip(pins, spice, stat):
             if abs(one - two) > METHOD_LIMIT * two:
                 count += 1
                 register_over.append((abs(one - two) / two, pin))
         gap = means[level][0] - means[level][1]
-        say(f"{level:<10} {len(pins):>9} {means[level][0] * 1e9:>10.3f} {means[level][1] * 1e9:>9.3f} "
+        say(f"{level:<10} {f'{len(pins)} of {len(every)}':>12} {means[level][0] * 1e9:>10.3f} {means[level][1] * 1e9:>9.3f} "
             f"{gap * 1e12:>7.1f} {gap / means[level][1] * 100:>6.1f} {min(spice) * 1e9:>11.3f} "
             f"{max(spice) * 1e9:>10.3f} {count:>8} "
             f"{ns((means[level][0] - entries[level]) * 1e9) if level in entries else '-':>13}")
