@@ -1202,12 +1202,110 @@ clock-to-output is over 2 ns. Scan chains and the bypass flops are ordinary
 registers of their level. Hold is repaired at the fast corner with a margin, and hold
 buffers must stay under 10% of standard-cell area.
 
-An offset that static timing places near the edge of its window can be checked with
-ngspice on the extracted branch, split into sub-circuits at buffer inputs, as
-described by Kim, Lee and Markov in "Chop-SPICE: An Efficient SPICE Simulation
-Technique For Buffered RC Trees" (TAU 2011), in the sections "Chop-SPICE Flow",
-"Sub-circuit Generation" and "Delay Propagation". This check is not part of
-sign-off.
+8.1 Offsets by SPICE
+--------------------
+
+``make spice-offsets`` (``scripts/spice_offsets.py``) checks the scheduled offsets
+with ngspice and the kit's transistor models, on both levels' final netlists and
+sign-off's extraction, so that they do not rest on the Liberty tables alone. It is
+one of the own checks of ``make signoff``.
+
+The clk_core tree is traced from the top's port through both levels and split into
+stages at every buffer and clock-gate input, as described by Kim, Lee and Markov in
+"Chop-SPICE: An Efficient SPICE Simulation Technique For Buffered RC Trees" (TAU
+2011), sections "Sub-circuit Generation", "Delay Propagation" and "Slew
+Propagation". A stage holds the driving cell from the kit's SPICE netlist, the RC
+network of its net from sign-off's SPEF with coupling capacitance taken to ground,
+and an input model of every pin on the net. The top's net into a hist_quad clock pin
+is joined there to the partition's own clk_core net, so that stage ends at the
+partition's first buffers and the partition's Liberty view is not used. The port is
+driven by ``sg13g2_buf_8`` from a 1 ps edge, as in the SDC.
+
+Each stage is driven by the waveform that the stage before it gave at the driver's
+input pin, as a piecewise-linear curve through its 5, 20, 50, 80 and 95% crossings,
+and the 50% delays are summed from the port. The four partition instances share one
+simulation of a stage wherever their input waveforms agree within 0.2 ps. A load pin
+is modelled by the transistors that it gates and the gates that those drive. On a
+leaf stage of 121 flip-flops this model differs from the whole cells by less than
+0.1 ps. The SRAM clock pins and the antenna diodes are taken as their Liberty pin
+capacitance, because the SRAM netlist is too large for a stage and the kit's diode
+model stalls the time step at 125 C.
+
+Every fourth leaf stage of the register trees is simulated, and the leaf stages of
+each level's earliest and latest register by static timing are added. A level's mean
+is static timing's mean over all its registers plus the mean difference between the
+two methods over the simulated ones. On the r29 database this mean agrees with a
+simulation of the whole tree within 1 ps at both corners, and the run takes 8.4
+minutes with four processes in place of about 16 for the whole tree. Static timing comes from OpenSTA on the
+same netlists and extraction, one corner a session and without derate.
+
+The Liberty corners are simulated with the kit's corner sections listed in the
+following table. The SRAM's fast view is characterized at -55 C and gives only its
+clock pins' capacitance.
+
+=================  ===========  =============  ======  ===========
+Liberty corner     MOS section  Diode section  Supply  Temperature
+=================  ===========  =============  ======  ===========
+slow_1p08V_125C    mos_ss       dio_ss         1.08 V  125 C
+fast_1p32V_m40C    mos_ff       dio_ff         1.32 V  -40 C
+=================  ===========  =============  ======  ===========
+
+The check fails on an offset outside its window at the slow corner, on a net that
+is missing from the SPEF or a SPEF line that is not understood, on a cell without a
+SPICE netlist, on a missing model file, and on a simulation that stops or whose edge
+does not cross a level. ``make spice-offsets-broken`` must see it fail on the small
+tree in ``tests/cases/spice_offsets_late_bank``, whose bank branch is made ten times
+longer in resistance and capacitance. That run needs the kit only and takes about
+30 s.
+
+The results on the r29 database are listed in the following table, in ns from the
+clk_core port. An offset is taken against the mean register arrival of its level,
+as in the table above.
+
+======================================  ================  ================  ================  ================
+Item                                    Slow, SPICE       Slow, STA         Fast, SPICE       Fast, STA
+======================================  ================  ================  ================  ================
+partition clock pins                    1.871 to 1.963    -                 0.845 to 0.888    -
+partition root buffer inputs            1.880 to 1.972    2.007 to 2.085    0.853 to 0.896    0.882 to 0.915
+bank clock pins, 32 pins                2.614 to 2.715    2.820 to 2.906    1.192 to 1.239    1.244 to 1.280
+bank clock pins from the partition pin  0.743 to 0.752    -                 0.347 to 0.352    -
+LB0 and LB1 clock pins                  1.886 to 1.888    2.058 to 2.060    0.848 to 0.851    0.903 to 0.907
+mean register arrival, top              3.758             4.031             1.698             1.775
+mean register arrival, partitions       3.667 to 3.762    3.932 to 4.010    1.621 to 1.666    1.691 to 1.725
+offset, bank macros                     -1.053 to -1.047  -1.111 to -1.105  -0.429 to -0.426  -0.447 to -0.445
+offset, line buffers                    -1.872 to -1.870  -1.974 to -1.972  -0.851 to -0.847  -0.872 to -0.868
+======================================  ================  ================  ================  ================
+
+Every offset lies within its window at the slow corner, and the check passes. SPICE
+places every clock pin 5 to 9% earlier than static timing at the slow corner and 2
+to 7% earlier at the fast corner. Both ends of an offset move alike, so the offsets
+themselves differ by 0.06 ns for the banks and 0.10 ns for the line buffers at the
+slow corner. The report gives each path's difference by cause, and three causes
+account for it:
+
+- Cell model. At the Liberty table point of 96.6 ps input slew (374.4 fF for
+  ``sg13g2_buf_16``, 187.2 fF for ``sg13g2_buf_8``) the kit's SPICE netlists give
+  209.3 and 211.4 ps where the slow Liberty gives 242.1 and 241.2 ps, 12 to 14% less,
+  and 10 to 12% less at the fast corner. ``sg13g2_slgcp_1`` differs by 3 to 4%. The
+  netlists are the cells' schematic views and carry no layout parasitics. This
+  accounts for about 200 ps of the slow path to the line buffers, 260 ps of that to
+  the banks and up to 350 ps of those to the top's registers. The sharper edges that follow also appear in the report as an
+  input slew about 20% shorter than static timing's at the leaf buffers.
+- Liberty table's range. The port's driver sees a 0 ps input slew, below the first
+  index of 18.6 ps, where static timing extrapolates 22 ps and the netlist gives
+  82 ps at the slow corner. This adds 59 ps to every SPICE arrival and cancels in
+  the offsets.
+- Staging. Paths simulated whole in one deck, with every driver taking the real
+  waveform of the stage before it, arrive 9 to 58 ps earlier than the staged sums at
+  the slow corner (10 to 39 ps at the fast corner), at most 1.4% of the path. Macro
+  and register paths gain alike, so the staged offsets move by up to about 0.03 ns.
+
+The wires agree within 9 ps on every path listed, so the wire model is not a cause.
+
+The check leaves out on-chip variation (no derate and one corner section for every
+device), crosstalk (coupling capacitance is grounded and no neighbour switches),
+supply drop (the rails are ideal), the cells' layout parasitics, the SRAMs' internal
+clock paths and the falling clock edge.
 
 9. Power grid and IR drop
 =========================
