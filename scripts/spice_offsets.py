@@ -841,7 +841,7 @@ def run_deck(deck, path, osdi):
 
 
 def simulate(stages, corner, paths, libraries, subcircuits, inputs, parasitics, scale, work, processes, keep):
-    """Stage by stage from the port, each stage driven by its parent's slew"""
+    """Stage by stage from the port, each stage driven by its parent's waveform"""
     os.makedirs(work, exist_ok=True)
 
     # One thread a process, so that the process count bounds the cores
