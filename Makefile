@@ -624,7 +624,8 @@ spice-offsets-broken:
 	  --partition-netlist $(LATE_BANK)/hist_quad.v --top-netlist $(LATE_BANK)/cabrera_hist.v \
 	  --partition-slow-spef $(LATE_BANK)/hist_quad_slow.spef --top-slow-spef $(LATE_BANK)/cabrera_hist_slow.spef \
 	  --slow-libs $(CELL_SLOW) $(SRAM_SLOW) --work $(BUILD)/spice_offsets_late_bank/written \
-	  --report $(BUILD)/spice_offsets_late_bank/written.txt > /dev/null
+	  --report $(BUILD)/spice_offsets_late_bank/written.txt > $(BUILD)/spice_offsets_late_bank/written_result.txt || \
+	  { cat $(BUILD)/spice_offsets_late_bank/written_result.txt; exit 1; }
 	python3 scripts/spice_offsets.py --run spice_offsets_late_bank --corners slow --processes 2 \
 	  --partition-netlist $(LATE_BANK)/hist_quad.v --top-netlist $(LATE_BANK)/cabrera_hist.v \
 	  --partition-slow-spef $(LATE_BANK)/hist_quad_slow.spef --top-slow-spef $(LATE_BANK)/cabrera_hist_slow.spef \
