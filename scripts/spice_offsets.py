@@ -1322,7 +1322,8 @@ def main():
         for level in (TOP, PARTITION):
             absent = wanted[level] - set(nets[level][0])
             if absent:
-                stop(f"{level} net {sorted(absent)[0]} and {len(absent) - 1} more not in the {corner} SPEF")
+                more = f" and {len(absent) - 1} more" if len(absent) > 1 else ""
+                stop(f"{level} net {sorted(absent)[0]}{more} not in the {corner} SPEF")
         corner_started = time.time()
         # Leaf stages are chosen once static timing has given the extremes
         chosen = {}
