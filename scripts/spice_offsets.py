@@ -214,7 +214,7 @@ def read_bodies(path):
 RAILS = {"VDD": "VDD", "VSS": "VSS"}
 
 
-def input_model(cell, pin, pins, body):
+def input_model(cell, pin, body):
     """The transistors that a pin gates, and the gates that they drive
 
     A load cell is reduced to the devices whose gate is the pin, with their
@@ -1235,7 +1235,7 @@ def main():
             key = (load["cell"], load["pin"])
             if key in inputs or load["kind"] == "macro" or load.get("diode") or load["cell"] not in bodies:
                 continue
-            model = input_model(load["cell"], load["pin"], subcircuits[load["cell"]], bodies[load["cell"]])
+            model = input_model(load["cell"], load["pin"], bodies[load["cell"]])
             if model:
                 inputs[key] = model[0]
                 models.append(model[1])
@@ -1310,6 +1310,9 @@ def main():
     say(f"Registers: " + ", ".join(f"{level} {len(registers.get(level, []))}"
                                     for level in ["top"] + PARTITION_INSTANCES))
     say(f"Macro clock pins: {sum(1 for sink in sinks if sink[2] == 'macro')}")
+    if arguments.sample > 1:
+        say(f"Sample: every {arguments.sample}th leaf stage of the register trees, and those of each level's "
+            f"earliest and latest register by static timing")
     for (level, net), factor in sorted(scale.items()):
         say(f"Scaled: {level} net {net}, resistance and capacitance times {factor:g} in SPICE only, "
             f"static timing reads the SPEF as written")
