@@ -104,7 +104,8 @@ proc upsize {inst} {
   return 0
 }
 
-set repeaters 0
+set repeaters    0
+set port_buffers {}
 foreach line $lines {
   if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} {
     continue
@@ -124,8 +125,28 @@ foreach line $lines {
       set driver $other
     }
   }
+  # A port that drives a far cell through the corridor gets a buffer at its
+  # pin for all of its loads: in r32, 21 bypass ports drove sg13g2_buf_8
+  # repeaters up to 1.5 mm away directly, at up to 3.13 ns of slew.
   if {$driver eq ""} {
-    puts "Load pin $name has no driving cell, left to sign-off"
+    set net [$iterm getNet]
+    set ports [$net getBTerms]
+    if {![llength $ports]} {
+      puts "Load pin $name has no driver, left to sign-off"
+    } elseif {![dict exists $port_buffers [$net getName]]} {
+      lassign [[lindex $ports 0] getFirstPinLocation] found px py
+      set loads {}
+      foreach other [$net getITerms] {
+        if {[$other isInputSignal]} {
+          lappend loads [get_pins [[$other getInst] getName]/[[$other getMTerm] getName]]
+        }
+      }
+      set buffer eco_final_port_[expr {[dict size $port_buffers] + 1}]_
+      insert_buffer -load_pins $loads -buffer_cell sg13g2_buf_8 \
+        -location [list [ord::dbu_to_microns $px] [ord::dbu_to_microns $py]] -buffer_name $buffer -net_name $buffer
+      dict set port_buffers [$net getName] $buffer
+      puts "Port [[lindex $ports 0] getName]: buffer $buffer at its pin for [llength $loads] loads"
+    }
     continue
   }
   lassign [$driver getAvgXY] found dx dy
@@ -148,7 +169,11 @@ foreach line $lines {
 set_dont_use [get_lib_cells */sg13g2_buf_1]
 repair_timing -setup -skip_last_gasp -skip_pin_swap -setup_margin 0.1
 repair_timing -hold -hold_margin 0.0
-follow_edge_diodes
+
+# The diodes that move are legalized and routed again with the new cells
+foreach inst [follow_edge_diodes] {
+  dict unset before [$inst getName]
+}
 
 foreach inst [$block getInsts] {
   set name [$inst getName]
