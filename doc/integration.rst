@@ -303,17 +303,17 @@ starts an exposure. The bypass registers have no reset, so ``byp_out`` follows
 
 The design has full scan with 24 chains, which are stitched by location within one
 level and one clock. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. The chains
-are listed in the following table with their lengths from the stitching of run r29
-(the partitions' stitching is unchanged since run r07).
+are listed in the following table with their lengths from the stitching of run r32,
+which count the spare flops (section 7.2).
 
 ============  =========  ========================================================  ==============
 Chains        Clock      Flops                                                     Length
 ============  =========  ========================================================  ==============
-4N to 4N+3    clk_core   ``u_quadN`` (N = 0 to 3), through its ``scan_in[3:0]``    752, 752, 752,
-                         and ``scan_out[3:0]``                                     753
-16 to 21      clk_core   top clk_core registers                                    626 in chain
-                                                                                   16, 627 in
-                                                                                   17 to 21
+4N to 4N+3    clk_core   ``u_quadN`` (N = 0 to 3), through its ``scan_in[3:0]``    756, 756, 756,
+                         and ``scan_out[3:0]``                                     757
+16 to 21      clk_core   top clk_core registers                                    635 in chains
+                                                                                   16 to 20, 636
+                                                                                   in 21
 22            clk_apb    clk_apb registers                                         83
 23            clk_pix    clk_pix registers                                         61
 ============  =========  ========================================================  ==============
@@ -337,7 +337,7 @@ Clock gates take ``scan_en`` as their test enable, so they stay open in shift.
 ``scan_en`` is not registered, and neither mode times its transitions,
 because each holds it constant. The tester must therefore change ``scan_en`` well
 away from the active clock edges. ``make scan-sim`` shifts a pattern through every
-chain of both final netlists, and it passed on all 24 chains in r29.
+chain of both final netlists, and it passed on all 24 chains in r29 and r32.
 
 7.2 Spare cells
 ---------------

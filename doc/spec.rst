@@ -1008,7 +1008,8 @@ Die                                core plus 3.84 µm at each side, 3.78 µm at 
                                    top and bottom
 =================================  ===============================================  ========================
 
-After placement the utilization is 51.2% (894,318 µm² over the core, run r29).
+After placement the utilization is 51.3% (896,786 µm² over the core, run r32, with the
+spare cells), against 51.2% in r29.
 
 Two macros sit flush with the south corners, mirrored (MX) with their pins facing
 north. The other two sit flush with the north corners, in R0 with their pins facing
@@ -1516,15 +1517,15 @@ from west to east and walks each stripe as a snake that starts and ends at the n
 edge, where the scan ports are. A chain never mixes clocks. The partition is
 stitched first, and the top's chains 0 to 15 pass through the partitions' chains.
 The chains are listed in the following table with their lengths from the stitching
-of run r29 (the partitions' stitching is unchanged since run r07).
+of run r32, which count the spare flops (section 7.5).
 
 ==========  ==================================================================  ===============
 Chains      Flops                                                               Length
 ==========  ==================================================================  ===============
-4N to 4N+3  ``u_quadN`` (N = 0 to 3), through its ``scan_in`` and ``scan_out``  752, 752, 752
-                                                                                and 753
-16 to 21    top clk_core registers                                              626 in chain 16,
-                                                                                627 in 17 to 21
+4N to 4N+3  ``u_quadN`` (N = 0 to 3), through its ``scan_in`` and ``scan_out``  756, 756, 756
+                                                                                and 757
+16 to 21    top clk_core registers                                              635 in chains 16
+                                                                                to 20, 636 in 21
 22          clk_apb registers                                                   83
 23          clk_pix registers                                                   61
 ==========  ==================================================================  ===============

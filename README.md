@@ -59,11 +59,35 @@ clock arrivals per clock are excerpted in `runs/r29_clocks_ir_power.txt`.
 
 ## Sign-off status
 
-**Release 1.1 is the commit tagged `release-1.1`, which brings this README (run
-r29, design files of 83797e1). Both levels end SIGNOFF PASS in their whole runs and in their
-`--release` runs. Of the own checks of `make signoff`, scan shift, reset, flat
-timing, the clock schedule and the hand-off views pass, and `make
-antenna-joined` fails on four cells by up to 7% (below).**
+**Release 1.1 is the commit tagged `release-1.1` (run r29, design files of
+83797e1), and it is the last signed-off state: both levels end SIGNOFF PASS in
+their whole and `--release` runs, and of the own checks of `make signoff` only
+`make antenna-joined` fails, on four cells by up to 7%.**
+
+**The main branch has moved on and is not signed off.** It adds spare cell
+clusters at both levels (specification section 7.5, 144 spare cells in each
+partition and 450 at the top), a buffer beside every logic-driven line-buffer
+input, diodes that follow every gate the repair rounds add on port and partition
+output nets, diodes at gates over 90% of OpenROAD's antenna limit, a buffer at the
+pin of each port that drives a far load in the last repair stage, `make
+spare-fit`, `make spice-offsets`, and the cut-to-ready bound in the top bench.
+Its first layout, run r32 (design files of ac468fc,
+`runs/r32_spares_antenna.rst`), gives:
+
+| Check | r32 |
+|---|---|
+| `hist_quad` whole sign-off | SIGNOFF PASS, setup +0.716 ns, hold +0.046 ns |
+| `cabrera_hist` whole sign-off | FAIL on slack (setup -0.039 ns, one filter endpoint) and electrical (two slews on one bypass net, 2.791 ns against 2.507) |
+| scan shift, reset | PASS (24 chains) |
+| `make antenna-joined` | FAIL, 7 gate places at 5 cells; six now inside the partitions behind input pins, worst 2,813.1 |
+| `make flat-timing` | FAIL, register spread 0.969 ns against 0.8, hold -0.046 ns at five bypass inputs |
+| `make offset-table` | FAIL on the spread alone; banks -1.009 to -1.004 ns, line buffers -2.029 to -2.027 ns (slow) |
+| `make spice-offsets` | FAIL at the fast corner (one comparison deck stops on a singular matrix); every slow-corner offset lies in its window |
+| `make spare-fit` | PASS |
+
+`signoff/pending` lists each of these misses with its figure and cause. The
+record names the fixes that the next layout needs. No `make signoff` has been run
+on the main branch from an empty `build/`.
 
 Release 1.1 differs from release 1.0 (commit 5e72afa, run r21) in three ways:
 
@@ -91,8 +115,9 @@ Release 1.1 differs from release 1.0 (commit 5e72afa, run r21) in three ways:
   release 1.0's in `runs/signoff.csv` before the whole run had recorded them.
 
 Each level is judged by the installed `signoff` command, configured in
-`signoff/hist_quad.toml` and `signoff/cabrera_hist.toml`. `signoff/pending`
-lists one open item, the project's own check `antenna_joined_top`.
+`signoff/hist_quad.toml` and `signoff/cabrera_hist.toml`. At release 1.1
+`signoff/pending` held one open item, the project's own check
+`antenna_joined_top`; on the main branch it holds r32's misses.
 
 r29 was not repeated from an empty `build/`: the partition and the top's stages up
 to the clock tree came from earlier builds by their content stamps (r23 and r26).
@@ -104,14 +129,14 @@ Open, and left as they are:
   merged GDS: 214.4 inside LB0 behind `A_DIN[16]`, whose diode the router joined
   above Metal3, 204.2 and 203.7 at two hold delay cells that the repair rounds put
   on partition output nets after the route stage's diodes, and 200.1 at
-  `u_filter/_16716_`. Sign-off's antenna check passes. The next step is a diode
-  beside each gate that the rounds add on a partition output net, as they
-  already do on input-port nets.
+  `u_filter/_16716_`. Sign-off's antenna check passes. r32's layout clears all
+  four, and finds seven new places, six of them inside the partitions
+  (`runs/r32_spares_antenna.rst`).
 - The eighth filter candidate, the pass tags of stages 7 to 10, stays
   (specification section 3.5).
 - The top's clock-pin slew at the typical corner is 142.6 ps against 150
   (`return_data[123]`), and its clk_apb port registers lie 0.521 ns from their
-  mean against 1.2.
+  mean against 1.2 (release 1.1; r32's figures are in its record).
 
 - Mutant survivors in r29 (both levels pass the mutant bar with them; the
   sign-off notes list them in `runs/r29_make_signoff.txt`). None changes a port
@@ -179,6 +204,8 @@ kit in `$PDK_ROOT`, Verilator 5, Icarus Verilog 13, KLayout and Python 3.11.
 | `make scan-sim` | shift simulation through every scan chain of both levels' final netlists |
 | `make reset-sim` | four-state reset simulation of the top's final netlist, and its bad input |
 | `make antenna-joined` | the kit's antenna deck on the merged top GDS with each diode counted only where joined (`scripts/antenna_joined.py`); `make antenna-joined-broken` is its bad input, run in CI |
+| `make spice-offsets RUN=NAME` | the clk_core tree of both final netlists in ngspice, one stage a buffer, on sign-off's extraction at the slow and fast corners beside static timing (`scripts/spice_offsets.py`, specification section 8); `make spice-offsets-broken` is its bad input, run in CI |
+| `make spare-fit` | the spare pool's sizing example mapped onto the spare kinds against the clusters of the register file and depth extraction (specification section 7.5), with its short case; run in CI |
 | `make bench-ready-broken` | the top bench's frame run with the cut-to-ready bound lowered to 600 cycles (`+READY_BOUND=600`), which must fail on its overlapping cut alone (about 1.5 minutes, in CI) |
 | `make eco-rtl` | release 1.3's RTL and bench: `eco/peak_min.patch` applied to a copy of `rtl/` and `tb/` in `build/eco/src`, failing on any fuzz or offset (specification section 3.9) |
 | `make eco-bench` | lock, design and bench of `signoff/cabrera_hist_eco.toml` on that copy |
