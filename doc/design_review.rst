@@ -10,7 +10,8 @@ of the top: the filter's divider pair and shared multiplier, the exposure that
 overlaps the filtering of the previous frame, the frame cut and bank clear after
 ``rst_pix_n``, and the line buffers' early clock. It found nothing serious in any of
 the four, and its five minor findings are listed last. R24 was found with the minimum
-peak of release 1.3 and is open. The findings are listed in the
+peak of release 1.3, and R25 to R28 come from a review of that change by a reviewer
+who had no part in it. All five are open until release 1.3. The findings are listed in the
 following table, with the test or run that covers each. Top bench and partition bench
 runs are named by their ``+test`` argument, and model tests by their name in
 model/test_model.py.
@@ -255,3 +256,40 @@ model/test_model.py.
      - model test ``test_zone_below_minimum_reads_zero_at_port`` (expected
        failure), top bench run ``peak_min``, which holds the port to the model's
        frames
+   * - R25
+     - A zone cleared by PEAK_MIN enters the filter as depth 0 and pulls its
+       neighbours toward it. In the model on top_peak_min at PEAK_MIN 21, 448 of the
+       640 pixels of the 10 zones that keep their code change against PEAK_MIN 0,
+       by up to 29,648 codes. Zone (0, 11), code 38,912, falls to 16,723. The
+       specification describes only the cleared zone's own pixels.
+     - serious
+     - open. Either the specification states the effect on neighbouring zones, or
+       the filter takes a cleared zone's pixels out of its windows (a filter
+       change). Empty zones of release 1.2 behave the same way
+     - model test to be added, pixels of kept zones equal at PEAK_MIN 0 and 21
+       (fails today)
+   * - R26
+     - The reset runs do not cover PEAK_MIN: no access in the first cycle after
+       ``rst_core_n``, ``rst_apb_n`` or ``rst_pix_n``, no check that ``rst_apb_n``
+       alone keeps the value, and no frame after ``rst_core_n`` that shows the
+       compare running at 0.
+     - serious
+     - open, bench runs to be extended
+     - top bench runs ``reset_core``, ``reset_apb`` and ``reset_all`` with PEAK_MIN
+       (to be added)
+   * - R27
+     - A write during a readout: the interface says that the zone whose last word
+       arrives in the write's cycle uses the old value, and the RTL compares one
+       cycle later, so that zone uses the new value. No run writes during a
+       readout.
+     - moderate
+     - open, the interface to follow the RTL
+     - top bench run with a write aligned to one zone's last word (to be added)
+   * - R28
+     - Software cannot tell release 1.3 from 1.2: ID is unchanged, and on 1.2 a
+       write to 0x020 is dropped without an error and reads back 0, the reset value.
+     - moderate
+     - open. A new ID value through the ties that drive it, in the same metal-only
+       change
+     - ``apb`` run reading the new ID (to be added)
+
