@@ -42,6 +42,7 @@ r28     cabrera_hist  slack only   -0.032      -0.032      +0.040    n/a       n
 r29     both          sign-off     +0.125      0           +0.040    0         0      576,645       r29_release_1_1.rst
 r30     cabrera_hist  bench        n/a         n/a         n/a       n/a       n/a    n/a           r30_cut_ready.rst
 r31     cabrera_hist  bench        n/a         n/a         n/a       n/a       n/a    n/a           r31_peak_min_bench.rst
+r32     both          sign-off     -0.039      -0.039      +0.010    0         0      594,880       r32_spares_antenna.rst
 ======  ============  ===========  ==========  ==========  ========  ========  =====  ============  ==============================
 
 "n/a" marks a figure that the stage does not produce or that the run did not
@@ -77,4 +78,7 @@ signoff`` with the last repair stage, whose databases are release 1.1
 (``r29_release_1_1.rst``). r30 derives and checks the bound from a frame cut to
 STATUS.ready, runs the top's mutant 96 alone against it and recounts the cells
 of both levels (``r30_cut_ready.rst``). r31 runs the bench, coverage and mutants of release
-1.3's patched RTL before its ECO (``r31_peak_min_bench.rst``).
+1.3's patched RTL before its ECO (``r31_peak_min_bench.rst``). r32 is the first
+layout with the spare cells and the antenna follow-ups, checked step by step on one
+build; the partition passes and the top misses setup, two slews and its record
+(``r32_spares_antenna.rst``, ``r32_signoff.txt``).

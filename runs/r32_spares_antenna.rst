@@ -49,8 +49,11 @@ Check                   Result
 ======================  ==========================================================
 hist_quad sign-off      SIGNOFF PASS, setup +0.716 ns, hold +0.046 ns
 cabrera_hist sign-off   FAIL on slack (setup -0.039 ns, ``u_filter/cycle[0]`` to
-                        ``u_filter/wide_y[17]``) and electrical (two slews on one
-                        bypass input net, 2.791 and 2.522 ns against 2.507)
+                        ``u_filter/wide_y[17]``), electrical (two slews on one
+                        bypass input net, 2.791 and 2.522 ns against 2.507) and
+                        record (cell area +3.2%, power 107.88 mW, wire +2.8%
+                        against r29's record). Hold +0.010 ns, IR 0.232%, clock
+                        slew 99.0 ps, DRC and LVS clean
 scan-sim                PASS, 24 chains (partition 756 and 757, top 635 and 636)
 reset-sim               PASS
 antenna-joined          FAIL, 7 gate places at 5 cells, worst 2,813.1
@@ -115,4 +118,5 @@ Not checked
 ===========
 
 ``make views`` was not run, since the top's run did not pass. No ``--release``
-run was made. The top's DRC result is in ``runs/r32_signoff.txt``.
+run was made. Both runs' check lines are in ``runs/r32_signoff.txt``, and the
+top's routed picture in ``doc/images/r32_cabrera_hist_routed.png``.

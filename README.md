@@ -77,7 +77,7 @@ Its first layout, run r32 (design files of ac468fc,
 | Check | r32 |
 |---|---|
 | `hist_quad` whole sign-off | SIGNOFF PASS, setup +0.716 ns, hold +0.046 ns |
-| `cabrera_hist` whole sign-off | FAIL on slack (setup -0.039 ns, one filter endpoint) and electrical (two slews on one bypass net, 2.791 ns against 2.507) |
+| `cabrera_hist` whole sign-off | FAIL on slack (setup -0.039 ns, one filter endpoint), electrical (two slews on one bypass net, 2.791 ns against 2.507) and record (cell area +3.2% and power 107.88 mW against r29's record); hold +0.010 ns, DRC and LVS clean |
 | scan shift, reset | PASS (24 chains) |
 | `make antenna-joined` | FAIL, 7 gate places at 5 cells; six now inside the partitions behind input pins, worst 2,813.1 |
 | `make flat-timing` | FAIL, register spread 0.969 ns against 0.8, hold -0.046 ns at five bypass inputs |
