@@ -81,9 +81,10 @@ in ``u_quad2`` (1,280.8, two places) and the input buffer ``input8109`` on
 ``cfg_addr[1]`` (546.3 in ``u_quad0``, two places, and 200.9 in ``u_quad2``).
 Their own diodes stand 30 to 74 µm away, where the partition's legalizer found room
 in the north mouth. r29's partition (built in r23) passed at these pins by its
-placement alone. The top's diode beside each partition pin joins the pin on its
-own layer, and a pin on Metal4 then protects nothing below Metal4 inside the
-partition. The seventh is the top's hold cell ``hold16865`` on ``cfg_rdata[15]``
+placement alone. All three pins lie on Metal2 in the partition's abstract. The top
+puts a diode beside each partition input pin of a signal net only, so
+``clk_core`` has none, and for the other two the top's router chooses the layer
+that joins its diode to the pin. The seventh is the top's hold cell ``hold16865`` on ``cfg_rdata[15]``
 from ``u_quad0`` (501.2 from Metal2 up): its diode stands 7 µm away, and the
 router joined it above Metal2 all the same. A diode beside a gate is therefore no
 cure where the router chooses the layer. The gate that sees a long wire must have
