@@ -11,6 +11,7 @@
 
 source $::env(FLOW_DIR)/libraries.tcl
 source $::env(FLOW_DIR)/eco_fixes.tcl
+source /opt/signoff/sdc.tcl
 
 read_db  $::env(IN_DB)
 set ::clock_tree_built 1
@@ -113,6 +114,12 @@ foreach line $lines {
   set slash [string last / $name]
   set inst  [find_inst [string range $name 0 [expr {$slash - 1}]]]
   set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+
+  # A diode's slew is that of the gate beside it, which is repaired with its
+  # diodes. Buffered on its own, edge_diode_101 kept 2.791 ns (r32).
+  if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} {
+    continue
+  }
   if {[$iterm isOutputSignal]} {
     if {![upsize $inst]} {
       puts "Driver $name has no larger size, left to sign-off"
@@ -154,8 +161,19 @@ foreach line $lines {
   if {abs($dx - $lx) + abs($dy - $ly) > [ord::microns_to_dbu 500.0]} {
     set x [ord::dbu_to_microns [expr {($dx + $lx) / 2}]]
     set y [ord::dbu_to_microns [expr {($dy + $ly) / 2}]]
+    set loads [list [get_pins $name]]
+    foreach other [[$iterm getNet] getITerms] {
+      set cell [$other getInst]
+      if {[[$cell getMaster] getName] ne "sg13g2_antennanp"} {
+        continue
+      }
+      lassign [$other getAvgXY] found ox oy
+      if {abs($ox - $lx) + abs($oy - $ly) <= [ord::microns_to_dbu 20.0]} {
+        lappend loads [get_pins [$cell getName]/A]
+      }
+    }
     set repeater eco_final_repeater_[incr repeaters]_
-    insert_buffer -load_pins [get_pins $name] -buffer_cell sg13g2_buf_8 -location [list $x $y] \
+    insert_buffer -load_pins $loads -buffer_cell sg13g2_buf_8 -location [list $x $y] \
       -buffer_name $repeater -net_name $repeater
     puts [format "Load pin %s: repeater at %.0f %.0f um" $name $x $y]
   } elseif {![upsize [$driver getInst]]} {
@@ -168,6 +186,15 @@ foreach line $lines {
 # -0.032 ns into -0.065 ns.
 set_dont_use [get_lib_cells */sg13g2_buf_1]
 repair_timing -setup -skip_last_gasp -skip_pin_swap -setup_margin 0.1
+
+# The port buffers above sharpen the bypass inputs' long wires, and flat
+# timing, which measures their budget from the mean of all levels' registers,
+# then read -0.046 ns of hold at five of them (r32). They get delay cells
+# beside their registers against the lower budget, as in the rounds.
+set core [at_mean_arrival clk_core]
+set_input_delay {*}$core -min -0.080 [get_ports byp_in*]
+delay_at_registers [get_ports byp_in*] 0.05
+set_input_delay {*}$core -min 0.000 [get_ports byp_in*]
 repair_timing -hold -hold_margin 0.0
 
 # The diodes that move are legalized and routed again with the new cells
