@@ -68,7 +68,7 @@ reason = "outside pins, each into the two-flop reset synchronizer of its own dom
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_core_reset.rst_n_out", "u_apb_reset.rst_n_out", "u_pix_reset.rst_n_out"]
-reason = "each domain's synchronized reset is passed through a second two-flop synchronizer to the domains it handshakes with"
+reason = "synchronized resets passed through a second two-flop synchronizer into one other domain each: the APB reset into clk_core (the clk_core end of the APB handshake), the core reset into clk_pix and the pixel reset into clk_core (the two ends of the pixel FIFO)"
 
 # ---- APB handshake ----------------------------------------------------------
 
@@ -102,4 +102,4 @@ reason = "top bit of each binary FIFO pointer, which equals the top Gray bit, so
 [[crossing]]
 scheme = "qualified"
 from   = ["u_pix.g_entry*entry_q"]
-reason = "FIFO words, written a cycle before the write pointer moves and read only below the synchronized write pointer"
+reason = "FIFO words, loaded at the same clk_core edge as the write pointer and read by clk_pix only below the write pointer after its two-flop synchronizer, at least two clk_pix edges after the launch"

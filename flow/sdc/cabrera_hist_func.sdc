@@ -118,8 +118,10 @@ set_false_path -hold -from [get_ports rst_pix_n]
 set_max_delay  8.510 -ignore_clock_latency -from [get_clocks clk_apb] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_apb] -to [get_clocks clk_core]
 
-# The acknowledge toggle, the core reset flag and the held read data and
-# error bit return to clk_apb through two-flop synchronizers, bounded alike.
+# The acknowledge toggle returns to clk_apb through a two-flop synchronizer,
+# with the held read data and error bit, which stay still from the toggle
+# until the next request; one clk_core period bounds them alike. No clk_core
+# reset reaches clk_apb.
 set_max_delay  8.510 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_apb]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_apb]
 
@@ -127,7 +129,10 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_apb]
 
 # Gray write pointer, the synchronized core reset and the FIFO words read by
 # clk_pix. Bits of a Gray pointer must land within one write period of each
-# other, and a word is written a full period before its pointer moves.
+# other. A FIFO word and the write pointer load at the same clk_core edge;
+# clk_pix reads the word only once the pointer has passed its two-flop
+# synchronizer, at least two clk_pix edges after that launch, so the word's
+# bound of one clk_core period is shorter than the time it has.
 set_max_delay  8.510 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_pix]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_pix]
 

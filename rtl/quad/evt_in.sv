@@ -14,6 +14,7 @@ module evt_in (
   output logic        evt_ready,
   input  logic        expo_on,
   input  logic        clear_done,
+  input  logic        clear_counts,
 
   output logic        expo_on_q,
   output logic        count_event,
@@ -21,6 +22,7 @@ module evt_in (
 
   output logic        head_valid,
   output logic [23:0] head_data,
+  output logic        head_counted,
   input  logic        head_ready,
   output logic        empty
 );
@@ -32,6 +34,7 @@ module evt_in (
   logic       read_select_q;
   logic [1:0] count_q;
   logic [1:0] count_next;
+  logic [1:0] counted_q;
 
   // Events outside exposure are accepted and discarded
   assign accept = evt_valid && evt_ready;
@@ -60,8 +63,9 @@ module evt_in (
     assign entry_data[i] = entry_q;
   end
 
-  assign head_valid = count_q != 2'd0;
-  assign head_data  = entry_data[read_select_q];
+  assign head_valid   = count_q != 2'd0;
+  assign head_data    = entry_data[read_select_q];
+  assign head_counted = counted_q[read_select_q];
   assign empty      = count_q == 2'd0;
 
   // ---- Control --------------------------------------------------------------
@@ -83,6 +87,22 @@ module evt_in (
       expo_on_q      <= expo_on;
       count_event    <= accept && expo_on_q;
       count_discard  <= accept && !expo_on_q;
+    end
+  end
+
+  // Each entry carries whether its event is in EVENTS. The edge at which a
+  // counter clear acts also takes out of EVENTS the events accepted before
+  // it, so it lowers the flag of every held entry; an entry written at that
+  // edge holds an event accepted at it, which EVENTS counts one edge later.
+  for (genvar i = 0; i < 2; i++) begin : g_counted
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        counted_q[i] <= 1'b0;
+      end else if (push && (write_select_q == 1'(i))) begin
+        counted_q[i] <= 1'b1;
+      end else if (clear_counts) begin
+        counted_q[i] <= 1'b0;
+      end
     end
   end
 

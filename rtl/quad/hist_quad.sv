@@ -52,9 +52,11 @@ module hist_quad #(
   logic        count_event;
   logic        count_discard;
   logic        count_drop;
+  logic        clear_counts;
   logic        clear_done;
   logic        in_valid;
   logic [23:0] in_data;
+  logic        in_counted;
   logic        in_ready;
   logic        in_empty;
 
@@ -68,11 +70,13 @@ module hist_quad #(
     .evt_ready     (evt_ready),
     .expo_on       (expo_on),
     .clear_done    (clear_done),
+    .clear_counts  (clear_counts),
     .expo_on_q     (expo_on_q),
     .count_event   (count_event),
     .count_discard (count_discard),
     .head_valid    (in_valid),
     .head_data     (in_data),
+    .head_counted  (in_counted),
     .head_ready    (in_ready),
     .empty         (in_empty)
   );
@@ -110,7 +114,8 @@ module hist_quad #(
     .offset_read_data  (offset_read_data),
     .count_event       (count_event),
     .count_drop        (count_drop),
-    .count_discard     (count_discard)
+    .count_discard     (count_discard),
+    .clear_counts      (clear_counts)
   );
 
   // ---- Zone decode ----------------------------------------------------------
@@ -126,6 +131,7 @@ module hist_quad #(
     .scan_en           (scan_en),
     .in_valid          (in_valid),
     .in_data           (in_data),
+    .in_counted        (in_counted),
     .in_ready          (in_ready),
     .bin_shift         (bin_shift),
     .gate_lo           (gate_lo),
@@ -136,6 +142,7 @@ module hist_quad #(
     .offset_read       (offset_read),
     .offset_read_zone  (offset_read_zone),
     .offset_read_data  (offset_read_data),
+    .clear_counts      (clear_counts),
     .bank_full         (bank_full),
     .bank_push         (bank_push),
     .bank_entry        (bank_entry),

@@ -27,7 +27,8 @@ module quad_cfg (
 
   input  logic        count_event,
   input  logic        count_drop,
-  input  logic        count_discard
+  input  logic        count_discard,
+  output logic        clear_counts
 );
 
   localparam logic [7:0] ADDR_GATE         = 8'h40;
@@ -65,7 +66,6 @@ module quad_cfg (
   logic offset_hit;
   logic write_gate;
   logic write_bin_shift;
-  logic clear_counts;
 
   assign offset_hit      = addr_q[7:6] == 2'b00;
   assign write_gate      = request_q && write_q && (addr_q == ADDR_GATE);

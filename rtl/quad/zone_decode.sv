@@ -10,6 +10,7 @@ module zone_decode (
 
   input  logic        in_valid,
   input  logic [23:0] in_data,
+  input  logic        in_counted,
   output logic        in_ready,
 
   input  logic [2:0]  bin_shift,
@@ -21,6 +22,8 @@ module zone_decode (
   input  logic        offset_read,
   input  logic [5:0]  offset_read_zone,
   output logic [11:0] offset_read_data,
+
+  input  logic        clear_counts,
 
   input  logic [3:0]  bank_full,
   output logic [3:0]  bank_push,
@@ -67,6 +70,7 @@ module zone_decode (
   logic [11:0] offset;
   logic [23:0] event1_q;
   logic [11:0] offset1_q;
+  logic        counted1_q;
 
   // A configuration read takes the read port for one cycle
   assign in_ready    = stage1_ready && !offset_read;
@@ -87,6 +91,19 @@ module zone_decode (
   always_ff @(posedge stage1_clk) begin
     event1_q  <= in_data;
     offset1_q <= offset;
+  end
+
+  // Whether the event in stage 1 is in EVENTS: a counter clear lowers it for
+  // the event held and for the one loaded at its edge, both accepted before
+  // the clear
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      counted1_q <= 1'b0;
+    end else if (stage1_load) begin
+      counted1_q <= in_counted && !clear_counts;
+    end else if (clear_counts) begin
+      counted1_q <= 1'b0;
+    end
   end
 
   // ---- Stage 2: time correction, bin and gate tests -------------------------
@@ -153,7 +170,8 @@ module zone_decode (
       if (stage2_ready) begin
         valid2_q <= valid1_q && (hist_update || int_update);
       end
-      drop <= stage2_load && (borrow || bin_overflow);
+      // DROPS counts only events that EVENTS counts since the last clear
+      drop <= stage2_load && (borrow || bin_overflow) && counted1_q && !clear_counts;
     end
   end
 
