@@ -311,7 +311,7 @@ Chains        Clock      Flops                                                  
 ============  =========  ========================================================  ==============
 4N to 4N+3    clk_core   ``u_quadN`` (N = 0 to 3), through its ``scan_in[3:0]``    756, 756, 756,
                          and ``scan_out[3:0]``                                     757
-16 to 21      clk_core   top clk_core registers                                    635 in chains
+16 to 21      clk_core   top clk_core registers, the bypass stages included        635 in chains
                                                                                    16 to 20, 636
                                                                                    in 21
 22            clk_apb    clk_apb registers                                         83

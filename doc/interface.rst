@@ -65,7 +65,8 @@ Port               Dir  Width  Side   Budget          Meaning
 =================  ===  =====  =====  ==============  =====================================================================
 ``clk_core``       in   1      north                  clock
 ``rst_core_n``     in   1      north  4.26 ns         reset, already synchronized by the top
-``evt_valid``      in   1      south  input 3.4 ns    event valid
+``evt_valid``      in   1      south  input 3.4 ns    event valid. The source may lower ``evt_valid`` or change
+                                                      ``evt_data`` in any cycle.
 ``evt_data``       in   24     south  input 3.4 ns    ``{row[5:0], col[5:0], time[11:0]}``
 ``evt_ready``      out  1      south  output 3.4 ns   event taken at an edge where ``evt_valid`` and ``evt_ready`` are high
 ``cfg_valid``      in   1      north  4.26 ns         one-cycle configuration request
@@ -167,7 +168,8 @@ addresses read 0, ignore writes and respond with ``apb_pslverr`` low.
 Address                Name         Access  Bits                                                          Reset
 =====================  ===========  ======  ============================================================  ===========
 0x000                  ID           RO      identification                                                0x4348_0100
-0x004                  CTRL         RW      [0] EXPO, 1 requests an exposure and 0 ends it                0
+0x004                  CTRL         RW      [0] EXPO, 1 requests an exposure and 0 ends it.               0
+                                            A write of 0 while no exposure runs has no effect
 0x008                  STATUS       RO      [0] exposing, [1] readout busy, [2] ready, [3] abandoned      0
 0x00C                  GATE         RW      [11:0] ``gate_lo``, [27:16] ``gate_hi``, to all partitions    0
 0x010                  BIN_SHIFT    RW      [2:0] ``bin_shift``, to all partitions                        0
@@ -180,6 +182,8 @@ Address                Name         Access  Bits                                
 0x108 + 16N            DISCARDS_N   RO      DISCARDS of partition N                                       0
 0x400 + 0x100N + 4z    OFFSET_N_z   RW      [11:0] offset of zone z (0 to 63) of partition N              0
 =====================  ===========  ======  ============================================================  ===========
+
+Bits not listed read 0 and ignore writes.
 
 The STATUS bits are defined in the following table.
 
@@ -195,8 +199,9 @@ The STATUS bits are defined in the following table.
      - ``expo_on`` to the partitions is high
    * - 1
      - readout busy
-     - from the cycle after CTRL.EXPO is seen 0 until the filter has handed the
-       frame's last pixel to the pixel FIFO, and during the clear after a cut frame
+     - from the cycle after CTRL.EXPO is seen 0 at the end of an exposure until the
+       filter has handed the frame's last pixel to the pixel FIFO, and during the
+       clear after a cut frame
    * - 2
      - ready
      - the post-reset clear is done and no exposure, readout or clear is running, so
@@ -204,8 +209,9 @@ The STATUS bits are defined in the following table.
        working on the previous frame.
    * - 3
      - abandoned
-     - set when a frame is cut, held until a write to STATUS with bit 3 set clears it
-       (the other bits are read only)
+     - set when ``rst_pix_n`` cuts a frame, held until a write to STATUS with bit 3
+       set clears it (the other bits are read only). ``rst_core_n`` clears it, as
+       every register.
 
 A frame cut is a reset of ``rst_pix_n`` or ``rst_core_n`` while a frame is in
 progress (section 7). While CTRL.EXPO stays 0, STATUS.ready is set at most 683
@@ -224,7 +230,7 @@ has no specified effect beyond its single response.
 
 PEAK_MIN exists from release 1.3, and in the frozen design address 0x020 is
 unmapped. A zone whose peak count is below PEAK_MIN gives depth code 0
-(doc/spec.rst, section 3.9). Bits [31:16] read 0. A write takes effect in the
+(doc/spec.rst, section 3.9). A write takes effect in the
 clk_core cycle after it reaches the register file, and each zone is compared with
 the value held when its last histogram word reaches depth extraction. Software
 writes PEAK_MIN only while STATUS bit 0 (exposing) or bit 2 (ready) is set, so that
@@ -269,8 +275,9 @@ of the next complete frame.
 8. Bypass and scan
 ==================
 
-``byp_out`` equals ``byp_in`` delayed by exactly two clk_core cycles, in every mode
-and through every reset, because its registers have no reset. The scan chains are
+``byp_out`` equals ``byp_in`` delayed by exactly two clk_core cycles, in func and
+through every reset, because its registers have no reset. In shift the two stages
+are part of chains 16 to 21, and ``byp_out`` carries chain data. The scan chains are
 given in the following table. In RTL ``scan_out[23:16]`` are tied 0, and the
 partitions' ``scan_out`` likewise. The chains are stitched on the placed database
 of each level, and their lengths are given in doc/spec.rst, section 10.
@@ -284,7 +291,7 @@ of each level, and their lengths are given in doc/spec.rst, section 10.
    * - 4N + k (N, k = 0 to 3)
      - ``scan_in[4N+k]`` to ``u_quadN.scan_in[k]``, ``u_quadN.scan_out[k]`` to ``scan_out[4N+k]``
    * - 16 to 21
-     - top clk_core registers
+     - top clk_core registers, the bypass stages included
    * - 22
      - clk_apb registers
    * - 23

@@ -230,8 +230,10 @@ zero to all 512 words of every bank (512 cycles) before it raises ``evt_ready`` 
 
 Each partition keeps three 32-bit counters that wrap. EVENTS counts events accepted
 during exposure, DROPS those of them that made no histogram update, and DISCARDS
-events accepted outside exposure. They count at acceptance by the input stage,
-using the partition's registered ``expo_on``. A write to CLEAR_COUNTS clears all
+events accepted outside exposure. EVENTS and DISCARDS count at acceptance by the
+input stage, using the partition's registered ``expo_on``. DROPS counts an event
+once decode has tested it, so a read while events are accepted can leave out the
+drops of up to the last four events accepted. A write to CLEAR_COUNTS clears all
 three.
 
 3. Top cabrera_hist
@@ -323,11 +325,12 @@ than it can take them, the drains never need backpressure. The readout bus of
 ``u_quad0`` passes one more register stage than the others on its way to the
 readout register group (section 7.2).
 
-STATUS bit 1 (readout busy) is set from the cycle after CTRL.EXPO is seen 0 until the filter has
-handed the last pixel of the frame to the pixel FIFO. It covers the wait for idle
-partitions, the wait for the filter, the readout and the filtering, and also the
-clear after a cut frame (section 5). STATUS bits 0 (exposing) and 1 can therefore
-both be set while an exposure overlaps the filtering of the previous frame.
+STATUS bit 1 (readout busy) is set from the cycle after CTRL.EXPO is seen 0 at the
+end of an exposure until the filter has handed the last pixel of the frame to the
+pixel FIFO. It covers the wait for idle partitions, the wait for the filter, the
+readout and the filtering, and also the clear after a cut frame (section 5). STATUS
+bits 0 (exposing) and 1 can therefore both be set while an exposure overlaps the
+filtering of the previous frame.
 
 3.3 Depth extraction
 --------------------
@@ -706,7 +709,8 @@ eco-bench`` simulates. The reference model holds the threshold as ``peak_min`` o
 4. Clocks and modes
 ===================
 
-The clocks are listed in the following table.
+The clocks are listed in the following table. The block is rated at these periods
+only.
 
 .. list-table::
    :header-rows: 1
@@ -754,10 +758,12 @@ at the fast corner (1.32 V, -40 C). The macros' fast view is characterized at
 =========
 
 Each reset pin passes through a two-flop synchronizer (``reset_sync``) of its own
-domain and then resets that domain synchronously. Each domain's synchronized reset
-also crosses through a ``sync_2ff`` to every domain that handshakes with it. Each end
-of a handshake between clocks must see the other end held in reset before its own
-reset ends. What a reset of one domain alone does is given in the following table.
+domain and then resets that domain synchronously. Three synchronized resets also
+cross into another domain through a ``sync_2ff``. The clk_core end of the APB
+handshake follows the APB reset (``u_apb_reset_core``), and each end of the pixel
+FIFO watches the other's reset (``u_core_reset_pix`` and ``u_pix_reset_core``). No
+clk_core reset reaches clk_apb. What a reset of one domain alone does is given in
+the following table.
 
 .. list-table::
    :header-rows: 1
@@ -869,24 +875,24 @@ Because the simulation never spends the synchronizer's third clk_pix period, the
 largest time that a bench run can show is 682 cycles.
 
 The minimum length of every reset at its pin is 8 clk_apb periods (320 ns). The
-longest chain that a reset must complete while its pin is low is the round trip of
-the APB handshake for ``rst_apb_n``. Each synchronizer takes up to three periods
-of its receiving clock, counting the wait for the first sampling edge. The
-derivation is given in the following table.
+longest chain that a reset must complete while its pin is low is that of
+``rst_apb_n``, which holds clk_apb's logic and then the clk_core end of the APB
+handshake. Each synchronizer takes up to three periods of its receiving clock,
+counting the wait for the first sampling edge. The derivation is given in the
+following table.
 
-=====================================================  ===========  ========
-Step                                                   Periods      Time
-=====================================================  ===========  ========
-pin to clk_apb logic held (``reset_sync``)             3 x 40 ns    120.0 ns
-clk_apb reset to the clk_core end held (``sync_2ff``)  3 x 8.51 ns  25.5 ns
-clk_core end seen held back in clk_apb (``sync_2ff``)  3 x 40 ns    120.0 ns
-total                                                               265.5 ns
-=====================================================  ===========  ========
+=================================================  ===========  ========
+Step                                               Periods      Time
+=================================================  ===========  ========
+pin to clk_apb logic held (``reset_sync``)         3 x 40 ns    120.0 ns
+APB reset to the clk_core end held (``sync_2ff``)  3 x 8.51 ns  25.5 ns
+total                                                           145.5 ns
+=================================================  ===========  ========
 
 The pixel FIFO's round trip is at most 3 x 10 + 3 x 8.51 + 3 x 10 = 85.5 ns. The
-320 ns minimum covers the longest chain with 54.5 ns, more than one clk_apb period,
-to spare. After ``rst_core_n`` ends, ``evt_ready`` stays low for the bank clear of at
-least 512 clk_core cycles (4.36 µs).
+320 ns minimum covers the longest chain with 174.5 ns, more than four clk_apb
+periods, to spare. After ``rst_core_n`` ends, ``evt_ready`` stays low for the bank
+clear of at least 512 clk_core cycles (4.36 µs).
 
 No port accepts a transfer while the logic behind it is in reset. ``evt_ready`` stays
 low through ``rst_core_n`` and the bank clear, and ``apb_pready`` stays low while
@@ -926,7 +932,8 @@ stages. It offers one event a cycle in order, and an event that must wait holds 
 every event behind it. Each bank issues one op a cycle, a gated event makes two ops
 and an ungated one makes one. An event is accepted only if its bank's FIFO entries
 plus the events already accepted for that bank and still in decode stay within the
-depth. The configuration is that of the partition case ``quad_spread_uniform``, in
+depth. Each run of eight falls in a random zone of another bank than the run
+before. The configuration is that of the partition case ``quad_spread_uniform``, in
 which about half of the events fall in the gate.
 
 =======  =====================  =========================  ========
@@ -1524,7 +1531,7 @@ Chains      Flops                                                               
 ==========  ==================================================================  ===============
 4N to 4N+3  ``u_quadN`` (N = 0 to 3), through its ``scan_in`` and ``scan_out``  756, 756, 756
                                                                                 and 757
-16 to 21    top clk_core registers                                              635 in chains 16
+16 to 21    top clk_core registers, the bypass stages included                  635 in chains 16
                                                                                 to 20, 636 in 21
 22          clk_apb registers                                                   83
 23          clk_pix registers                                                   61
