@@ -52,7 +52,8 @@
       "+test=reset_pix",
       "+test=reset_apb",
       "+test=reset_all",
-      "+test=review"
+      "+test=review",
+      "+test=count_clear"
     ]
   },
   "spec": "doc/spec.rst",

@@ -32,7 +32,8 @@
       "+test=config",
       "+test=reset",
       "+test=idle",
-      "+test=latency"
+      "+test=latency",
+      "+test=count_clear"
     ]
   },
   "spec": "doc/spec.rst",

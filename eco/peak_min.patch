@@ -176,7 +176,7 @@
          1:       addr = 12'h10C + 12'(16 * $urandom_range(0, 3));
          2:       addr = 12'h140 + 12'(4 * $urandom_range(0, 175));
          default: addr = 12'h800 + 12'(4 * $urandom_range(0, 511));
-@@ -2195,6 +2197,90 @@
+@@ -2241,6 +2243,90 @@
      probe_burst_to_end();
    endtask
  
@@ -267,11 +267,11 @@
    // ---- Main -----------------------------------------------------------------------
  
    // Clocks stand in processes of their own, away from the long main sequence
-@@ -2241,6 +2327,7 @@
-       "reset_apb":  run_reset_apb();
-       "reset_all":  run_reset_all();
-       "review":     run_review();
-+      "peak_min":   run_peak_min();
-       default:      error({"unknown test ", test_name});
+@@ -2288,6 +2374,7 @@
+       "reset_all":   run_reset_all();
+       "review":      run_review();
+       "count_clear": run_count_clear();
++      "peak_min":    run_peak_min();
+       default:       error({"unknown test ", test_name});
      endcase
      report_cuts();

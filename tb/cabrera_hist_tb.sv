@@ -1557,6 +1557,52 @@ module cabrera_hist_tb;
     check_top_counts("after COUNT_CLEAR");
   endtask
 
+  // Every event borrows against offset 4095, and each partition's DROPS must
+  // equal its EVENTS. COUNT_CLEAR may act anywhere inside its APB access, and
+  // EVENTS must lie between the events taken after the access and those
+  // taken after its start.
+  int clear_stream_events = 300;
+  int clear_after_cycles  = 100;
+
+  task automatic run_count_clear();
+    logic [31:0] events_seen;
+    logic [31:0] drops_seen;
+    int unsigned taken_before [4];
+    int unsigned taken_after  [4];
+
+    for (int p = 0; p < ports; p++)
+      for (int z = 0; z < zones; z++) apb_write(12'h400 + 12'(256 * p + 4 * z), 32'd4095);
+    for (int p = 0; p < ports; p++) begin
+      event_count[p] = clear_stream_events;
+      for (int i = 0; i < event_count[p]; i++) set_event(p, i, {12'($urandom), 12'($urandom_range(0, 4094))});
+    end
+    apb_write(COUNT_CLEAR, 32'h0);
+    start_exposure();
+    fork
+      stream_events();
+      begin
+        core_step(clear_after_cycles);
+        taken_before = stream_taken;
+        apb_write(COUNT_CLEAR, 32'h0);
+        taken_after = stream_taken;
+      end
+    join
+    end_exposure();
+
+    for (int p = 0; p < ports; p++) begin
+      apb_read(12'h100 + 12'(16 * p), events_seen);
+      apb_read(12'h104 + 12'(16 * p), drops_seen);
+      $display("quadrant %0d: EVENTS %0d, DROPS %0d, events taken after the clear's access %0d, after its start %0d",
+               p, events_seen, drops_seen, event_count[p] - taken_after[p], event_count[p] - taken_before[p]);
+      if (events_seen < event_count[p] - taken_after[p] || events_seen > event_count[p] - taken_before[p])
+        error($sformatf("quadrant %0d: EVENTS %0d, expected %0d to %0d", p, events_seen,
+                        event_count[p] - taken_after[p], event_count[p] - taken_before[p]));
+      if (drops_seen != events_seen)
+        error($sformatf("quadrant %0d: DROPS %0d with EVENTS %0d, expected equal", p, drops_seen, events_seen));
+      apb_expect(12'h108 + 12'(16 * p), 32'h0, $sformatf("DISCARDS of quadrant %0d", p));
+    end
+  endtask
+
   // An APB access with rst_core_n pulsed a given number of clk_apb edges after
   // its setup phase was driven. OKAY must carry the register's value before or
   // after the reset, never the previous read's data, and an error must carry 0.
@@ -2230,18 +2276,19 @@ module cabrera_hist_tb;
     model_reset();
     boot();
     case (test_name)
-      "workload":   run_workload();
-      "hot":        run_hot();
-      "latency":    run_latency();
-      "collide":    run_collide();
-      "frame":      run_frame();
-      "apb":        run_apb();
-      "reset_core": run_reset_core();
-      "reset_pix":  run_reset_pix();
-      "reset_apb":  run_reset_apb();
-      "reset_all":  run_reset_all();
-      "review":     run_review();
-      default:      error({"unknown test ", test_name});
+      "workload":    run_workload();
+      "hot":         run_hot();
+      "latency":     run_latency();
+      "collide":     run_collide();
+      "frame":       run_frame();
+      "apb":         run_apb();
+      "reset_core":  run_reset_core();
+      "reset_pix":   run_reset_pix();
+      "reset_apb":   run_reset_apb();
+      "reset_all":   run_reset_all();
+      "review":      run_review();
+      "count_clear": run_count_clear();
+      default:       error({"unknown test ", test_name});
     endcase
     report_cuts();
     if (probe_idle_late > 1) error($sformatf("probe idle rose after rdo_done in %0d commands", probe_idle_late));

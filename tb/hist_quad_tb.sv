@@ -887,6 +887,116 @@ module hist_quad_tb;
     $display("FIGURE commit_latency %0d", worst_histogram > worst_both ? worst_histogram : worst_both);
   endtask
 
+  // ---- Counter clear --------------------------------------------------------------
+
+  int clear_request_edge = 20;
+  int clear_tail_edges   = 20;
+  int hot_fill_events    = 40;
+  int hot_request_edge   = 44;
+  int hot_clears         = 12;
+
+  function automatic bit model_drop(input logic [23:0] event_word);
+    logic [12:0] corrected;
+    logic [11:0] bin;
+    corrected = {1'b0, event_word[11:0]} - {1'b0, model_offset[{event_word[23:21], event_word[17:15]}]};
+    bin       = corrected[11:0] >> model_bin_shift;
+    return corrected[12] || bin > 31;
+  endfunction
+
+  // Spread events borrow against offset 4095. Hot events stay in zone 0 at
+  // offset 100. The first hot_fill_events land in bins 0 to 31 inside a gate
+  // that passes them all, so each takes bank 0 for two cycles until its FIFO
+  // holds the port off. The rest borrow and wait in the skid buffer.
+  function automatic logic [23:0] clear_stream_word(input bit hot, input int index);
+    if (!hot) return {12'($urandom), 12'($urandom_range(0, 4094))};
+    if (index >= hot_fill_events) return {3'd0, 3'(index), 3'd0, 3'(index / 8), 12'(index % 100)};
+    return {3'd0, 3'(index), 3'd0, 3'(index / 8), 12'(100 + index % 32)};
+  endfunction
+
+  // The clear may act at any edge from its request to its response, and the
+  // event accepted at that edge may be counted or not. EVENTS must lie between
+  // the events accepted after the response and those accepted from the
+  // request on, and DROPS must count the drops among the last EVENTS events.
+  task automatic clear_in_stream(input string what, input bit hot, input int request_edge);
+    logic [23:0] taken [$];
+    int          taken_edge [$];
+    int          response_edge;
+    int          held_edges;
+    int          fewest;
+    int          most;
+    int          counted;
+    int          expected_drops;
+    bit          accept;
+    logic [31:0] events;
+    logic [31:0] drops;
+
+    response_edge = -1;
+    held_edges    = 0;
+    start_exposure();
+    evt_valid = 1'b1;
+    evt_data  = clear_stream_word(hot, 0);
+    for (int k = 0; k <= request_edge + clear_tail_edges; k++) begin
+      if (k == request_edge) begin
+        cfg_requests++;
+        cfg_valid = 1'b1;
+        cfg_write = 1'b1;
+        cfg_addr  = 8'h45;
+        cfg_wdata = '0;
+      end
+      accept = evt_ready;
+      if (!accept && !hot) error($sformatf("%s: evt_ready low at edge %0d", what, k));
+      if (!accept && k <= request_edge) held_edges++;
+      step();
+      cfg_valid = 1'b0;
+      cfg_write = 1'b0;
+      if (cfg_rvalid && k >= request_edge && response_edge < 0) response_edge = k;
+      if (accept) begin
+        taken.push_back(evt_data);
+        taken_edge.push_back(k);
+        model_event(evt_data, 1'b1);
+        evt_data = clear_stream_word(hot, taken.size());
+      end
+    end
+    evt_valid = 1'b0;
+    end_exposure();
+    if (response_edge < 0) error({what, ": no response to CLEAR_COUNTS"});
+    if (hot && held_edges == 0) error({what, ": evt_ready stayed high up to the request"});
+
+    fewest = 0;
+    most   = 0;
+    foreach (taken_edge[i]) begin
+      if (taken_edge[i] > response_edge) fewest++;
+      if (taken_edge[i] >= request_edge) most++;
+    end
+    cfg_read_word(8'h42, events);
+    cfg_read_word(8'h43, drops);
+    counted        = events > taken.size() ? taken.size() : int'(events);
+    expected_drops = 0;
+    for (int i = taken.size() - counted; i < taken.size(); i++)
+      if (model_drop(taken[i])) expected_drops++;
+    $display("%s: response at edge %0d, EVENTS %0d, DROPS %0d", what, response_edge, events, drops);
+    if (events < fewest || events > most)
+      error($sformatf("%s: EVENTS %0d, expected %0d to %0d", what, events, fewest, most));
+    if (drops != expected_drops)
+      error($sformatf("%s: DROPS %0d with EVENTS %0d, expected %0d drops among the last %0d events", what, drops,
+                      events, expected_drops, counted));
+    cfg_expect(8'h44, 32'h0, {what, " DISCARDS"});
+  endtask
+
+  task automatic run_count_clear();
+    for (int z = 0; z < zones; z++) cfg_write_word(8'(z), 32'd4095);
+    clear_in_stream($sformatf("clear at edge %0d among drops", clear_request_edge), 1'b0, clear_request_edge);
+
+    // clears while bank 0 holds the port off
+    cfg_write_word(8'h00, 32'd100);
+    cfg_write_word(8'h40, {4'h0, 12'd4095, 4'h0, 12'd0});
+    for (int k = 0; k < hot_clears; k++)
+      clear_in_stream($sformatf("clear at edge %0d behind a full bank", hot_request_edge + k), 1'b1,
+                      hot_request_edge + k);
+    expect_from_model();
+    check_banks("events around counter clears");
+  endtask
+
   // ---- Main -----------------------------------------------------------------------
 
   // The clock stands in a process of its own, away from the long main sequence
@@ -911,18 +1021,19 @@ module hist_quad_tb;
 
     reset_partition();
     case (test_name)
-      "basic":    run_basic();
-      "collide":  run_case("quad_collide", "");
-      "borrow":   run_case("quad_borrow", "");
-      "saturate": run_saturate();
-      "workload": run_case("quad_spread_uniform", "spread_permille");
-      "runs8":    run_case("quad_spread_runs8", "runs8_permille");
-      "hot":      run_case("quad_hot", "hot_permille");
-      "config":   run_config();
-      "reset":    run_reset();
-      "idle":     run_idle();
-      "latency":  run_latency();
-      default:    error({"unknown test ", test_name});
+      "basic":       run_basic();
+      "collide":     run_case("quad_collide", "");
+      "borrow":      run_case("quad_borrow", "");
+      "saturate":    run_saturate();
+      "workload":    run_case("quad_spread_uniform", "spread_permille");
+      "runs8":       run_case("quad_spread_runs8", "runs8_permille");
+      "hot":         run_case("quad_hot", "hot_permille");
+      "config":      run_config();
+      "reset":       run_reset();
+      "idle":        run_idle();
+      "latency":     run_latency();
+      "count_clear": run_count_clear();
+      default:       error({"unknown test ", test_name});
     endcase
     if (idle_late_count > 1) error($sformatf("idle rose after rdo_done in %0d commands", idle_late_count));
     if (cfg_responses != cfg_requests)
