@@ -707,9 +707,8 @@ ECO_SRC        := $(BUILD)/eco/src
 ECO_PATCH      := $(PROJECT)/eco/peak_min.patch
 ECO_BENCH_OUT  ?= $(BUILD)/signoff/cabrera_hist_eco_bench
 
-# The patch is written against rtl/ and tb/ of commit ce02ef9 and is run
-# there, outside CI and make signoff. It must apply exactly, without fuzz or
-# offset, so that it is known to be against them.
+# rtl/ and tb/ stay those of the frozen database. The patch must apply
+# exactly, without fuzz or offset, so that it is known to be against them.
 eco-rtl:
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
