@@ -62,14 +62,19 @@ set scan_area    [expr {$flops * [ord::dbu_to_microns [$scan_flop getWidth]] * [
                         - $flops * [ord::dbu_to_microns [$flop getWidth]] * [ord::dbu_to_microns [$flop getHeight]]}]
 set placed_area  [expr {1.20 * ($cell_area + $scan_area)}]
 set macro_area   [expr {[llength $banks] * $macro_width * $macro_height}]
-set utilization  0.52
-set core_area    [expr {($macro_area + $placed_area) / $utilization}]
 
 # Two banks side by side with the mouth between them set the core width.
-# A one-row margin keeps the grid's rails and straps inside the outline.
+# The height is the 312 rows derived at RTL freeze: the top's floorplan and
+# the integration notes take the outline from it. A netlist that plans more
+# than 53% over that core stops here.
 set mouth        110.0
 set width        [expr {ceil((2 * $macro_width + $mouth) / $site_width) * $site_width}]
-set height       [expr {ceil($core_area / $width / $row_height) * $row_height}]
+set rows         312
+set height       [expr {$rows * $row_height}]
+set planned_util [expr {($macro_area + $placed_area) / ($width * $height)}]
+if {$planned_util > 0.53} {
+  error [format "Planned utilization %.1f%% over the %d-row core" [expr {100 * $planned_util}] $rows]
+}
 set margin_x     [expr {8 * $site_width}]
 set margin_y     $row_height
 set core_x0      $margin_x
@@ -79,8 +84,8 @@ set core_y1      [expr {$margin_y + $height}]
 set die_x1       [expr {$core_x1 + $margin_x}]
 set die_y1       [expr {$core_y1 + $margin_y}]
 
-puts [format "Core: %.2f x %.2f um, cells %.0f um2 (%d flops), planned %.0f um2" \
-  $width $height $cell_area $flops $placed_area]
+puts [format "Core: %.2f x %.2f um, cells %.0f um2 (%d flops), planned %.0f um2, %.2f%% utilization" \
+  $width $height $cell_area $flops $placed_area [expr {100 * $planned_util}]]
 
 initialize_floorplan \
   -die_area  [list 0 0 $die_x1 $die_y1] \
