@@ -234,7 +234,9 @@ events accepted outside exposure. EVENTS and DISCARDS count at acceptance by the
 input stage, using the partition's registered ``expo_on``. DROPS counts an event
 once decode has tested it, so a read while events are accepted can leave out the
 drops of up to the last four events accepted. A write to CLEAR_COUNTS clears all
-three.
+three. Each event in the skid buffer and in the offset-read stage carries a flag
+that the clear lowers, and DROPS counts only flagged events, so a clear applies to
+each event once and DROPS never exceeds EVENTS.
 
 3. Top cabrera_hist
 ===================
@@ -996,9 +998,11 @@ logic and its macros lie to the north.
 -------------
 
 The partition is a rectangle at 52% utilization at RTL freeze. Utilization counts
-cells and macros over the core. flow/hist_quad/floorplan.tcl derives the outline
-from the synthesized netlist as listed in the following table (run r01, the same
-in every build since).
+cells and macros over the core. The outline was derived from the synthesized
+netlist at RTL freeze as listed in the following table (run r01).
+flow/hist_quad/floorplan.tcl keeps its 312 rows and stops on a netlist that plans
+more than 53% over that core. The netlist of run r41, with the counter flags of
+section 2.6, plans 306,332 µm² of cells, 52.03%.
 
 =================================  ===============================================  ========================
 Item                               Derivation                                       Value
