@@ -44,6 +44,7 @@ r30     cabrera_hist  bench        n/a         n/a         n/a       n/a       n
 r31     cabrera_hist  bench        n/a         n/a         n/a       n/a       n/a    n/a           r31_peak_min_bench.rst
 r32     both          sign-off     -0.039      -0.039      +0.010    0         0      594,880       r32_spares_antenna.rst
 r33     cabrera_hist  last repair  -0.056      -0.056      +0.030    n/a       n/a    n/a           r33_eco_final_bypass.rst
+r40     both          bench        n/a         n/a         n/a       n/a       n/a    n/a           r40_count_clear.rst
 ======  ============  ===========  ==========  ==========  ========  ========  =====  ============  ==============================
 
 "n/a" marks a figure that the stage does not produce or that the run did not
@@ -84,4 +85,6 @@ layout with the spare cells and the antenna follow-ups, checked step by step on 
 build; the partition passes and the top misses setup, two slews and its record
 (``r32_spares_antenna.rst``, ``r32_signoff.txt``). r33 reruns the last repair stage
 alone on r32's database with bypass delay cells and diode-aware slew repair, and
-reads its figures from the stage's own report (``r33_eco_final_bypass.rst``).
+reads its figures from the stage's own report (``r33_eco_final_bypass.rst``). r40 runs the
+counter-clear case of both benches on the RTL before and after the counter flags
+(``r40_count_clear.rst``).
