@@ -473,3 +473,100 @@ proc delay_at_registers {ports margin} {
   }
   puts "Register delays: $count"
 }
+
+# ---- Detoured nets ----------------------------------------------------------
+
+# An incremental global route has no rip-up rounds. When a round reroutes
+# many nets at once, the last of them can find the band under the line
+# buffers taken and run down a channel and along the south edge: in r41's
+# first round seven nets from the register file to u_quad2 and u_quad3 came
+# out 7.4 to 8.0 mm long (2 pF) between pins 1 mm apart. Once the round is
+# routed the band has room for them again, so each such net is replaced by a
+# new one of the same name, which the next incremental route must route, and
+# routed again alone.
+proc detoured_nets {reach} {
+  set block  [ord::get_db_block]
+  set margin [ord::microns_to_dbu $reach]
+  set found  {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set guides [$net getGuides]
+    if {![llength $guides]} {
+      continue
+    }
+    set px0 1e12
+    set py0 1e12
+    set px1 -1e12
+    set py1 -1e12
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] ok x y
+      set px0 [expr {min($px0, $x)}]
+      set py0 [expr {min($py0, $y)}]
+      set px1 [expr {max($px1, $x)}]
+      set py1 [expr {max($py1, $y)}]
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      set px0 [expr {min($px0, [$box xMin])}]
+      set py0 [expr {min($py0, [$box yMin])}]
+      set px1 [expr {max($px1, [$box xMax])}]
+      set py1 [expr {max($py1, [$box yMax])}]
+    }
+    foreach guide $guides {
+      set box [$guide getBox]
+      if {[$box xMin] < $px0 - $margin || [$box yMin] < $py0 - $margin ||
+          [$box xMax] > $px1 + $margin || [$box yMax] > $py1 + $margin} {
+        lappend found $net
+        break
+      }
+    }
+  }
+  return $found
+}
+
+# A caller that keeps net handles in a list (name and object pairs) passes
+# the list's name, and the handles of the replaced nets are updated in it.
+proc reroute_detours {reach drc_report {handles ""}} {
+  if {$handles ne ""} {
+    upvar 1 $handles kept
+  }
+  set block [ord::get_db_block]
+  set nets  [detoured_nets $reach]
+  puts "Detoured nets, guides over $reach um outside their pins: [llength $nets]"
+  if {![llength $nets]} {
+    return 0
+  }
+  remove_fillers
+  global_route -start_incremental
+  foreach net $nets {
+    set name [$net getName]
+    puts "  $name"
+    odb::dbWire_destroy [$net getWire]
+    set fresh [odb::dbNet_create $block ${name}_detour]
+    $fresh setSigType [$net getSigType]
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $fresh
+    }
+    foreach bterm [$net getBTerms] {
+      $bterm disconnect
+      $bterm connect $fresh
+    }
+    if {$handles ne ""} {
+      set index [lsearch -exact $kept $net]
+      if {$index >= 0} {
+        lset kept $index $fresh
+      }
+    }
+    odb::dbNet_destroy $net
+    $fresh rename $name
+  }
+  global_route -end_incremental -allow_congestion
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  detailed_route -output_drc $drc_report -save_guide_updates -verbose 1
+  puts "Detoured nets after their reroute: [llength [detoured_nets $reach]]"
+  return [llength $nets]
+}

@@ -366,6 +366,7 @@ check_placement -verbose
 if {[llength $landed] || [llength $resized]} {
   detailed_route -output_drc $reports/antenna_landing_drc.rpt -save_guide_updates -verbose 1
 }
+set detours [reroute_detours 300.0 $reports/antenna_detour_drc.rpt]
 set after [check_antennas -verbose -report_file $reports/antenna_landed.rpt]
 puts "Line-buffer input buffers: [llength $landed], antenna nets after them: $after"
 
@@ -389,7 +390,7 @@ while {[llength $pins] && $closing < 2} {
   puts "Closing pass $closing: antenna nets after it: $after, gates over 90% or the rule: [llength $pins]"
 }
 
-if {[llength $landed] || [llength $resized] || $closing} {
+if {[llength $landed] || [llength $resized] || $detours || $closing} {
   write_db  $::env(OUT_DB)
   write_def $::env(OUT_DEF)
 }

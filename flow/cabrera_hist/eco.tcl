@@ -215,6 +215,7 @@ global_connect
 check_placement -verbose
 
 detailed_route -output_drc $reports/eco${round}_drc.rpt -save_guide_updates -verbose 1
+reroute_detours 300.0 $reports/eco${round}_detour_drc.rpt escaped
 
 # The round's antenna misses are reported, not repaired. After the round's
 # incremental route, whose guides carry the congestion that it allows, the

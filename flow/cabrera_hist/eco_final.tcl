@@ -242,6 +242,7 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 detailed_route -output_drc $reports/eco_final_drc.rpt -save_guide_updates -verbose 1
+reroute_detours 300.0 $reports/eco_final_detour_drc.rpt escaped
 
 # ---- Antenna ----------------------------------------------------------------
 
