@@ -526,6 +526,18 @@ proc detoured_nets {reach} {
   return $found
 }
 
+# The replaced nets stay, empty, until remove_detour_leftovers: the
+# detailed router keeps the nets of its earlier runs in the session and
+# clears their guides on its next run (it stopped on a destroyed one).
+set ::detour_leftovers {}
+
+proc remove_detour_leftovers {} {
+  foreach net $::detour_leftovers {
+    odb::dbNet_destroy $net
+  }
+  set ::detour_leftovers {}
+}
+
 # A caller that keeps net handles in a list (name and object pairs) passes
 # the list's name, and the handles of the replaced nets are updated in it.
 proc reroute_detours {reach drc_report {handles ""}} {
@@ -544,7 +556,7 @@ proc reroute_detours {reach drc_report {handles ""}} {
     set name [$net getName]
     puts "  $name"
     odb::dbWire_destroy [$net getWire]
-    set fresh [odb::dbNet_create $block ${name}_detour]
+    set fresh [odb::dbNet_create $block ${name}_fresh]
     $fresh setSigType [$net getSigType]
     foreach iterm [$net getITerms] {
       $iterm disconnect
@@ -560,8 +572,9 @@ proc reroute_detours {reach drc_report {handles ""}} {
         lset kept $index $fresh
       }
     }
-    odb::dbNet_destroy $net
+    $net rename ${name}_detour
     $fresh rename $name
+    lappend ::detour_leftovers $net
   }
   global_route -end_incremental -allow_congestion
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -19,15 +19,15 @@ hist_quad,bench_commit_latency,7
 hist_quad,bench_hot_permille,504.29
 hist_quad,bench_runs8_permille,1000
 hist_quad,bench_spread_permille,1000
-hist_quad,cell_area_um2,324003
+hist_quad,cell_area_um2,326674
 hist_quad,core_area_um2,1.74696e+06
 hist_quad,die_area_um2,1.76728e+06
 hist_quad,excepted_endpoints,0
 hist_quad,exceptions,2
-hist_quad,hold_slack_ns,0.044691
+hist_quad,hold_slack_ns,0.052643
 hist_quad,period_ns,8.51
-hist_quad,power_mw,15.5004
-hist_quad,setup_slack_ns,0.573837
-hist_quad,synth_cells,10608
-hist_quad,timed_endpoints,12900
-hist_quad,wire_length_um,864423
+hist_quad,power_mw,15.564
+hist_quad,setup_slack_ns,0.697396
+hist_quad,synth_cells,10623
+hist_quad,timed_endpoints,12944
+hist_quad,wire_length_um,873728

@@ -390,6 +390,7 @@ while {[llength $pins] && $closing < 2} {
   puts "Closing pass $closing: antenna nets after it: $after, gates over 90% or the rule: [llength $pins]"
 }
 
+remove_detour_leftovers
 if {[llength $landed] || [llength $resized] || $detours || $closing} {
   write_db  $::env(OUT_DB)
   write_def $::env(OUT_DEF)

@@ -223,6 +223,7 @@ reroute_detours 300.0 $reports/eco${round}_detour_drc.rpt escaped
 # sign-off's own antenna check judges the layout.
 check_antennas -report_file $reports/eco${round}_antennas.rpt
 
+remove_detour_leftovers
 foreach {object name} $escaped {
   $object rename $name
 }

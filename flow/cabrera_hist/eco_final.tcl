@@ -298,6 +298,7 @@ while {[llength $pins] && $passes < 2} {
   puts "Antenna pass $passes: diodes [llength $added], antenna nets after it: $after, gates over 90% or the rule: [llength $pins]"
 }
 
+remove_detour_leftovers
 foreach {object name} $escaped {
   $object rename $name
 }
