@@ -526,9 +526,10 @@ proc detoured_nets {reach} {
   return $found
 }
 
-# The replaced nets stay, empty, until remove_detour_leftovers: the
-# detailed router keeps the nets of its earlier runs in the session and
-# clears their guides on its next run (it stopped on a destroyed one).
+# The replaced nets stay, empty, until remove_detour_leftovers, and this
+# second detailed route saves no guide updates: with either, the router
+# stopped on signal 11 in dbNet::clearGuides when it ran again in the same
+# session (r41, first round).
 set ::detour_leftovers {}
 
 proc remove_detour_leftovers {} {
@@ -579,7 +580,7 @@ proc reroute_detours {reach drc_report {handles ""}} {
   global_route -end_incremental -allow_congestion
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
-  detailed_route -output_drc $drc_report -save_guide_updates -verbose 1
+  detailed_route -output_drc $drc_report -verbose 1
   puts "Detoured nets after their reroute: [llength [detoured_nets $reach]]"
   return [llength $nets]
 }
