@@ -584,3 +584,42 @@ proc reroute_detours {reach drc_report {handles ""}} {
   puts "Detoured nets after their reroute: [llength [detoured_nets $reach]]"
   return [llength $nets]
 }
+
+# Nets whose saved global-route guides miss one of their pins. Setup repair
+# builds its buffer trees from the guides and stops on such a net (RSZ-0074
+# on u_filter/_09421_ in r41's last stage), so these nets are left as routed.
+proc unguided_nets {} {
+  set block  [ord::get_db_block]
+  set margin [ord::microns_to_dbu 1.0]
+  set found  {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set guides [$net getGuides]
+    if {![llength $guides]} {
+      continue
+    }
+    set boxes {}
+    foreach guide $guides {
+      set box [$guide getBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] ok x y
+      set covered 0
+      foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x >= $x0 - $margin && $x <= $x1 + $margin && $y >= $y0 - $margin && $y <= $y1 + $margin} {
+          set covered 1
+          break
+        }
+      }
+      if {!$covered} {
+        lappend found $net
+        break
+      }
+    }
+  }
+  return $found
+}

@@ -185,7 +185,18 @@ foreach line $lines {
 # Pin swaps are left out: in r28's trial the swapped pins' reroute turned
 # -0.032 ns into -0.065 ns.
 set_dont_use [get_lib_cells */sg13g2_buf_1]
+set unguided {}
+foreach net [unguided_nets] {
+  lappend unguided [get_nets [$net getName]]
+}
+puts "Nets whose guides miss a pin, left as routed: [llength $unguided]"
+if {[llength $unguided]} {
+  set_dont_touch $unguided
+}
 repair_timing -setup -skip_last_gasp -skip_pin_swap -setup_margin 0.1
+if {[llength $unguided]} {
+  unset_dont_touch $unguided
+}
 
 # The port buffers above sharpen the bypass inputs' long wires, and flat
 # timing, which measures their budget from the mean of all levels' registers,
