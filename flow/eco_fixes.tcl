@@ -585,9 +585,10 @@ proc reroute_detours {reach drc_report {handles ""}} {
   return [llength $nets]
 }
 
-# Nets whose saved global-route guides miss one of their pins. Setup repair
-# builds its buffer trees from the guides and stops on such a net (RSZ-0074
-# on u_filter/_09421_ in r41's last stage), so these nets are left as routed.
+# Nets whose saved global-route guides do not join all their pins, either
+# missing a pin or falling apart in pieces. Setup repair builds its buffer
+# trees from the guides and stops on such a net (RSZ-0074 on u_filter/_09421_
+# in r41's last stage), so these nets are left as routed.
 proc unguided_nets {} {
   set block  [ord::get_db_block]
   set margin [ord::microns_to_dbu 1.0]
@@ -603,22 +604,56 @@ proc unguided_nets {} {
     set boxes {}
     foreach guide $guides {
       set box [$guide getBox]
-      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                          [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
     }
+    # Pieces of touching boxes, grown from the first
+    set count [llength $boxes]
+    set piece [lrepeat $count -1]
+    set pieces 0
+    for {set start 0} {$start < $count} {incr start} {
+      if {[lindex $piece $start] >= 0} {
+        continue
+      }
+      lset piece $start $pieces
+      set queue [list $start]
+      while {[llength $queue]} {
+        set current [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        lassign [lindex $boxes $current] ax0 ay0 ax1 ay1
+        for {set other 0} {$other < $count} {incr other} {
+          if {[lindex $piece $other] >= 0} {
+            continue
+          }
+          lassign [lindex $boxes $other] bx0 by0 bx1 by1
+          if {$ax0 <= $bx1 && $bx0 <= $ax1 && $ay0 <= $by1 && $by0 <= $ay1} {
+            lset piece $other $pieces
+            lappend queue $other
+          }
+        }
+      }
+      incr pieces
+    }
+    set reached {}
+    set missed 0
     foreach iterm [$net getITerms] {
       lassign [$iterm getAvgXY] ok x y
-      set covered 0
-      foreach box $boxes {
-        lassign $box x0 y0 x1 y1
-        if {$x >= $x0 - $margin && $x <= $x1 + $margin && $y >= $y0 - $margin && $y <= $y1 + $margin} {
-          set covered 1
+      set hit -1
+      for {set index 0} {$index < $count} {incr index} {
+        lassign [lindex $boxes $index] x0 y0 x1 y1
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+          set hit [lindex $piece $index]
           break
         }
       }
-      if {!$covered} {
-        lappend found $net
+      if {$hit < 0} {
+        set missed 1
         break
       }
+      lappend reached $hit
+    }
+    if {$missed || [llength [lsort -unique $reached]] > 1} {
+      lappend found $net
     }
   }
   return $found

@@ -193,7 +193,12 @@ puts "Nets whose guides miss a pin, left as routed: [llength $unguided]"
 if {[llength $unguided]} {
   set_dont_touch $unguided
 }
-repair_timing -setup -skip_last_gasp -skip_pin_swap -setup_margin 0.1
+# The guides' check does not catch every such net: a stop on one more runs
+# the repair again without buffering
+if {[catch {repair_timing -setup -skip_last_gasp -skip_pin_swap -setup_margin 0.1}]} {
+  puts "Setup repair stopped on a net's guides; it runs again without buffering"
+  repair_timing -setup -skip_last_gasp -skip_pin_swap -skip_buffering -setup_margin 0.1
+}
 if {[llength $unguided]} {
   unset_dont_touch $unguided
 }
