@@ -181,6 +181,80 @@ foreach line $lines {
   }
 }
 
+# Nets whose saved global-route guides do not join all their pins, either
+# missing a pin or falling apart in pieces. Setup repair builds its buffer
+# trees from the guides and stops on such a net (RSZ-0074 on u_filter/_09421_
+# in r41's last stage), so these nets are left as routed.
+proc unguided_nets {} {
+  set block  [ord::get_db_block]
+  set margin [ord::microns_to_dbu 1.0]
+  set found  {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set guides [$net getGuides]
+    if {![llength $guides]} {
+      continue
+    }
+    set boxes {}
+    foreach guide $guides {
+      set box [$guide getBox]
+      lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                          [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    }
+    # Pieces of touching boxes, grown from the first
+    set count [llength $boxes]
+    set piece [lrepeat $count -1]
+    set pieces 0
+    for {set start 0} {$start < $count} {incr start} {
+      if {[lindex $piece $start] >= 0} {
+        continue
+      }
+      lset piece $start $pieces
+      set queue [list $start]
+      while {[llength $queue]} {
+        set current [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        lassign [lindex $boxes $current] ax0 ay0 ax1 ay1
+        for {set other 0} {$other < $count} {incr other} {
+          if {[lindex $piece $other] >= 0} {
+            continue
+          }
+          lassign [lindex $boxes $other] bx0 by0 bx1 by1
+          if {$ax0 <= $bx1 && $bx0 <= $ax1 && $ay0 <= $by1 && $by0 <= $ay1} {
+            lset piece $other $pieces
+            lappend queue $other
+          }
+        }
+      }
+      incr pieces
+    }
+    set reached {}
+    set missed 0
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] ok x y
+      set hit -1
+      for {set index 0} {$index < $count} {incr index} {
+        lassign [lindex $boxes $index] x0 y0 x1 y1
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+          set hit [lindex $piece $index]
+          break
+        }
+      }
+      if {$hit < 0} {
+        set missed 1
+        break
+      }
+      lappend reached $hit
+    }
+    if {$missed || [llength [lsort -unique $reached]] > 1} {
+      lappend found $net
+    }
+  }
+  return $found
+}
+
 # Setup with a margin for this stage's reroute, and hold where it misses.
 # Pin swaps are left out: in r28's trial the swapped pins' reroute turned
 # -0.032 ns into -0.065 ns.
