@@ -267,15 +267,25 @@ puts "Nets whose guides miss a pin, left as routed: [llength $unguided]"
 if {[llength $unguided]} {
   set_dont_touch $unguided
 }
-# The guides' check does not catch every such net: a stop on one more runs
-# the repair again without buffering
-if {[catch {repair_timing -setup -skip_last_gasp -skip_pin_swap -setup_margin 0.1}]} {
-  puts "Setup repair stopped on a net's guides; it runs again without buffering"
-  repair_timing -setup -skip_last_gasp -skip_pin_swap -skip_buffering -setup_margin 0.1
+# The guides' check does not catch every such net. A repair that stops on
+# one more leaves that net as routed and runs again.
+proc repair_around_guides {args} {
+  global unguided output
+  for {set stops 0} {$stops <= 50} {incr stops} {
+    if {![catch {tee -variable output [list repair_timing {*}$args]}]} {
+      return
+    }
+    if {![regexp {RSZ-0074\][^\n]* net '([^']+)'} $output -> name]} {
+      error "repair_timing $args stopped, and not on a net's guides"
+    }
+    puts "Repair stopped on the guides of $name, left as routed"
+    set net [get_nets $name]
+    set_dont_touch $net
+    lappend unguided $net
+  }
+  error "repair_timing $args stopped on the guides of over 50 nets"
 }
-if {[llength $unguided]} {
-  unset_dont_touch $unguided
-}
+repair_around_guides -setup -skip_last_gasp -skip_pin_swap -setup_margin 0.1
 
 # The port buffers above sharpen the bypass inputs' long wires, and flat
 # timing, which measures their budget from the mean of all levels' registers,
@@ -285,7 +295,10 @@ set core [at_mean_arrival clk_core]
 set_input_delay {*}$core -min -0.080 [get_ports byp_in*]
 delay_at_registers [get_ports byp_in*] 0.05
 set_input_delay {*}$core -min 0.000 [get_ports byp_in*]
-repair_timing -hold -hold_margin 0.0
+repair_around_guides -hold -hold_margin 0.0
+if {[llength $unguided]} {
+  unset_dont_touch $unguided
+}
 
 # The diodes that move are legalized and routed again with the new cells
 foreach inst [follow_edge_diodes] {
