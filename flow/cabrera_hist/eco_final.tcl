@@ -268,20 +268,23 @@ if {[llength $unguided]} {
   set_dont_touch $unguided
 }
 # The guides' check does not catch every such net. A repair that stops on
-# one more leaves that net as routed and runs again.
+# one more leaves that net and its driver as they are and runs again (a
+# dont_touch net alone did not keep the repair from building its tree).
 proc repair_around_guides {args} {
   global unguided output
   for {set stops 0} {$stops <= 50} {incr stops} {
     if {![catch {tee -variable output [list repair_timing {*}$args]}]} {
       return
     }
-    if {![regexp {RSZ-0074\][^\n]* net '([^']+)'} $output -> name]} {
+    if {![regexp {RSZ-0074\][^\n]* pin '([^']+)/[^/']+' and net '([^']+)'} $output -> driver name]} {
       error "repair_timing $args stopped, and not on a net's guides"
     }
-    puts "Repair stopped on the guides of $name, left as routed"
-    set net [get_nets $name]
+    puts "Repair stopped on the guides of $name, left as routed with its driver $driver"
+    set net  [get_nets $name]
+    set cell [get_cells $driver]
     set_dont_touch $net
-    lappend unguided $net
+    set_dont_touch $cell
+    lappend unguided $net $cell
   }
   error "repair_timing $args stopped on the guides of over 50 nets"
 }
