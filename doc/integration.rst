@@ -439,6 +439,11 @@ partition's database is release 1.0's by its content stamps and was signed off
 again in r29. ``make signoff`` of r29 ends FULL SIGNOFF FAIL on that count alone, the
 project's own ``make antenna-joined``.
 
+The main branch is not a release. It keeps both levels' ports and outlines and
+changes the partition's counters (specification section 2.6). In its layout, run
+r41, the partition passes its whole sign-off run and the top misses setup by
+0.208 ns, so the views of release 1.1 stay the ones to integrate.
+
 Flat timing of both final netlists (r29) meets setup (+0.125 ns), hold (+0.040 ns
 at the top, +0.045 ns inside a partition, +0.064 ns on the bypass inputs), the
 register spread (0.653 ns slow), the insertion delay (4.618 ns slow) and both

@@ -45,6 +45,7 @@ r31     cabrera_hist  bench        n/a         n/a         n/a       n/a       n
 r32     both          sign-off     -0.039      -0.039      +0.010    0         0      594,880       r32_spares_antenna.rst
 r33     cabrera_hist  last repair  -0.056      -0.056      +0.030    n/a       n/a    n/a           r33_eco_final_bypass.rst
 r40     both          bench        n/a         n/a         n/a       n/a       n/a    n/a           r40_count_clear.rst
+r41     both          sign-off     -0.208      -0.398      +0.024    0         n/a    592,500       r41_counter_relayout.rst
 ======  ============  ===========  ==========  ==========  ========  ========  =====  ============  ==============================
 
 "n/a" marks a figure that the stage does not produce or that the run did not
@@ -87,4 +88,6 @@ build; the partition passes and the top misses setup, two slews and its record
 alone on r32's database with bypass delay cells and diode-aware slew repair, and
 reads its figures from the stage's own report (``r33_eco_final_bypass.rst``). r40 runs the
 counter-clear case of both benches on the RTL before and after the counter flags
-(``r40_count_clear.rst``).
+(``r40_count_clear.rst``). r41 lays out both levels with those flags from an
+empty build: the partition passes its whole run, and the top misses setup after
+its last stage's repair stopped on a net's guides (``r41_counter_relayout.rst``).

@@ -64,30 +64,38 @@ clock arrivals per clock are excerpted in `runs/r29_clocks_ir_power.txt`.
 their whole and `--release` runs, and of the own checks of `make signoff` only
 `make antenna-joined` fails, on four cells by up to 7%.**
 
-**The main branch has moved on and is not signed off.** It adds spare cell
-clusters at both levels (specification section 7.5, 144 spare cells in each
-partition and 450 at the top), a buffer beside every logic-driven line-buffer
-input, diodes that follow every gate the repair rounds add on port and partition
-output nets, diodes at gates over 90% of OpenROAD's antenna limit, a buffer at the
-pin of each port that drives a far load in the last repair stage, `make
-spare-fit`, `make spice-offsets`, and the cut-to-ready bound in the top bench.
-Its first layout, run r32 (design files of ac468fc,
-`runs/r32_spares_antenna.rst`), gives:
+**The main branch has moved on and is not signed off.** Since release 1.1 it
+adds spare cell clusters at both levels (specification section 7.5, 144 spare
+cells in each partition and 450 at the top), a buffer beside every logic-driven
+line-buffer input, diodes that follow every gate the repair rounds add on port and
+partition output nets, diodes at gates over 90% of OpenROAD's antenna limit, a
+buffer at the pin of each port that drives a far load in the last repair stage,
+`make spare-fit`, `make spice-offsets` and the cut-to-ready bound in the top
+bench. It also mends the partition's counters: a counter clear among events left
+DROPS above EVENTS, and each event now carries a flag that the clear lowers
+(specification section 2.6, both benches' run `count_clear`, `runs/r40_count_clear.rst`).
+The partition's outline stays at the 312 rows of RTL freeze, and the top's repair
+stages route again every net whose guides detour out of the band.
 
-| Check | r32 |
+Its layout, run r41 (design files of b33753e, both levels from an empty build,
+`runs/r41_counter_relayout.rst`), gives:
+
+| Check | r41 |
 |---|---|
-| `hist_quad` whole sign-off | SIGNOFF PASS, setup +0.716 ns, hold +0.046 ns |
-| `cabrera_hist` whole sign-off | FAIL on slack (setup -0.039 ns, one filter endpoint), electrical (two slews on one bypass net, 2.791 ns against 2.507) and record (cell area +3.2% and power 107.88 mW against r29's record); hold +0.010 ns, DRC and LVS clean |
-| scan shift, reset | PASS (24 chains) |
-| `make antenna-joined` | FAIL, 7 gate places at 5 cells; six now inside the partitions behind input pins, worst 2,813.1 |
-| `make flat-timing` | FAIL, register spread 0.969 ns against 0.8, hold -0.046 ns at five bypass inputs |
-| `make offset-table` | FAIL on the spread alone; banks -1.009 to -1.004 ns, line buffers -2.029 to -2.027 ns (slow) |
-| `make spice-offsets` | FAIL at the fast corner (one comparison deck stops on a singular matrix); every slow-corner offset lies in its window |
+| `hist_quad` whole sign-off with `--record` | SIGNOFF PASS, setup +0.697 ns, hold +0.053 ns, 15.56 mW |
+| `cabrera_hist` sign-off, every check but DRC, LVS and the RTL-level checks | FAIL on slack alone: setup -0.208 ns at six filter endpoints (`u_filter/u_window_a/history[0][15]` the worst); hold +0.024 ns, electrical, clocks, IR, power (106.74 mW) and routing pass |
+| scan shift, reset | PASS |
 | `make spare-fit` | PASS |
+| `make flat-timing` | FAIL on setup alone (-0.208 ns, as the top); register spread 0.589 ns, hold +0.038 ns at the top and +0.053 ns inside a partition (fast) |
+| `make offset-table` | PASS; banks -1.069 to -1.061 ns and line buffers -2.044 to -2.042 ns at the slow corner, insertion 4.673 ns |
 
-`signoff/pending` lists each of these misses with its figure and cause. The
-record names the fixes that the next layout needs. No `make signoff` has been run
-on the main branch from an empty `build/`.
+The last repair stage's setup repair stopped on RSZ-0074, OpenROAD's resizer
+finding a net whose saved global-route guides do not reach its pins, and ran
+again with sizing alone, which stopped the same way, so the stage left the six
+endpoints as the antenna stage had them. `signoff/pending` lists each open item
+with its figure and cause. Release 1.1's databases remain the last signed-off
+state, and no `make signoff` has been run on the main branch from an empty
+`build/`.
 
 Release 1.1 differs from release 1.0 (commit 5e72afa, run r21) in three ways:
 
@@ -117,7 +125,7 @@ Release 1.1 differs from release 1.0 (commit 5e72afa, run r21) in three ways:
 Each level is judged by the installed `signoff` command, configured in
 `signoff/hist_quad.toml` and `signoff/cabrera_hist.toml`. At release 1.1
 `signoff/pending` held one open item, the project's own check
-`antenna_joined_top`; on the main branch it holds r32's misses.
+`antenna_joined_top`; on the main branch it holds r41's top misses and r32's own-check misses where r41 has not run them.
 
 r29 was not repeated from an empty `build/`: the partition and the top's stages up
 to the clock tree came from earlier builds by their content stamps (r23 and r26).
@@ -175,14 +183,14 @@ against the requirements.
 
 ## Scheduled offsets
 
-The following table gives the scheduled offsets, written by `make offset-table` from
-r29's flat timing into `doc/offset_table.rst` (generated; specification section 8
-shows the same table).
+The following table gives the scheduled offsets of release 1.1 (r29) and of the
+main branch (r41). `make offset-table` wrote r41's into `doc/offset_table.rst`
+(generated; specification section 8 shows release 1.1's table).
 
-| Group | Reason | Planned (slow) | Slow | Fast |
-|---|---|---|---|---|
-| A_CLK, B_CLK of the four bank macros in each partition | read side of the bank pipeline and the macros' input hold | -1.0 ns | -1.111 to -1.105 ns | -0.447 to -0.445 ns |
-| A_CLK, B_CLK of LB0 and LB1 | the line buffers' input hold at both corners and their read side, derived in specification section 8 | -2.0 ns | -1.974 to -1.972 ns | -0.872 to -0.868 ns |
+| Group | Reason | Planned (slow) | Slow, r29 | Fast, r29 | Slow, r41 | Fast, r41 |
+|---|---|---|---|---|---|---|
+| A_CLK, B_CLK of the four bank macros in each partition | read side of the bank pipeline and the macros' input hold | -1.0 ns | -1.111 to -1.105 ns | -0.447 to -0.445 ns | -1.069 to -1.061 ns | -0.428 to -0.426 ns |
+| A_CLK, B_CLK of LB0 and LB1 | the line buffers' input hold at both corners and their read side, derived in specification section 8 | -2.0 ns | -1.974 to -1.972 ns | -0.872 to -0.868 ns | -2.044 to -2.042 ns | -0.910 ns |
 
 Hold buffers take 0.93% of standard-cell area over the hierarchy: 854 buffers and
 2.39% at the top, 54 and 0.27% in each partition (r29). At the top they include
