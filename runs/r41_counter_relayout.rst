@@ -115,6 +115,9 @@ antenna-joined          ANTENNA
 The register spread that failed r32 is back under its limit. No change was aimed
 at it, so its margin rests on the placement as it came out.
 
+The top's routed picture is ``doc/images/r41_cabrera_hist_routed.png`` (``make
+pictures``). No net leaves the band through the channels or along the south edge.
+
 Not checked
 ===========
 
