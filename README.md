@@ -87,6 +87,7 @@ Its layout, run r41 (design files of b33753e, both levels from an empty build,
 | scan shift, reset | PASS |
 | `make spare-fit` | PASS |
 | `make flat-timing` | FAIL on setup alone (-0.208 ns, as the top); register spread 0.589 ns, hold +0.038 ns at the top and +0.053 ns inside a partition (fast) |
+| `make antenna-joined` | FAIL, 16 gate places over 200, worst 1,130.1 inside a partition, eight of 443.1 to 450.0 beside the event ports |
 | `make offset-table` | PASS; banks -1.069 to -1.061 ns and line buffers -2.044 to -2.042 ns at the slow corner, insertion 4.673 ns |
 
 The last repair stage's setup repair stopped on RSZ-0074, OpenROAD's resizer
