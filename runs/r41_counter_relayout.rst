@@ -110,9 +110,10 @@ offset-table            PASS: banks -1.069 to -1.061 ns and line buffers -2.044
                         to -2.042 ns at the slow corner, -0.428 to -0.426 ns and
                         -0.910 ns at the fast corner
 antenna-joined          FAIL: 16 gate places over 200 (r32: 7), 1,130.1 down to
-                        205.5 at gates inside the partitions, and 443.1 to 450.0
-                        at eight places beside the event ports in the south
-                        strip; not yet read net by net
+                        205.5 at gates inside the partitions, 529.3 at a top gate
+                        in the band, and 443.1 to 450.0 at eight places beside
+                        the event ports in the south strip; not yet read net by
+                        net
 ======================  ==========================================================
 
 The register spread that failed r32 is back under its limit. No change was aimed
