@@ -83,7 +83,7 @@ Its layout, run r41 (design files of b33753e, both levels from an empty build,
 | Check | r41 |
 |---|---|
 | `hist_quad` whole sign-off with `--record` | SIGNOFF PASS, setup +0.697 ns, hold +0.053 ns, 15.56 mW |
-| `cabrera_hist` sign-off, every check but DRC, LVS and the RTL-level checks | FAIL on slack alone: setup -0.208 ns at six filter endpoints (`u_filter/u_window_a/history[0][15]` the worst); hold +0.024 ns, electrical, clocks, IR, power (106.74 mW) and routing pass |
+| `cabrera_hist` sign-off `--only` placement, structure, crossings, grid, antenna, macros, parasitics, electrical, slack, corners, clocks, power, IR and routing (no DRC, LVS, bench or netlist checks) | FAIL on slack alone: setup -0.208 ns at six filter endpoints (`u_filter/u_window_a/history[0][15]` the worst); hold +0.024 ns, electrical, clocks, IR, power (106.74 mW) and routing pass |
 | scan shift, reset | PASS |
 | `make spare-fit` | PASS |
 | `make flat-timing` | FAIL on setup alone (-0.208 ns, as the top); register spread 0.589 ns, hold +0.038 ns at the top and +0.053 ns inside a partition (fast) |
