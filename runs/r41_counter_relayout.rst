@@ -16,6 +16,7 @@ the design files of commit b33753e. These commands were run on the build:
   signoff run signoff/cabrera_hist.toml --only parasitics,electrical,slack,corners,clocks,placement,antenna,structure,grid,crossings,power,ir,routing,macros
   make scan-sim reset-sim spare-fit antenna-joined flat-timing
   make offset-table RUN=r41
+  make spice-offsets RUN=r41
 
 Changes under test
 ==================
@@ -109,6 +110,10 @@ flat-timing             FAIL on setup alone, -0.208 ns as the top. Register
 offset-table            PASS: banks -1.069 to -1.061 ns and line buffers -2.044
                         to -2.042 ns at the slow corner, -0.428 to -0.426 ns and
                         -0.910 ns at the fast corner
+spice-offsets           PASS at both corners: by SPICE the banks lie at -1.012
+                        to -1.004 ns and the line buffers at -1.935 ns (slow),
+                        -0.409 to -0.408 ns and -0.889 to -0.887 ns (fast); the
+                        whole-path decks converged at both corners
 antenna-joined          FAIL: 16 gate places over 200 (r32: 7), 1,130.1 down to
                         205.5 at gates inside the partitions, 529.3 at a top gate
                         in the band, and 443.1 to 450.0 at eight places beside
@@ -127,8 +132,8 @@ Not checked
 
 The top's DRC, LVS, equivalence, gate simulation, bench, coverage, mutants, SDC
 and RTL-level checks were not run on r41, nor its record or a ``--release`` run:
-with the slack open the top cannot pass, and a whole run takes over an hour. ``make
-spice-offsets`` and ``make views`` were not run. Before the detour reroute, a first
+with the slack open the top cannot pass, and a whole run takes over an hour. ``make views``
+was not run. Before the detour reroute, a first
 top build on this folder read its rounds' extraction from another build folder
 through the ``build`` link and was stopped, and a second ended its last stage at
 -0.196 ns with eleven detoured nets.

@@ -88,6 +88,7 @@ Its layout, run r41 (design files of b33753e, both levels from an empty build,
 | `make spare-fit` | PASS |
 | `make flat-timing` | FAIL on setup alone (-0.208 ns, as the top); register spread 0.589 ns, hold +0.038 ns at the top and +0.053 ns inside a partition (fast) |
 | `make antenna-joined` | FAIL, 16 gate places over 200, worst 1,130.1 inside a partition, eight of 443.1 to 450.0 beside the event ports |
+| `make spice-offsets` | PASS at both corners; banks -1.012 to -1.004 ns and line buffers -1.935 ns by SPICE at the slow corner |
 | `make offset-table` | PASS; banks -1.069 to -1.061 ns and line buffers -2.044 to -2.042 ns at the slow corner, insertion 4.673 ns |
 
 The last repair stage's setup repair stopped on RSZ-0074, OpenROAD's resizer
@@ -126,7 +127,7 @@ Release 1.1 differs from release 1.0 (commit 5e72afa, run r21) in three ways:
 Each level is judged by the installed `signoff` command, configured in
 `signoff/hist_quad.toml` and `signoff/cabrera_hist.toml`. At release 1.1
 `signoff/pending` held one open item, the project's own check
-`antenna_joined_top`; on the main branch it holds r41's top misses and r32's own-check misses where r41 has not run them.
+`antenna_joined_top`; on the main branch it holds r41's misses.
 
 r29 was not repeated from an empty `build/`: the partition and the top's stages up
 to the clock tree came from earlier builds by their content stamps (r23 and r26).
