@@ -360,7 +360,7 @@ $(eval $(call eco_extraction,6_antenna))
 
 $(TOP)/stamps/6_final: $(TOP)/6_antenna.odb $(TOP)/6_antenna_extraction/parasitics/slow_1p08V_125C.spef \
                        $(TOP)/6_antenna_extraction/parasitics/fast_1p32V_m40C.spef \
-                       flow/cabrera_hist/eco_final.tcl flow/eco_fixes.tcl $(TOP_COMMON) FORCE
+                       flow/cabrera_hist/eco_final.tcl flow/eco_fixes.tcl flow/route_segments.py $(TOP_COMMON) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(TOP)/6_final.odb $(TOP)/6_final.def &: $(TOP)/stamps/6_final
@@ -566,6 +566,22 @@ antenna-joined-broken:
 	grep -q '^ANTENNA JOINED FAIL: 1 gates' $(BUILD)/antenna_joined_over/result.txt
 
 # ---- Spare pool ---------------------------------------------------------------
+
+.PHONY: route-segments-cases
+
+# The last repair stage's route reader (flow/route_segments.py) on its cases:
+# one net joined by via stacks, one bridged, one of a single pin left out,
+# the output as expected; a diagonal segment must be refused
+ROUTE_CASES := tests/cases/route_segments
+route-segments-cases:
+	mkdir -p $(BUILD)/route_segments
+	python3 flow/route_segments.py $(ROUTE_CASES)/segments.txt $(ROUTE_CASES)/pins.txt \
+	  $(BUILD)/route_segments/joined.txt
+	cmp $(BUILD)/route_segments/joined.txt $(ROUTE_CASES)/joined.expected
+	! python3 flow/route_segments.py $(ROUTE_CASES)/diagonal.txt $(ROUTE_CASES)/pins.txt \
+	  $(BUILD)/route_segments/diagonal.txt 2> $(BUILD)/route_segments/diagonal.log
+	cat $(BUILD)/route_segments/diagonal.log
+	grep -q 'neither a straight wire nor a via' $(BUILD)/route_segments/diagonal.log
 
 .PHONY: spare-fit spare-fit-broken
 

@@ -53,30 +53,6 @@ report_corners eco_final_before
 
 # ---- Repair -----------------------------------------------------------------
 
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [[$inst getMaster] getName]
-}
-
-remove_fillers
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set_global_routing_layer_adjustment Metal2 0.50
-set_global_routing_layer_adjustment Metal3 0.25
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.10
-global_route -start_incremental
-
-# repair_design sizes by its own wire estimate, which it has none of on a
-# routed database (EST-0027), so it left r28's slew miss alone. Each pin
-# over its slew or load limit on sign-off's extraction is repaired here: a
-# load pin far from its driver gets a repeater half way, any other the next
-# drive strength of its driver. In r28, wire17306/A read 2.706 ns at the end
-# of 1.67 mm of wire from an sg13g2_buf_8.
-report_check_types -max_slew -max_capacitance -violators > $reports/eco_final_electrical.rpt
-set file [open $reports/eco_final_electrical.rpt]
-set lines [split [read $file] \n]
-close $file
-
 proc find_inst {name} {
   set block [ord::get_db_block]
   set inst  [$block findInst $name]
@@ -105,222 +81,6 @@ proc upsize {inst} {
   return 0
 }
 
-set repeaters    0
-set port_buffers {}
-foreach line $lines {
-  if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} {
-    continue
-  }
-  set slash [string last / $name]
-  set inst  [find_inst [string range $name 0 [expr {$slash - 1}]]]
-  set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
-
-  # A diode's slew is that of the gate beside it, which is repaired with its
-  # diodes. Buffered on its own, edge_diode_101 kept 2.791 ns (r32).
-  if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} {
-    continue
-  }
-  if {[$iterm isOutputSignal]} {
-    if {![upsize $inst]} {
-      puts "Driver $name has no larger size, left to sign-off"
-    }
-    continue
-  }
-  set driver ""
-  foreach other [[$iterm getNet] getITerms] {
-    if {[$other isOutputSignal]} {
-      set driver $other
-    }
-  }
-  # A port that drives a far cell through the corridor gets a buffer at its
-  # pin for all of its loads: in r32, 21 bypass ports drove sg13g2_buf_8
-  # repeaters up to 1.5 mm away directly, at up to 3.13 ns of slew.
-  if {$driver eq ""} {
-    set net [$iterm getNet]
-    set ports [$net getBTerms]
-    if {![llength $ports]} {
-      puts "Load pin $name has no driver, left to sign-off"
-    } elseif {![dict exists $port_buffers [$net getName]]} {
-      lassign [[lindex $ports 0] getFirstPinLocation] found px py
-      set loads {}
-      foreach other [$net getITerms] {
-        if {[$other isInputSignal]} {
-          lappend loads [get_pins [[$other getInst] getName]/[[$other getMTerm] getName]]
-        }
-      }
-      set buffer eco_final_port_[expr {[dict size $port_buffers] + 1}]_
-      insert_buffer -load_pins $loads -buffer_cell sg13g2_buf_8 \
-        -location [list [ord::dbu_to_microns $px] [ord::dbu_to_microns $py]] -buffer_name $buffer -net_name $buffer
-      dict set port_buffers [$net getName] $buffer
-      puts "Port [[lindex $ports 0] getName]: buffer $buffer at its pin for [llength $loads] loads"
-    }
-    continue
-  }
-  lassign [$driver getAvgXY] found dx dy
-  lassign [$iterm getAvgXY] found lx ly
-  if {abs($dx - $lx) + abs($dy - $ly) > [ord::microns_to_dbu 500.0]} {
-    set x [ord::dbu_to_microns [expr {($dx + $lx) / 2}]]
-    set y [ord::dbu_to_microns [expr {($dy + $ly) / 2}]]
-    set loads [list [get_pins $name]]
-    foreach other [[$iterm getNet] getITerms] {
-      set cell [$other getInst]
-      if {[[$cell getMaster] getName] ne "sg13g2_antennanp"} {
-        continue
-      }
-      lassign [$other getAvgXY] found ox oy
-      if {abs($ox - $lx) + abs($oy - $ly) <= [ord::microns_to_dbu 20.0]} {
-        lappend loads [get_pins [$cell getName]/A]
-      }
-    }
-    set repeater eco_final_repeater_[incr repeaters]_
-    insert_buffer -load_pins $loads -buffer_cell sg13g2_buf_8 -location [list $x $y] \
-      -buffer_name $repeater -net_name $repeater
-    puts [format "Load pin %s: repeater at %.0f %.0f um" $name $x $y]
-  } elseif {![upsize [$driver getInst]]} {
-    puts "Load pin $name: driver has no larger size, left to sign-off"
-  }
-}
-
-# Nets whose saved global-route guides do not join all their pins, either
-# missing a pin or falling apart in pieces. Setup repair builds its buffer
-# trees from the guides and stops on such a net (RSZ-0074 on u_filter/_09421_
-# in r41's last stage), so these nets are left as routed.
-proc unguided_nets {} {
-  set block  [ord::get_db_block]
-  set margin [ord::microns_to_dbu 1.0]
-  set found  {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
-      continue
-    }
-    set guides [$net getGuides]
-    if {![llength $guides]} {
-      continue
-    }
-    set boxes {}
-    foreach guide $guides {
-      set box [$guide getBox]
-      lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-                          [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
-    }
-    # Pieces of touching boxes, grown from the first
-    set count [llength $boxes]
-    set piece [lrepeat $count -1]
-    set pieces 0
-    for {set start 0} {$start < $count} {incr start} {
-      if {[lindex $piece $start] >= 0} {
-        continue
-      }
-      lset piece $start $pieces
-      set queue [list $start]
-      while {[llength $queue]} {
-        set current [lindex $queue 0]
-        set queue [lrange $queue 1 end]
-        lassign [lindex $boxes $current] ax0 ay0 ax1 ay1
-        for {set other 0} {$other < $count} {incr other} {
-          if {[lindex $piece $other] >= 0} {
-            continue
-          }
-          lassign [lindex $boxes $other] bx0 by0 bx1 by1
-          if {$ax0 <= $bx1 && $bx0 <= $ax1 && $ay0 <= $by1 && $by0 <= $ay1} {
-            lset piece $other $pieces
-            lappend queue $other
-          }
-        }
-      }
-      incr pieces
-    }
-    set reached {}
-    set missed 0
-    foreach iterm [$net getITerms] {
-      lassign [$iterm getAvgXY] ok x y
-      set hit -1
-      for {set index 0} {$index < $count} {incr index} {
-        lassign [lindex $boxes $index] x0 y0 x1 y1
-        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
-          set hit [lindex $piece $index]
-          break
-        }
-      }
-      if {$hit < 0} {
-        set missed 1
-        break
-      }
-      lappend reached $hit
-    }
-    if {$missed || [llength [lsort -unique $reached]] > 1} {
-      lappend found $net
-    }
-  }
-  return $found
-}
-
-# Setup with a margin for this stage's reroute, and hold where it misses.
-# Pin swaps are left out: in r28's trial the swapped pins' reroute turned
-# -0.032 ns into -0.065 ns.
-set_dont_use [get_lib_cells */sg13g2_buf_1]
-set unguided {}
-foreach net [unguided_nets] {
-  lappend unguided [get_nets [$net getName]]
-}
-puts "Nets whose guides miss a pin, left as routed: [llength $unguided]"
-if {[llength $unguided]} {
-  set_dont_touch $unguided
-}
-# The guides' check does not catch every such net, and a repair that stops
-# on one (RSZ-0074) runs again with sizing alone. Keeping the net and its
-# driver untouched did not keep the repair from building that tree (r41).
-proc repair_around_guides {args} {
-  if {![catch {repair_timing {*}$args}]} {
-    return
-  }
-  puts "Repair stopped on a net's guides: it runs again with sizing alone"
-  if {![catch {repair_timing {*}$args -sequence "unbuffer,sizeup"}]} {
-    return
-  }
-  puts "Repair with sizing alone stopped on a net's guides as well: left to sign-off"
-}
-repair_around_guides -setup -skip_last_gasp -skip_pin_swap -setup_margin 0.1
-
-# The port buffers above sharpen the bypass inputs' long wires, and flat
-# timing, which measures their budget from the mean of all levels' registers,
-# then read -0.046 ns of hold at five of them (r32). They get delay cells
-# beside their registers against the lower budget, as in the rounds.
-set core [at_mean_arrival clk_core]
-set_input_delay {*}$core -min -0.080 [get_ports byp_in*]
-delay_at_registers [get_ports byp_in*] 0.05
-set_input_delay {*}$core -min 0.000 [get_ports byp_in*]
-repair_around_guides -hold -hold_margin 0.0
-if {[llength $unguided]} {
-  unset_dont_touch $unguided
-}
-
-# The diodes that move are legalized and routed again with the new cells
-foreach inst [follow_edge_diodes] {
-  dict unset before [$inst getName]
-}
-
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName] &&
-      [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
-
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-  }
-}
 proc reroute {insts} {
   foreach inst $insts {
     foreach iterm [$inst getITerms] {
@@ -331,16 +91,216 @@ proc reroute {insts} {
     }
   }
 }
-reroute $changed
-puts "Cells added or resized: [llength $changed]"
 
+# A pass repairs on the parasitics at hand and routes what it changed. In
+# r42's first trial one pass took the worst path from -0.208 to +0.030 ns on
+# the router's estimate, and the extraction of its routes read -0.058 ns at
+# new endpoints (u_filter/u_window_b/history[0][16], a 53 fF wire from an
+# sg13g2_xor2_1 that the pass had rerouted). A second pass repairs on that
+# extraction, when setup misses on it.
+define_process_corner -ext_model_index 0 X
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_final_congestion.rpt
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-detailed_route -output_drc $reports/eco_final_drc.rpt -save_guide_updates -verbose 1
-reroute_detours 300.0 $reports/eco_final_detour_drc.rpt escaped
+for {set pass 1} {$pass <= 2} {incr pass} {
+  set tag [expr {$pass == 1 ? "eco_final" : "eco_final_pass$pass"}]
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+  }
+
+  remove_fillers
+  set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+  set_global_routing_layer_adjustment Metal2 0.50
+  set_global_routing_layer_adjustment Metal3 0.25
+  set_global_routing_layer_adjustment Metal4 0.15
+  set_global_routing_layer_adjustment Metal5 0.10
+  global_route -start_incremental
+
+  # The router takes its routes of routed nets from the saved guides, which the
+  # detailed router's guide updates leave on one layer each, so no net has a
+  # via between its layers. Setup repair builds its buffer trees from those
+  # routes: in r41 it stopped on a load cut off from its driver (RSZ-0074 on
+  # u_filter/_09421_) and, in every round before, found no tree for the drivers
+  # of the failing paths (RSZ-0075), so it never buffered them. The routes are
+  # read again with via stacks, and bridges where a pin's gcell lies outside
+  # the guides (route_segments.py, counts in reports/eco_final_segments.rpt).
+  set segments [file join $::env(LEVEL_DIR) ${tag}_segments]
+  file mkdir $segments
+  # grt::have_routes loads the routes from the guides
+  if {![grt::have_routes]} {
+    error "the router read no routes from the saved guides"
+  }
+  grt::write_segments $segments/from_guides.txt
+  # Loading the guides moved pins to gcells that the guides cover. An empty
+  # read puts them back where grt::read_segments judges them.
+  close [open $segments/none.txt w]
+  grt::read_segments $segments/none.txt
+  grt::write_pin_locations $segments/pins.txt
+  puts [exec python3 $::env(FLOW_DIR)/route_segments.py $segments/from_guides.txt $segments/pins.txt \
+          $segments/joined.txt $reports/${tag}_segments.rpt]
+  grt::read_segments $segments/joined.txt
+  file delete -force $segments
+
+  # repair_design sizes by its own wire estimate, which it has none of on a
+  # routed database (EST-0027), so it left r28's slew miss alone. Each pin
+  # over its slew or load limit on sign-off's extraction is repaired here: a
+  # load pin far from its driver gets a repeater half way, any other the next
+  # drive strength of its driver. In r28, wire17306/A read 2.706 ns at the end
+  # of 1.67 mm of wire from an sg13g2_buf_8.
+  report_check_types -max_slew -max_capacitance -violators > $reports/${tag}_electrical.rpt
+  set file [open $reports/${tag}_electrical.rpt]
+  set lines [split [read $file] \n]
+  close $file
+
+  set repeaters    0
+  set port_buffers {}
+  foreach line $lines {
+    if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set slash [string last / $name]
+    set inst  [find_inst [string range $name 0 [expr {$slash - 1}]]]
+    set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+
+    # A diode's slew is that of the gate beside it, which is repaired with its
+    # diodes. Buffered on its own, edge_diode_101 kept 2.791 ns (r32).
+    if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} {
+      continue
+    }
+    if {[$iterm isOutputSignal]} {
+      if {![upsize $inst]} {
+        puts "Driver $name has no larger size, left to sign-off"
+      }
+      continue
+    }
+    set driver ""
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    # A port that drives a far cell through the corridor gets a buffer at its
+    # pin for all of its loads: in r32, 21 bypass ports drove sg13g2_buf_8
+    # repeaters up to 1.5 mm away directly, at up to 3.13 ns of slew.
+    if {$driver eq ""} {
+      set net [$iterm getNet]
+      set ports [$net getBTerms]
+      if {![llength $ports]} {
+        puts "Load pin $name has no driver, left to sign-off"
+      } elseif {![dict exists $port_buffers [$net getName]]} {
+        lassign [[lindex $ports 0] getFirstPinLocation] found px py
+        set loads {}
+        foreach other [$net getITerms] {
+          if {[$other isInputSignal]} {
+            lappend loads [get_pins [[$other getInst] getName]/[[$other getMTerm] getName]]
+          }
+        }
+        set buffer eco_final_port_[expr {[dict size $port_buffers] + 1}]_
+        insert_buffer -load_pins $loads -buffer_cell sg13g2_buf_8 \
+          -location [list [ord::dbu_to_microns $px] [ord::dbu_to_microns $py]] -buffer_name $buffer -net_name $buffer
+        dict set port_buffers [$net getName] $buffer
+        puts "Port [[lindex $ports 0] getName]: buffer $buffer at its pin for [llength $loads] loads"
+      }
+      continue
+    }
+    lassign [$driver getAvgXY] found dx dy
+    lassign [$iterm getAvgXY] found lx ly
+    if {abs($dx - $lx) + abs($dy - $ly) > [ord::microns_to_dbu 500.0]} {
+      set x [ord::dbu_to_microns [expr {($dx + $lx) / 2}]]
+      set y [ord::dbu_to_microns [expr {($dy + $ly) / 2}]]
+      set loads [list [get_pins $name]]
+      foreach other [[$iterm getNet] getITerms] {
+        set cell [$other getInst]
+        if {[[$cell getMaster] getName] ne "sg13g2_antennanp"} {
+          continue
+        }
+        lassign [$other getAvgXY] found ox oy
+        if {abs($ox - $lx) + abs($oy - $ly) <= [ord::microns_to_dbu 20.0]} {
+          lappend loads [get_pins [$cell getName]/A]
+        }
+      }
+      set repeater eco_final_repeater_[incr repeaters]_
+      insert_buffer -load_pins $loads -buffer_cell sg13g2_buf_8 -location [list $x $y] \
+        -buffer_name $repeater -net_name $repeater
+      puts [format "Load pin %s: repeater at %.0f %.0f um" $name $x $y]
+    } elseif {![upsize [$driver getInst]]} {
+      puts "Load pin $name: driver has no larger size, left to sign-off"
+    }
+  }
+
+  # Setup with a margin for this stage's reroute, and hold where it misses.
+  # Pin swaps are left out: in r28's trial the swapped pins' reroute turned
+  # -0.032 ns into -0.065 ns.
+  set_dont_use [get_lib_cells */sg13g2_buf_1]
+  repair_timing -setup -skip_last_gasp -skip_pin_swap -setup_margin 0.1
+
+  # The port buffers above sharpen the bypass inputs' long wires, and flat
+  # timing, which measures their budget from the mean of all levels' registers,
+  # then read -0.046 ns of hold at five of them (r32). They get delay cells
+  # beside their registers against the lower budget, as in the rounds.
+  set core [at_mean_arrival clk_core]
+  set_input_delay {*}$core -min -0.080 [get_ports byp_in*]
+  delay_at_registers [get_ports byp_in*] 0.05
+  set_input_delay {*}$core -min 0.000 [get_ports byp_in*]
+  repair_timing -hold -hold_margin 0.0
+
+  # The diodes that move are legalized and routed again with the new cells
+  foreach inst [follow_edge_diodes] {
+    dict unset before [$inst getName]
+  }
+
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName] &&
+        [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+    }
+  }
+  reroute $changed
+  puts "Cells added or resized: [llength $changed]"
+
+  global_route -end_incremental -allow_congestion -congestion_report_file $reports/${tag}_congestion.rpt
+  filler_placement $fill_cells
+  global_connect
+  check_placement -verbose
+  detailed_route -output_drc $reports/${tag}_drc.rpt -save_guide_updates -verbose 1
+  reroute_detours 300.0 $reports/${tag}_detour_drc.rpt escaped
+
+  if {$pass == 2} {
+    break
+  }
+  # The extraction of this pass's routes, as at the end of the stage, under
+  # the database's own names
+  foreach {object name} $escaped {
+    $object rename $name
+  }
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  adjust_rc -cc_factor 1.12 -gndc_factor 1.12
+  write_spef $::env(LEVEL_DIR)/${tag}_pass.spef
+  read_spef  $::env(LEVEL_DIR)/${tag}_pass.spef
+  file delete $::env(LEVEL_DIR)/${tag}_pass.spef
+  foreach {object name} $escaped {
+    $object rename [string map {\\/ /} $name]
+  }
+  report_corners ${tag}_pass$pass
+  if {[sta::worst_slack_scene [sta::find_scene slow] max] >= 0.0 &&
+      [sta::worst_slack_scene [sta::find_scene fast] min] >= 0.0} {
+    break
+  }
+}
 
 # ---- Antenna ----------------------------------------------------------------
 
@@ -405,7 +365,6 @@ write_def $::env(OUT_DEF)
 
 # ---- Extraction -------------------------------------------------------------
 
-define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 adjust_rc -cc_factor 1.12 -gndc_factor 1.12
 write_spef $::env(LEVEL_DIR)/eco_final.spef
