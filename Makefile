@@ -358,18 +358,26 @@ $(TOP)/6_antenna.odb $(TOP)/6_antenna.def &: $(TOP)/stamps/6_antenna
 # antenna stage's result, whose routes come after the last round
 $(eval $(call eco_extraction,6_antenna))
 
-$(TOP)/stamps/6_final: $(TOP)/6_antenna.odb $(TOP)/6_antenna_extraction/parasitics/slow_1p08V_125C.spef \
-                       $(TOP)/6_antenna_extraction/parasitics/fast_1p32V_m40C.spef \
-                       flow/cabrera_hist/eco_final.tcl flow/eco_fixes.tcl flow/route_segments.py $(TOP_COMMON) FORCE
-	@$(STAMP) $@ $(filter-out FORCE,$^)
+# The last repair stage runs in two passes, each on sign-off's extraction of
+# the stage before it (flow/cabrera_hist/eco_final.tcl)
+define eco_final_pass
+$(TOP)/stamps/$(3): $(TOP)/$(2).odb $(TOP)/$(2)_extraction/parasitics/slow_1p08V_125C.spef \
+                    $(TOP)/$(2)_extraction/parasitics/fast_1p32V_m40C.spef \
+                    flow/cabrera_hist/eco_final.tcl flow/eco_fixes.tcl flow/route_segments.py $(TOP_COMMON) FORCE
+	@$$(STAMP) --param tag=$(1) $$@ $$(filter-out FORCE,$$^)
 
-$(TOP)/6_final.odb $(TOP)/6_final.def &: $(TOP)/stamps/6_final
-	cd $(TOP) && LEVEL_DIR=$(TOP) SDC_FILE=$(TOP_SDC) \
+$(TOP)/$(3).odb $(TOP)/$(3).def &: $(TOP)/stamps/$(3)
+	cd $(TOP) && LEVEL_DIR=$(TOP) SDC_FILE=$(TOP_SDC) ECO_TAG=$(1) \
 	  LIBS_SLOW="$(cabrera_hist_LIBS_SLOW)" LIBS_FAST="$(cabrera_hist_LIBS_FAST)" \
-	  IN_DB=$(TOP)/6_antenna.odb IN_SPEF_SLOW=$(TOP)/6_antenna_extraction/parasitics/slow_1p08V_125C.spef \
-	  IN_SPEF_FAST=$(TOP)/6_antenna_extraction/parasitics/fast_1p32V_m40C.spef \
-	  OUT_DB=$(TOP)/6_final.odb OUT_DEF=$(TOP)/6_final.def \
-	  $(OPENROAD) $(FLOW_DIR)/cabrera_hist/eco_final.tcl 2>&1 | tee $(TOP)/logs/eco_final.log
+	  IN_DB=$(TOP)/$(2).odb IN_SPEF_SLOW=$(TOP)/$(2)_extraction/parasitics/slow_1p08V_125C.spef \
+	  IN_SPEF_FAST=$(TOP)/$(2)_extraction/parasitics/fast_1p32V_m40C.spef \
+	  OUT_DB=$(TOP)/$(3).odb OUT_DEF=$(TOP)/$(3).def \
+	  $$(OPENROAD) $(FLOW_DIR)/cabrera_hist/eco_final.tcl 2>&1 | tee $(TOP)/logs/$(1).log
+endef
+
+$(eval $(call eco_final_pass,eco_final1,6_antenna,6_final1))
+$(eval $(call eco_extraction,6_final1))
+$(eval $(call eco_final_pass,eco_final,6_final1,6_final))
 
 # The GDS takes the partition's own GDS in place of its abstract
 $(TOP)/stamps/final: $(TOP)/6_final.odb $(TOP)/6_final.def $(QUAD)/6_final.gds flow/cabrera_hist/final.tcl $(KIT_STAMP) FORCE

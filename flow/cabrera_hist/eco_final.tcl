@@ -21,6 +21,7 @@ unset_case_analysis [get_ports scan_en]
 
 set block   [ord::get_db_block]
 set reports $::env(LEVEL_DIR)/reports
+set tag     $::env(ECO_TAG)
 
 # Sign-off writes its extraction with unescaped names and '|' as divider, as
 # read in the repair rounds (eco.tcl)
@@ -49,7 +50,7 @@ proc report_corners {stage} {
   report_checks -path_delay max -scenes slow -format end -group_path_count 20 > $::reports/${stage}_setup.rpt
   report_checks -path_delay min -format end -group_path_count 20 > $::reports/${stage}_hold.rpt
 }
-report_corners eco_final_before
+report_corners ${tag}_before
 
 # ---- Repair -----------------------------------------------------------------
 
@@ -92,215 +93,250 @@ proc reroute {insts} {
   }
 }
 
-# A pass repairs on the parasitics at hand and routes what it changed. In
-# r42's first trial one pass took the worst path from -0.208 to +0.030 ns on
-# the router's estimate, and the extraction of its routes read -0.058 ns at
-# new endpoints (u_filter/u_window_b/history[0][16], a 53 fF wire from an
-# sg13g2_xor2_1 that the pass had rerouted). A second pass repairs on that
-# extraction, when setup misses on it.
-define_process_corner -ext_model_index 0 X
+# The stage runs twice, as two passes (Makefile): the first on sign-off's
+# extraction of the antenna stage's result, the second on sign-off's
+# extraction of the first pass's result. In r42 the first pass took the worst
+# path from -0.208 to +0.030 ns on the router's estimate, and the extraction
+# of its routes read -0.058 ns at other endpoints
+# (u_filter/u_window_b/history[0][16], behind a 53 fF wire from an
+# sg13g2_xor2_1). ECO_TAG names the pass's reports and cells.
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-for {set pass 1} {$pass <= 2} {incr pass} {
-  set tag [expr {$pass == 1 ? "eco_final" : "eco_final_pass$pass"}]
-  set before {}
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [[$inst getMaster] getName]
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
+remove_fillers
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.50
+set_global_routing_layer_adjustment Metal3 0.25
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.10
+global_route -start_incremental
+
+# The router takes its routes of routed nets from the saved guides, which the
+# detailed router's guide updates leave on one layer each, so no net has a
+# via between its layers. Setup repair builds its buffer trees from those
+# routes: in r41 it stopped on a load cut off from its driver (RSZ-0074 on
+# u_filter/_09421_) and, in every round before, found no tree for the drivers
+# of the failing paths (RSZ-0075), so it never buffered them. The routes are
+# read again with via stacks, and bridges where a pin's gcell lies outside
+# the guides (route_segments.py, counts in reports/${tag}_segments.rpt).
+set segments [file join $::env(LEVEL_DIR) ${tag}_segments]
+file mkdir $segments
+# grt::have_routes loads the routes from the guides
+if {![grt::have_routes]} {
+  error "the router read no routes from the saved guides"
+}
+grt::write_segments $segments/from_guides.txt
+# Loading the guides moved pins to gcells that the guides cover. An empty
+# read puts them back where grt::read_segments judges them.
+close [open $segments/none.txt w]
+grt::read_segments $segments/none.txt
+grt::write_pin_locations $segments/pins.txt
+puts [exec python3 $::env(FLOW_DIR)/route_segments.py $segments/from_guides.txt $segments/pins.txt \
+        $segments/joined.txt $reports/${tag}_segments.rpt]
+grt::read_segments $segments/joined.txt
+file delete -force $segments
+
+# repair_design sizes by its own wire estimate, which it has none of on a
+# routed database (EST-0027), so it left r28's slew miss alone. Each pin
+# over its slew or load limit on sign-off's extraction is repaired here: a
+# load pin far from its driver gets a repeater half way, any other the next
+# drive strength of its driver. In r28, wire17306/A read 2.706 ns at the end
+# of 1.67 mm of wire from an sg13g2_buf_8.
+report_check_types -max_slew -max_capacitance -violators > $reports/${tag}_electrical.rpt
+set file [open $reports/${tag}_electrical.rpt]
+set lines [split [read $file] \n]
+close $file
+
+set repeaters    0
+set port_buffers {}
+foreach line $lines {
+  if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} {
+    continue
   }
+  set slash [string last / $name]
+  set inst  [find_inst [string range $name 0 [expr {$slash - 1}]]]
+  set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
 
-  remove_fillers
-  set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-  set_global_routing_layer_adjustment Metal2 0.50
-  set_global_routing_layer_adjustment Metal3 0.25
-  set_global_routing_layer_adjustment Metal4 0.15
-  set_global_routing_layer_adjustment Metal5 0.10
-  global_route -start_incremental
-
-  # The router takes its routes of routed nets from the saved guides, which the
-  # detailed router's guide updates leave on one layer each, so no net has a
-  # via between its layers. Setup repair builds its buffer trees from those
-  # routes: in r41 it stopped on a load cut off from its driver (RSZ-0074 on
-  # u_filter/_09421_) and, in every round before, found no tree for the drivers
-  # of the failing paths (RSZ-0075), so it never buffered them. The routes are
-  # read again with via stacks, and bridges where a pin's gcell lies outside
-  # the guides (route_segments.py, counts in reports/eco_final_segments.rpt).
-  set segments [file join $::env(LEVEL_DIR) ${tag}_segments]
-  file mkdir $segments
-  # grt::have_routes loads the routes from the guides
-  if {![grt::have_routes]} {
-    error "the router read no routes from the saved guides"
+  # A diode's slew is that of the gate beside it, which is repaired with its
+  # diodes. Buffered on its own, edge_diode_101 kept 2.791 ns (r32).
+  if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} {
+    continue
   }
-  grt::write_segments $segments/from_guides.txt
-  # Loading the guides moved pins to gcells that the guides cover. An empty
-  # read puts them back where grt::read_segments judges them.
-  close [open $segments/none.txt w]
-  grt::read_segments $segments/none.txt
-  grt::write_pin_locations $segments/pins.txt
-  puts [exec python3 $::env(FLOW_DIR)/route_segments.py $segments/from_guides.txt $segments/pins.txt \
-          $segments/joined.txt $reports/${tag}_segments.rpt]
-  grt::read_segments $segments/joined.txt
-  file delete -force $segments
-
-  # repair_design sizes by its own wire estimate, which it has none of on a
-  # routed database (EST-0027), so it left r28's slew miss alone. Each pin
-  # over its slew or load limit on sign-off's extraction is repaired here: a
-  # load pin far from its driver gets a repeater half way, any other the next
-  # drive strength of its driver. In r28, wire17306/A read 2.706 ns at the end
-  # of 1.67 mm of wire from an sg13g2_buf_8.
-  report_check_types -max_slew -max_capacitance -violators > $reports/${tag}_electrical.rpt
-  set file [open $reports/${tag}_electrical.rpt]
-  set lines [split [read $file] \n]
-  close $file
-
-  set repeaters    0
-  set port_buffers {}
-  foreach line $lines {
-    if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} {
-      continue
+  if {[$iterm isOutputSignal]} {
+    if {![upsize $inst]} {
+      puts "Driver $name has no larger size, left to sign-off"
     }
-    set slash [string last / $name]
-    set inst  [find_inst [string range $name 0 [expr {$slash - 1}]]]
-    set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
-
-    # A diode's slew is that of the gate beside it, which is repaired with its
-    # diodes. Buffered on its own, edge_diode_101 kept 2.791 ns (r32).
-    if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} {
-      continue
+    continue
+  }
+  set driver ""
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      set driver $other
     }
-    if {[$iterm isOutputSignal]} {
-      if {![upsize $inst]} {
-        puts "Driver $name has no larger size, left to sign-off"
+  }
+  # A port that drives a far cell through the corridor gets a buffer at its
+  # pin for all of its loads: in r32, 21 bypass ports drove sg13g2_buf_8
+  # repeaters up to 1.5 mm away directly, at up to 3.13 ns of slew.
+  if {$driver eq ""} {
+    set net [$iterm getNet]
+    set ports [$net getBTerms]
+    if {![llength $ports]} {
+      puts "Load pin $name has no driver, left to sign-off"
+    } elseif {![dict exists $port_buffers [$net getName]]} {
+      lassign [[lindex $ports 0] getFirstPinLocation] found px py
+      set loads {}
+      foreach other [$net getITerms] {
+        if {[$other isInputSignal]} {
+          lappend loads [get_pins [[$other getInst] getName]/[[$other getMTerm] getName]]
+        }
       }
-      continue
+      set buffer ${tag}_port_[expr {[dict size $port_buffers] + 1}]_
+      insert_buffer -load_pins $loads -buffer_cell sg13g2_buf_8 \
+        -location [list [ord::dbu_to_microns $px] [ord::dbu_to_microns $py]] -buffer_name $buffer -net_name $buffer
+      dict set port_buffers [$net getName] $buffer
+      puts "Port [[lindex $ports 0] getName]: buffer $buffer at its pin for [llength $loads] loads"
     }
-    set driver ""
+    continue
+  }
+  lassign [$driver getAvgXY] found dx dy
+  lassign [$iterm getAvgXY] found lx ly
+  if {abs($dx - $lx) + abs($dy - $ly) > [ord::microns_to_dbu 500.0]} {
+    set x [ord::dbu_to_microns [expr {($dx + $lx) / 2}]]
+    set y [ord::dbu_to_microns [expr {($dy + $ly) / 2}]]
+    set loads [list [get_pins $name]]
     foreach other [[$iterm getNet] getITerms] {
-      if {[$other isOutputSignal]} {
-        set driver $other
+      set cell [$other getInst]
+      if {[[$cell getMaster] getName] ne "sg13g2_antennanp"} {
+        continue
+      }
+      lassign [$other getAvgXY] found ox oy
+      if {abs($ox - $lx) + abs($oy - $ly) <= [ord::microns_to_dbu 20.0]} {
+        lappend loads [get_pins [$cell getName]/A]
       }
     }
-    # A port that drives a far cell through the corridor gets a buffer at its
-    # pin for all of its loads: in r32, 21 bypass ports drove sg13g2_buf_8
-    # repeaters up to 1.5 mm away directly, at up to 3.13 ns of slew.
-    if {$driver eq ""} {
-      set net [$iterm getNet]
-      set ports [$net getBTerms]
-      if {![llength $ports]} {
-        puts "Load pin $name has no driver, left to sign-off"
-      } elseif {![dict exists $port_buffers [$net getName]]} {
-        lassign [[lindex $ports 0] getFirstPinLocation] found px py
-        set loads {}
-        foreach other [$net getITerms] {
-          if {[$other isInputSignal]} {
-            lappend loads [get_pins [[$other getInst] getName]/[[$other getMTerm] getName]]
-          }
-        }
-        set buffer eco_final_port_[expr {[dict size $port_buffers] + 1}]_
-        insert_buffer -load_pins $loads -buffer_cell sg13g2_buf_8 \
-          -location [list [ord::dbu_to_microns $px] [ord::dbu_to_microns $py]] -buffer_name $buffer -net_name $buffer
-        dict set port_buffers [$net getName] $buffer
-        puts "Port [[lindex $ports 0] getName]: buffer $buffer at its pin for [llength $loads] loads"
-      }
-      continue
-    }
-    lassign [$driver getAvgXY] found dx dy
-    lassign [$iterm getAvgXY] found lx ly
-    if {abs($dx - $lx) + abs($dy - $ly) > [ord::microns_to_dbu 500.0]} {
-      set x [ord::dbu_to_microns [expr {($dx + $lx) / 2}]]
-      set y [ord::dbu_to_microns [expr {($dy + $ly) / 2}]]
-      set loads [list [get_pins $name]]
-      foreach other [[$iterm getNet] getITerms] {
-        set cell [$other getInst]
-        if {[[$cell getMaster] getName] ne "sg13g2_antennanp"} {
-          continue
-        }
-        lassign [$other getAvgXY] found ox oy
-        if {abs($ox - $lx) + abs($oy - $ly) <= [ord::microns_to_dbu 20.0]} {
-          lappend loads [get_pins [$cell getName]/A]
-        }
-      }
-      set repeater eco_final_repeater_[incr repeaters]_
-      insert_buffer -load_pins $loads -buffer_cell sg13g2_buf_8 -location [list $x $y] \
-        -buffer_name $repeater -net_name $repeater
-      puts [format "Load pin %s: repeater at %.0f %.0f um" $name $x $y]
-    } elseif {![upsize [$driver getInst]]} {
-      puts "Load pin $name: driver has no larger size, left to sign-off"
-    }
-  }
-
-  # Setup with a margin for this stage's reroute, and hold where it misses.
-  # Pin swaps are left out: in r28's trial the swapped pins' reroute turned
-  # -0.032 ns into -0.065 ns.
-  set_dont_use [get_lib_cells */sg13g2_buf_1]
-  repair_timing -setup -skip_last_gasp -skip_pin_swap -setup_margin 0.1
-
-  # The port buffers above sharpen the bypass inputs' long wires, and flat
-  # timing, which measures their budget from the mean of all levels' registers,
-  # then read -0.046 ns of hold at five of them (r32). They get delay cells
-  # beside their registers against the lower budget, as in the rounds.
-  set core [at_mean_arrival clk_core]
-  set_input_delay {*}$core -min -0.080 [get_ports byp_in*]
-  delay_at_registers [get_ports byp_in*] 0.05
-  set_input_delay {*}$core -min 0.000 [get_ports byp_in*]
-  repair_timing -hold -hold_margin 0.0
-
-  # The diodes that move are legalized and routed again with the new cells
-  foreach inst [follow_edge_diodes] {
-    dict unset before [$inst getName]
-  }
-
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName] &&
-        [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-    }
-  }
-  detailed_placement
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-      $inst setPlacementStatus PLACED
-    }
-  }
-
-  set changed {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
-      lappend changed $inst
-    }
-  }
-  reroute $changed
-  puts "Cells added or resized: [llength $changed]"
-
-  global_route -end_incremental -allow_congestion -congestion_report_file $reports/${tag}_congestion.rpt
-  filler_placement $fill_cells
-  global_connect
-  check_placement -verbose
-  detailed_route -output_drc $reports/${tag}_drc.rpt -save_guide_updates -verbose 1
-  reroute_detours 300.0 $reports/${tag}_detour_drc.rpt escaped
-
-  if {$pass == 2} {
-    break
-  }
-  # The extraction of this pass's routes, as at the end of the stage, under
-  # the database's own names
-  foreach {object name} $escaped {
-    $object rename $name
-  }
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  adjust_rc -cc_factor 1.12 -gndc_factor 1.12
-  write_spef $::env(LEVEL_DIR)/${tag}_pass.spef
-  read_spef  $::env(LEVEL_DIR)/${tag}_pass.spef
-  file delete $::env(LEVEL_DIR)/${tag}_pass.spef
-  foreach {object name} $escaped {
-    $object rename [string map {\\/ /} $name]
-  }
-  report_corners ${tag}_pass$pass
-  if {[sta::worst_slack_scene [sta::find_scene slow] max] >= 0.0 &&
-      [sta::worst_slack_scene [sta::find_scene fast] min] >= 0.0} {
-    break
+    set repeater ${tag}_repeater_[incr repeaters]_
+    insert_buffer -load_pins $loads -buffer_cell sg13g2_buf_8 -location [list $x $y] \
+      -buffer_name $repeater -net_name $repeater
+    puts [format "Load pin %s: repeater at %.0f %.0f um" $name $x $y]
+  } elseif {![upsize [$driver getInst]]} {
+    puts "Load pin $name: driver has no larger size, left to sign-off"
   }
 }
+
+# A gate of a single drive strength that drives a long wire on a path under
+# the setup margin gets a buffer beside it for all its loads. Setup repair
+# sized and buffered elsewhere and left them: after r42's two passes without
+# this step each path still under 0.1 ns held one, u_filter/_14823_ (sg13g2_o21ai_1, 73 fF, 1.11 ns
+# of slew) before u_filter/narrow_x[9], _15605_ (sg13g2_xor2_1, 0.70 ns) and
+# _15897_ (sg13g2_xnor2_1, 1.32 ns) before the window histories.
+proc buffer_weak_drivers {tag margin slew_bound} {
+  set serial 0
+  # The drivers are read first: the paths do not outlive an edit
+  set found {}
+  foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count 100 \
+                      -endpoint_path_count 1 -slack_max $margin] {
+    foreach pin [[$path_end path] pins] {
+      if {[get_property $pin direction] eq "output" && [get_property $pin slew_max] > $slew_bound} {
+        dict set found [get_full_name $pin] [get_property $pin slew_max]
+      }
+    }
+  }
+  dict for {name slew} $found {
+    set slash  [string last / $name]
+    set inst   [find_inst [string range $name 0 [expr {$slash - 1}]]]
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock] || [[$inst getMaster] isSequential] ||
+        ![regexp {^(.*_)(\d+)$} $master -> family size]} {
+      continue
+    }
+    # A gate with a larger size is left to the repair's sizing
+    set larger 0
+    foreach candidate {2 4 8 16} {
+      if {$candidate > $size && [[ord::get_db] findMaster $family$candidate] ne "NULL"} {
+        set larger 1
+      }
+    }
+    if {$larger} {
+      continue
+    }
+    set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+    set loads {}
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isInputSignal]} {
+        lappend loads [get_pins [[$other getInst] getName]/[[$other getMTerm] getName]]
+      }
+    }
+    if {![llength $loads] || [llength [[$iterm getNet] getBTerms]]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] ok x y
+    set buffer ${tag}_drive_[incr serial]_
+    insert_buffer -load_pins $loads -buffer_cell sg13g2_buf_4 \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name $buffer -net_name $buffer
+    puts [format "Weak driver %s (%s, %.3f ns): buffer %s for %d loads" $name $master $slew \
+            $buffer [llength $loads]]
+  }
+  puts "Weak drivers buffered: $serial"
+}
+# Setup with a margin for this stage's reroute, and hold where it misses.
+# Pin swaps are left out: in r28's trial the swapped pins' reroute turned
+# -0.032 ns into -0.065 ns.
+set_dont_use [get_lib_cells */sg13g2_buf_1]
+repair_timing -setup -skip_last_gasp -skip_pin_swap -setup_margin 0.1
+
+# After the setup repair: once a buffer is inserted, the repair found no tree
+# in the router's routes for any driver (RSZ-0075) in r42's trial
+buffer_weak_drivers $tag 0.1 0.5
+
+# The port buffers above sharpen the bypass inputs' long wires, and flat
+# timing, which measures their budget from the mean of all levels' registers,
+# then read -0.046 ns of hold at five of them (r32). They get delay cells
+# beside their registers against the lower budget, as in the rounds.
+set core [at_mean_arrival clk_core]
+set_input_delay {*}$core -min -0.080 [get_ports byp_in*]
+delay_at_registers [get_ports byp_in*] 0.05
+set_input_delay {*}$core -min 0.000 [get_ports byp_in*]
+repair_timing -hold -hold_margin 0.0
+
+# The diodes that move are legalized and routed again with the new cells
+foreach inst [follow_edge_diodes] {
+  dict unset before [$inst getName]
+}
+
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName] &&
+      [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  }
+}
+reroute $changed
+puts "Cells added or resized: [llength $changed]"
+
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/${tag}_congestion.rpt
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+detailed_route -output_drc $reports/${tag}_drc.rpt -save_guide_updates -verbose 1
+reroute_detours 300.0 $reports/${tag}_detour_drc.rpt escaped
 
 # ---- Antenna ----------------------------------------------------------------
 
@@ -309,8 +345,8 @@ for {set pass 1} {$pass <= 2} {incr pass} {
 set diode  [[ord::get_db] findMaster sg13g2_antennanp]
 set passes 0
 set serial 0
-set after  [check_antennas -verbose -report_file $reports/eco_final_antennas.rpt]
-set pins   [antenna_marked_pins $reports/eco_final_antennas.rpt 0.9]
+set after  [check_antennas -verbose -report_file $reports/${tag}_antennas.rpt]
+set pins   [antenna_marked_pins $reports/${tag}_antennas.rpt 0.9]
 if {$after > 0 && ![llength $pins]} {
   error "check_antennas found $after nets, but no marked pin was read from its report"
 }
@@ -327,7 +363,7 @@ while {[llength $pins] && $passes < 2} {
     set slash [string last / $name]
     set inst  [$block findInst [string range $name 0 [expr {$slash - 1}]]]
     set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
-    set cell  [odb::dbInst_create $block $diode eco_final_diode_[incr serial]]
+    set cell  [odb::dbInst_create $block $diode ${tag}_diode_[incr serial]]
     if {[[$inst getMaster] isBlock]} {
       lassign [$iterm getAvgXY] found x y
     } else {
@@ -346,13 +382,13 @@ while {[llength $pins] && $passes < 2} {
     }
   }
   reroute $added
-  global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_final_congestion.rpt
+  global_route -end_incremental -allow_congestion -congestion_report_file $reports/${tag}_congestion.rpt
   filler_placement $fill_cells
   global_connect
   check_placement -verbose
-  detailed_route -output_drc $reports/eco_final_drc.rpt -save_guide_updates -verbose 1
-  set after [check_antennas -verbose -report_file $reports/eco_final_antennas.rpt]
-  set pins  [antenna_marked_pins $reports/eco_final_antennas.rpt 0.9]
+  detailed_route -output_drc $reports/${tag}_drc.rpt -save_guide_updates -verbose 1
+  set after [check_antennas -verbose -report_file $reports/${tag}_antennas.rpt]
+  set pins  [antenna_marked_pins $reports/${tag}_antennas.rpt 0.9]
   puts "Antenna pass $passes: diodes [llength $added], antenna nets after it: $after, gates over 90% or the rule: [llength $pins]"
 }
 
@@ -365,9 +401,15 @@ write_def $::env(OUT_DEF)
 
 # ---- Extraction -------------------------------------------------------------
 
+# The flow's own extraction, for this stage's report only. On the first
+# pass's result it read -0.058 ns of setup, as sign-off's did. A trial that
+# ran both passes in one session, the second on this extraction read back,
+# reported +0.310 ns where sign-off then read -0.022 ns; the cause was not
+# found, so each pass judges by sign-off's extraction alone.
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 adjust_rc -cc_factor 1.12 -gndc_factor 1.12
-write_spef $::env(LEVEL_DIR)/eco_final.spef
-read_spef  $::env(LEVEL_DIR)/eco_final.spef
-report_corners eco_final
+write_spef $::env(LEVEL_DIR)/${tag}.spef
+read_spef  $::env(LEVEL_DIR)/${tag}.spef
+report_corners ${tag}
 report_check_types -max_slew -max_capacitance -violators
