@@ -307,6 +307,63 @@ foreach inst [follow_edge_diodes] {
   dict unset before [$inst getName]
 }
 
+# Cells whose NWell reaches further past their outline than the 0.24 um of
+# most cells (the kit's cell GDS: sg13g2_slgcp_1 0.30 um on both sides,
+# sg13g2_dlhq_1 0.25 and 0.30, sg13g2_o21ai_1 0.29 on its right,
+# sg13g2_nor2b_1 and _2 0.27 on their left) break NW.b1 (1.8 um of PWell
+# between NWells of different nets) at a row's end beside an SRAM, 2.08 um
+# from the macro's edge: r42's first whole run failed DRC on one,
+# u_filter/g_phase[2].u_gate/u_cell beside LB0. Each such cell within reach of
+# a macro's facing edge is legalized again, and routed, with a placement
+# blockage over that edge's strip, its full height and 2.6 um wide, while the
+# other cells stay locked. A blockage over the cell's own row alone sent it to
+# the end of another row beside the same SRAM in a trial.
+proc well_blockages {reach} {
+  set block  [ord::get_db_block]
+  set facing_right {sg13g2_slgcp_1 sg13g2_dlhq_1 sg13g2_o21ai_1}
+  set facing_left  {sg13g2_slgcp_1 sg13g2_dlhq_1 sg13g2_nor2b_1 sg13g2_nor2b_2}
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros [$inst getBBox]
+    }
+  }
+  set reach     [ord::microns_to_dbu $reach]
+  set moved     {}
+  set blockages {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach macro $macros {
+      if {[$box yMax] <= [$macro yMin] || [$box yMin] >= [$macro yMax]} {
+        continue
+      }
+      if {[lsearch -exact $facing_right $master] >= 0 && [$box xMax] <= [$macro xMin] &&
+          [$macro xMin] - [$box xMax] < $reach} {
+        lappend blockages [odb::dbBlockage_create $block [expr {[$macro xMin] - $reach}] [$macro yMin] \
+                             [$macro xMin] [$macro yMax]]
+        lappend moved $inst
+      } elseif {[lsearch -exact $facing_left $master] >= 0 && [$box xMin] >= [$macro xMax] &&
+                [$box xMin] - [$macro xMax] < $reach} {
+        lappend blockages [odb::dbBlockage_create $block [$macro xMax] [$macro yMin] \
+                             [expr {[$macro xMax] + $reach}] [$macro yMax]]
+        lappend moved $inst
+      }
+    }
+  }
+  foreach inst $moved {
+    puts "Cell [$inst getName] ([[$inst getMaster] getName]) moves from a macro's edge"
+  }
+  return [list $moved $blockages]
+}
+lassign [well_blockages 2.6] well_cells well_blockages
+foreach inst $well_cells {
+  dict unset before [$inst getName]
+}
+
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName] &&
@@ -319,6 +376,9 @@ foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
     $inst setPlacementStatus PLACED
   }
+}
+foreach blockage $well_blockages {
+  odb::dbBlockage_destroy $blockage
 }
 
 set changed {}
