@@ -441,8 +441,13 @@ project's own ``make antenna-joined``.
 
 The main branch is not a release. It keeps both levels' ports and outlines and
 changes the partition's counters (specification section 2.6). In its layout, run
-r41, the partition passes its whole sign-off run and the top misses setup by
-0.208 ns, so the views of release 1.1 stay the ones to integrate.
+r42 (r41's build with the top's last repair stage made again), both levels pass
+their whole sign-off runs with ``--record``, and flat timing of both final
+netlists meets setup (+0.101 ns) and hold (+0.011 ns at a scan input, +0.024 ns
+at the top, +0.053 ns inside a partition). ``make antenna-joined`` reads 17 gate
+places over the antenna rule on its merged GDS (section 9.3 gives release 1.1's).
+No ``--release`` run was made on r42, so the views of release 1.1 stay the ones
+to integrate.
 
 Flat timing of both final netlists (r29) meets setup (+0.125 ns), hold (+0.040 ns
 at the top, +0.045 ns inside a partition, +0.064 ns on the bypass inputs), the

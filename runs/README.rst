@@ -46,6 +46,7 @@ r32     both          sign-off     -0.039      -0.039      +0.010    0         0
 r33     cabrera_hist  last repair  -0.056      -0.056      +0.030    n/a       n/a    n/a           r33_eco_final_bypass.rst
 r40     both          bench        n/a         n/a         n/a       n/a       n/a    n/a           r40_count_clear.rst
 r41     both          sign-off     -0.208      -0.398      +0.024    0         n/a    592,500       r41_counter_relayout.rst
+r42     cabrera_hist  sign-off     +0.101      0           +0.024    0         0      592,930       r42_eco_final_passes.rst
 ======  ============  ===========  ==========  ==========  ========  ========  =====  ============  ==============================
 
 "n/a" marks a figure that the stage does not produce or that the run did not
@@ -91,3 +92,5 @@ counter-clear case of both benches on the RTL before and after the counter flags
 (``r40_count_clear.rst``). r41 lays out both levels with those flags from an
 empty build: the partition passes its whole run, and the top misses setup after
 its last stage's repair stopped on a net's guides (``r41_counter_relayout.rst``).
+r42 makes that stage again on r41's build, in two passes on joined routes, and
+the top passes its whole sign-off run (``r42_eco_final_passes.rst``).

@@ -2,19 +2,19 @@ name,figure,value
 cabrera_hist,bench_commit_latency,7
 cabrera_hist,bench_hot_permille,504.29
 cabrera_hist,bench_spread_permille,1000
-cabrera_hist,cell_area_um2,576645
+cabrera_hist,cell_area_um2,592930
 cabrera_hist,core_area_um2,9.86481e+06
 cabrera_hist,die_area_um2,9.98272e+06
 cabrera_hist,excepted_endpoints,904
 cabrera_hist,exceptions,30
-cabrera_hist,hold_slack_ns,0.03969
+cabrera_hist,hold_slack_ns,0.023887
 cabrera_hist,max_delays_ns,58.51
 cabrera_hist,period_ns,8.51
-cabrera_hist,power_mw,104.202
-cabrera_hist,setup_slack_ns,0.125171
+cabrera_hist,power_mw,106.756
+cabrera_hist,setup_slack_ns,0.100633
 cabrera_hist,synth_cells,24882
-cabrera_hist,timed_endpoints,16880
-cabrera_hist,wire_length_um,3.20089e+06
+cabrera_hist,timed_endpoints,16978
+cabrera_hist,wire_length_um,3.20398e+06
 hist_quad,bench_commit_latency,7
 hist_quad,bench_hot_permille,504.29
 hist_quad,bench_runs8_permille,1000

@@ -64,7 +64,8 @@ clock arrivals per clock are excerpted in `runs/r29_clocks_ir_power.txt`.
 their whole and `--release` runs, and of the own checks of `make signoff` only
 `make antenna-joined` fails, on four cells by up to 7%.**
 
-**The main branch has moved on and is not signed off.** Since release 1.1 it
+**The main branch has moved on; in run r42 both levels end SIGNOFF PASS in their
+whole runs with `--record`, and it is not a release.** Since release 1.1 it
 adds spare cell clusters at both levels (specification section 7.5, 144 spare
 cells in each partition and 450 at the top), a buffer beside every logic-driven
 line-buffer input, diodes that follow every gate the repair rounds add on port and
@@ -75,29 +76,34 @@ bench. It also mends the partition's counters: a counter clear among events left
 DROPS above EVENTS, and each event now carries a flag that the clear lowers
 (specification section 2.6, both benches' run `count_clear`, `runs/r40_count_clear.rst`).
 The partition's outline stays at the 312 rows of RTL freeze, and the top's repair
-stages route again every net whose guides detour out of the band.
+stages route again every net whose guides detour out of the band. The top's last
+repair stage runs in two passes, each on sign-off's extraction of the stage before
+it, reads the router's routes with via stacks and bridges
+(`flow/route_segments.py`), without which its setup repair stopped on RSZ-0074 in
+r41, buffers gates of one drive strength that drive long wires on paths under
+its margin, and moves cells whose NWell overhangs their outline away from SRAM
+edges, where one broke NW.b1 in r42's first whole run
+(`runs/r42_eco_final_passes.rst`).
 
-Its layout, run r41 (design files of b33753e, both levels from an empty build,
-`runs/r41_counter_relayout.rst`), gives:
+Its layout is run r42: r41's build (design files of b33753e, both levels from an
+empty build, `runs/r41_counter_relayout.rst`) with the top's last repair stage
+and GDS made again from the design files of cc38230. It gives:
 
-| Check | r41 |
+| Check | r42 |
 |---|---|
-| `hist_quad` whole sign-off with `--record` | SIGNOFF PASS, setup +0.697 ns, hold +0.053 ns, 15.56 mW |
-| `cabrera_hist` sign-off `--only` placement, structure, crossings, grid, antenna, macros, parasitics, electrical, slack, corners, clocks, power, IR and routing (no DRC, LVS, bench or netlist checks) | FAIL on slack alone: setup -0.208 ns at six filter endpoints (`u_filter/u_window_a/history[0][15]` the worst); hold +0.024 ns, electrical, clocks, IR, power (106.74 mW) and routing pass |
+| `hist_quad` whole sign-off with `--record` | SIGNOFF PASS, setup +0.697 ns, hold +0.053 ns, 15.56 mW (r41's database, run again in r42) |
+| `cabrera_hist` whole sign-off with `--record` | SIGNOFF PASS, setup +0.101 ns, hold +0.024 ns, 106.76 mW, cell area 592,930 um2; DRC with the kit's extra rules and LVS clean (`runs/r42_signoff.txt`) |
 | scan shift, reset | PASS |
 | `make spare-fit` | PASS |
-| `make flat-timing` | FAIL on setup alone (-0.208 ns, as the top); register spread 0.589 ns, hold +0.038 ns at the top and +0.053 ns inside a partition (fast) |
-| `make antenna-joined` | FAIL, 16 gate places over 200, worst 1,130.1 inside a partition, eight of 443.1 to 450.0 beside the event ports |
-| `make spice-offsets` | PASS at both corners; banks -1.012 to -1.004 ns and line buffers -1.935 ns by SPICE at the slow corner |
-| `make offset-table` | PASS; banks -1.069 to -1.061 ns and line buffers -2.044 to -2.042 ns at the slow corner, insertion 4.673 ns |
+| `make flat-timing` | PASS: setup +0.101 ns (`u_filter/cycle[1]` into `u_window_ip/sum[25]`), hold +0.011 ns (`scan_in[17]` into a scan input, fast), +0.024 ns top to top, +0.053 ns inside a partition; register spread 0.589 ns slow |
+| `make offset-table` | PASS; banks -1.069 to -1.061 ns and line buffers -2.046 to -2.044 ns at the slow corner, insertion 4.674 ns |
+| `make spice-offsets` | PASS at both corners; banks -1.012 to -1.004 ns and line buffers -1.938 to -1.937 ns by SPICE at the slow corner |
+| `make antenna-joined` | FAIL, 17 gate places over 200, worst 1,130.1 inside a partition, eight of 443.1 to 450.0 beside the event ports (open item) |
+| `make views` | PASS, both levels' views in `build/views` |
 
-The last repair stage's setup repair stopped on RSZ-0074, OpenROAD's resizer
-finding a net whose saved global-route guides do not reach its pins, and ran
-again with sizing alone, which stopped the same way, so the stage left the six
-endpoints as the antenna stage had them. `signoff/pending` lists each open item
-with its figure and cause. Release 1.1's databases remain the last signed-off
-state, and no `make signoff` has been run on the main branch from an empty
-`build/`.
+`signoff/pending` lists the open item with its figures. Release 1.1's databases
+remain the last released state. r42 was not repeated from an empty `build/`, and
+no `--release` run was made on it.
 
 Release 1.1 differs from release 1.0 (commit 5e72afa, run r21) in three ways:
 
@@ -127,7 +133,7 @@ Release 1.1 differs from release 1.0 (commit 5e72afa, run r21) in three ways:
 Each level is judged by the installed `signoff` command, configured in
 `signoff/hist_quad.toml` and `signoff/cabrera_hist.toml`. At release 1.1
 `signoff/pending` held one open item, the project's own check
-`antenna_joined_top`; on the main branch it holds r41's misses.
+`antenna_joined_top`; on the main branch it holds the same item with r42's places.
 
 r29 was not repeated from an empty `build/`: the partition and the top's stages up
 to the clock tree came from earlier builds by their content stamps (r23 and r26).
@@ -186,13 +192,13 @@ against the requirements.
 ## Scheduled offsets
 
 The following table gives the scheduled offsets of release 1.1 (r29) and of the
-main branch (r41). `make offset-table` wrote r41's into `doc/offset_table.rst`
+main branch (r42). `make offset-table` wrote r42's into `doc/offset_table.rst`
 (generated; specification section 8 shows release 1.1's table).
 
-| Group | Reason | Planned (slow) | Slow, r29 | Fast, r29 | Slow, r41 | Fast, r41 |
+| Group | Reason | Planned (slow) | Slow, r29 | Fast, r29 | Slow, r42 | Fast, r42 |
 |---|---|---|---|---|---|---|
 | A_CLK, B_CLK of the four bank macros in each partition | read side of the bank pipeline and the macros' input hold | -1.0 ns | -1.111 to -1.105 ns | -0.447 to -0.445 ns | -1.069 to -1.061 ns | -0.428 to -0.426 ns |
-| A_CLK, B_CLK of LB0 and LB1 | the line buffers' input hold at both corners and their read side, derived in specification section 8 | -2.0 ns | -1.974 to -1.972 ns | -0.872 to -0.868 ns | -2.044 to -2.042 ns | -0.910 ns |
+| A_CLK, B_CLK of LB0 and LB1 | the line buffers' input hold at both corners and their read side, derived in specification section 8 | -2.0 ns | -1.974 to -1.972 ns | -0.872 to -0.868 ns | -2.046 to -2.044 ns | -0.911 to -0.910 ns |
 
 Hold buffers take 0.93% of standard-cell area over the hierarchy: 854 buffers and
 2.39% at the top, 54 and 0.27% in each partition (r29). At the top they include
@@ -206,8 +212,8 @@ kit in `$PDK_ROOT`, Verilator 5, Icarus Verilog 13, KLayout and Python 3.11.
 
 | Command | Result |
 |---|---|
-| `.ci/run` | the test command: model tests, lock, design, bench, coverage and mutants at both levels, the partition flow through scan stitching, early sign-off of both levels, the floorplan check with its bad input, and the bad inputs of the offset table, the joined-diode antenna count and the top bench's cut-to-ready bound |
-| `make` | both levels to GDS: the partition with its views, then the top through its clock tree, routing, two rounds of clock trim and repair each against sign-off's extraction of the round before, an antenna stage, a last repair on sign-off's extraction of the antenna stage's result, and GDS; each stage reruns only when the content of its inputs changes (`scripts/content_stamp.py`: scripts, constraints, RTL, upstream databases, the partition's views, the kit's views, the tools' versions and the stage's settings such as its thread count; run r22 shows a new checkout over a kept build rerunning nothing and an edited stage script rerunning that stage and those after it, `runs/r22_content_stamps.rst`) |
+| `.ci/run` | the test command: model tests, lock, design, bench, coverage and mutants at both levels, the partition flow through scan stitching, early sign-off of both levels, the floorplan check with its bad input, the last repair stage's route reader on its cases (`make route-segments-cases`), and the bad inputs of the offset table, the joined-diode antenna count and the top bench's cut-to-ready bound |
+| `make` | both levels to GDS: the partition with its views, then the top through its clock tree, routing, two rounds of clock trim and repair each against sign-off's extraction of the round before, an antenna stage, a last repair in two passes, each on sign-off's extraction of the stage before it, and GDS; each stage reruns only when the content of its inputs changes (`scripts/content_stamp.py`: scripts, constraints, RTL, upstream databases, the partition's views, the kit's views, the tools' versions and the stage's settings such as its thread count; run r22 shows a new checkout over a kept build rerunning nothing and an edited stage script rerunning that stage and those after it, `runs/r22_content_stamps.rst`) |
 | `make signoff` | every level rebuilt, both whole sign-off runs, flat timing, offset table, scan and reset simulation, the joined-diode antenna count and the views, one summary line a check in `build/signoff_summary.txt` (hours, not in CI) |
 | `make views` | both levels' hand-off views in `build/views` (doc/integration.rst section 8) |
 | `make offset-table RUN=NAME` | `doc/offset_table.rst` from the last flat timing; `make offset-table-broken` is its bad input |
