@@ -35,8 +35,8 @@ each guide on one layer, so the routes read back had no via between layers
 (``grt::write_segments`` lists only same-layer segments). The resizer builds its
 buffer trees from those routes: it found loads cut off from their drivers and
 stopped (RSZ-0074), or built no tree and skipped the driver (RSZ-0075). The
-warnings stood in the repair rounds of every earlier top build, so their setup
-repair never buffered a net on a failing path.
+warnings stood in the repair rounds of every earlier top build: their setup
+repair could not buffer the drivers it warned about.
 
 ``flow/route_segments.py`` now takes the router's segments and pin grid
 positions and writes segments that ``grt::read_segments`` accepts: via stacks at
