@@ -3,6 +3,8 @@
 # Port landing buffers and clock-leaf regrouping for the top's repair rounds
 # -----------------------------------------------------------------------------
 
+source $::env(FLOW_DIR)/landing_sites.tcl
+
 # ---- Hold cells on input ports ---------------------------------------------
 
 # The bypass inputs enter at the south edge and their first registers sit in
@@ -265,13 +267,15 @@ proc regroup_far_sinks {reach limit stray_slew} {
 # output net the hold cell's own gate sees the long wire with no diode joined
 # below it: u_frame/hold16355 and u_regs/hold16236 read 204.2 and 203.7 in a
 # count of the kit's rule that takes a diode only where it is joined (r29).
-# Every gate on such a net gets a diode within 20 um, by moving a diode that
-# stands beside none of the net's gates or by adding one. Returns the diodes
-# that moved or were added.
+# Every gate on such a net gets a diode on the site beside its input, by
+# moving a diode that stands beside none of the net's gates or by adding one,
+# so that the router joins it on the gate's own low wire. The landed diodes
+# are FIRM until landing::release, which the caller runs after the legalizer
+# (landing_sites.tcl). Returns the diodes that moved or were added and the
+# movable cells that they cover, which the legalizer moves.
 proc follow_edge_diodes {} {
   set block  [ord::get_db_block]
   set master [[ord::get_db] findMaster sg13g2_antennanp]
-  set reach  [ord::microns_to_dbu 20.0]
   set moved  {}
   set added  0
 
@@ -293,6 +297,9 @@ proc follow_edge_diodes {} {
     }
   }
 
+  # The gates and diodes of each net, and which gates have a diode beside
+  # them: in the same row, the two outlines no more than one site apart
+  set work {}
   foreach net [lsort -unique $nets] {
     set gates  {}
     set diodes {}
@@ -304,56 +311,61 @@ proc follow_edge_diodes {} {
       if {[[$cell getMaster] getName] eq "sg13g2_antennanp"} {
         lappend diodes $cell
       } else {
-        lappend gates $cell
+        lappend gates $iterm
       }
     }
-
-    # Diodes beside no gate are free to move
-    set free {}
-    foreach diode $diodes {
-      lassign [$diode getLocation] dx dy
-      set beside 0
-      foreach gate $gates {
-        lassign [$gate getLocation] x y
-        if {abs($x - $dx) + abs($y - $dy) <= $reach} {
-          set beside 1
+    set bare {}
+    set used {}
+    foreach iterm $gates {
+      set box [[$iterm getInst] getBBox]
+      set beside ""
+      foreach diode $diodes {
+        set other [$diode getBBox]
+        if {[$other yMin] == [$box yMin] && [$other xMin] <= [$box xMax] + 480 && [$other xMax] >= [$box xMin] - 480} {
+          set beside $diode
           break
         }
       }
-      if {!$beside} {
+      if {$beside eq ""} {
+        lappend bare $iterm
+      } else {
+        lappend used $beside
+      }
+    }
+    set free {}
+    foreach diode $diodes {
+      if {[lsearch -exact $used $diode] < 0} {
         lappend free $diode
       }
     }
+    if {[llength $bare]} {
+      lappend work $net $gates $bare $free
+    }
+  }
 
-    foreach gate $gates {
-      lassign [$gate getLocation] x y
-      set covered 0
-      foreach diode $diodes {
-        lassign [$diode getLocation] dx dy
-        if {abs($x - $dx) + abs($y - $dy) <= $reach} {
-          set covered 1
-          break
-        }
-      }
-      if {$covered} {
-        continue
-      }
+  landing::start
+  set landed 0
+  foreach {net gates bare free} $work {
+    foreach iterm $gates {
+      landing::keep [$iterm getInst]
+    }
+  }
+  foreach {net gates bare free} $work {
+    foreach iterm $bare {
       if {[llength $free]} {
         set diode [lindex $free 0]
         set free  [lrange $free 1 end]
       } else {
         set diode [odb::dbInst_create $block $master follow_diode_[incr ::follow_diode_count]]
         [$diode findITerm A] connect $net
-        lappend diodes $diode
         incr added
       }
-      $diode setLocation $x $y
-      $diode setPlacementStatus PLACED
-      lappend moved $diode
+      lappend moved $diode {*}[landing::place $diode {*}[landing::pin_point $iterm] 20.0]
+      incr landed
     }
   }
-  puts "Edge diodes moved or added beside the gates that their edge drives: [llength $moved], $added of them added"
-  return $moved
+  puts "Edge diodes moved or added beside the gates that their edge drives: $landed, $added of them added"
+  return [lsort -unique $moved]
 }
 set ::follow_diode_count 0
 

@@ -60,36 +60,51 @@ proc diode_pass {pins tag} {
   set_global_routing_layer_adjustment Metal4 0.15
   set_global_routing_layer_adjustment Metal5 0.10
   global_route -start_incremental
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-    }
-  }
-  set count 0
-  set nets  {}
+
+  # Each diode lands on the site beside its gate's input (landing_sites.tcl),
+  # and the cells that it covers are legalized and routed again
+  set targets {}
   foreach name $pins {
     set slash [string last / $name]
     set inst  [$block findInst [string range $name 0 [expr {$slash - 1}]]]
     if {$inst eq "NULL"} {
       error "antenna pin $name: no such instance"
     }
-    set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
-    set net   [$iterm getNet]
-    set cell  [odb::dbInst_create $block $diode antenna_${tag}_[incr count]]
-    if {[[$inst getMaster] isBlock]} {
-      lassign [$iterm getAvgXY] found x y
-    } else {
-      lassign [$inst getLocation] x y
+    lappend targets $inst [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+  }
+  landing::start
+  foreach {inst iterm} $targets {
+    if {![[$inst getMaster] isBlock]} {
+      landing::keep $inst
     }
-    $cell setLocation $x $y
-    $cell setPlacementStatus PLACED
+  }
+  set count   0
+  set nets    {}
+  set covered {}
+  foreach {inst iterm} $targets {
+    set net  [$iterm getNet]
+    set cell [odb::dbInst_create $block $diode antenna_${tag}_[incr count]]
     [$cell findITerm A] connect $net
+    lappend covered {*}[landing::place $cell {*}[landing::pin_point $iterm] 20.0]
     lappend nets $net
   }
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $covered $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
   detailed_placement
+  landing::release
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} {
       $inst setPlacementStatus PLACED
+    }
+  }
+  foreach inst $covered {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+        lappend nets [$iterm getNet]
+      }
     }
   }
   foreach net [lsort -unique $nets] {

@@ -175,6 +175,7 @@ foreach inst [$block getInsts] {
   }
 }
 detailed_placement
+landing::release
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
     $inst setPlacementStatus PLACED

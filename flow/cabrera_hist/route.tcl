@@ -51,9 +51,13 @@ buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
 # Neither the chip's abstract of this block nor the partition's abstract
 # here carries antenna area, so a gate behind either edge can see a long
 # wire that the check never counts. Each gate that an input port or a
-# partition output drives gets a diode beside it.
+# partition output drives gets a diode on the site beside its input, and
+# each partition input pin gets one on the free site nearest to it, as a
+# second guard to the partition's own diode at that pin. A diode guards a
+# gate only at the metal levels that join it, so it stands where the router
+# joins it on the gate's own low wire (landing_sites.tcl).
+source $::env(FLOW_DIR)/landing_sites.tcl
 set diode   [[ord::get_db] findMaster sg13g2_antennanp]
-set diodes  0
 set sources {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] eq "INPUT" && [[$bterm getNet] getSigType] ne "CLOCK"} {
@@ -70,29 +74,31 @@ foreach inst [$block getInsts] {
     }
   }
 }
+set sinks {}
 foreach net $sources {
   foreach iterm [$net getITerms] {
-    set sink [$iterm getInst]
-    if {![$iterm isInputSignal] || [[$sink getMaster] isBlock]} {
-      continue
+    if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
+      lappend sinks $iterm
     }
-    set inst [odb::dbInst_create $block $diode edge_diode_[incr diodes]]
-    lassign [$sink getLocation] x y
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    [$inst findITerm A] connect $net
   }
 }
 
+# The half-density blockages along the line buffers' pin edges have spread
+# the global placement and go before the diodes land there
+puts "Half-density blockages removed: [landing::remove_density_blockages]"
+landing::start
+foreach iterm $sinks {
+  landing::keep [$iterm getInst]
+}
+set diodes 0
+foreach iterm $sinks {
+  set inst [odb::dbInst_create $block $diode edge_diode_[incr diodes]]
+  [$inst findITerm A] connect [$iterm getNet]
+  landing::place $inst {*}[landing::pin_point $iterm] 20.0
+}
 puts "Edge diodes: $diodes"
 
-# The partition's own diodes beside its input gates stand where the legalizer
-# found room in its crowded mouth, up to 30 um away, and the router joined
-# them on Metal4. A count of the kit's rule that takes a diode only where it
-# is joined read ratios up to 2,818 at those gates in release 1.0 (r27). Each
-# partition input pin gets a diode beside it in the top's rows, on the pin's
-# own Metal2.
-set pin_diodes {}
+set pin_diodes 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "hist_quad"} {
     continue
@@ -102,26 +108,40 @@ foreach inst [$block getInsts] {
     if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
       continue
     }
-    lassign [$iterm getAvgXY] found x y
-    set cell [odb::dbInst_create $block $diode pin_diode_[expr {[llength $pin_diodes] / 3 + 1}]]
-    $cell setLocation $x $y
-    $cell setPlacementStatus PLACED
+    set cell [odb::dbInst_create $block $diode pin_diode_[incr pin_diodes]]
     [$cell findITerm A] connect $net
-    lappend pin_diodes $cell $x $y
+    landing::place $cell {*}[landing::pin_point $iterm] 20.0
   }
 }
+
+# Each line-buffer input that logic drives gets a diode on the free site
+# nearest the pin: the macro's own wire from the pin to its gates takes part
+# of the ratio, which its abstract gives only in part
+set sram_diodes 0
+foreach macro [$block getInsts] {
+  if {[[$macro getMaster] getName] ne "RM_IHPSG13_2P_512x32_c2_bm_bist"} {
+    continue
+  }
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set cell [odb::dbInst_create $block $diode sram_diode_[incr sram_diodes]]
+    [$cell findITerm A] connect $net
+    landing::place $cell {*}[landing::pin_point $iterm] 30.0
+  }
+}
+
 global_connect
 detailed_placement
+landing::release
 check_placement -verbose
-
-set far 0
-foreach {cell x y} $pin_diodes {
-  lassign [$cell getLocation] cx cy
-  if {abs($cx - $x) + abs($cy - $y) > [ord::microns_to_dbu 10.0]} {
-    incr far
-  }
-}
-puts "Partition pin diodes: [expr {[llength $pin_diodes] / 3}], more than 10 um from their pin: $far"
+puts "Partition pin diodes: $pin_diodes, line-buffer input diodes: $sram_diodes"
 
 # ---- Global route -----------------------------------------------------------
 
@@ -146,8 +166,9 @@ set corridor_y1 [ord::dbu_to_microns [[[$block findInst u_quad1] getBBox] yMax]]
 set_global_routing_region_adjustment [list $corridor_x0 0 $corridor_x1 $corridor_y1] \
   -layer Metal2 -adjustment 0.15
 
-
-global_route -congestion_report_file $reports/route_congestion.rpt -verbose
+# This first route only gives the repair below its parasitics, so a few
+# overflows may stand here; the route after the repair must end with none
+global_route -congestion_report_file $reports/route_congestion.rpt -verbose -allow_congestion
 
 estimate_parasitics -global_routing
 report_corners global_route

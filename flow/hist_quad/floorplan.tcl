@@ -130,14 +130,40 @@ check_macros
 set pin_halo   6.0
 cut_rows -halo_width_x $pin_halo -halo_width_y $pin_halo
 
-# Rows left in the mouths are removed, so the mouths carry only wires
+# Rows left in the mouths are removed, so the mouths carry only wires, but
+# for the three rows at each mouth's pin edge. Those hold only the diodes
+# beside the input pins, which the routing stage places there
+# (route.tcl); a hard blockage keeps every other cell out of them.
 set band_bottom [expr {$core_y0 + $macro_height + $pin_halo}]
 set band_top    [expr {$core_y1 - $macro_height - $pin_halo}]
+set pin_rows    3
+set row_height  [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+set pin_row_y0  [expr {$core_y0 + $pin_rows * $row_height}]
+set pin_row_y1  [expr {$core_y1 - $pin_rows * $row_height}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set y0  [ord::dbu_to_microns [$box yMin]]
+  set y1  [ord::dbu_to_microns [$box yMax]]
+  if {$y0 >= $band_bottom && $y1 <= $band_top} {
+    continue
+  }
+  if {($y1 <= $pin_row_y0 + 0.001 || $y0 >= $pin_row_y1 - 0.001) &&
+      [ord::dbu_to_microns [$box xMin]] > $core_x0 + 1.0 && [ord::dbu_to_microns [$box xMax]] < $core_x1 - 1.0} {
+    continue
+  }
+  odb::dbRow_destroy $row
+}
+set pin_row_blockages {}
 foreach row [$block getRows] {
   set box [$row getBBox]
   if {[ord::dbu_to_microns [$box yMin]] < $band_bottom || [ord::dbu_to_microns [$box yMax]] > $band_top} {
-    odb::dbRow_destroy $row
+    lappend pin_row_blockages [odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    puts [format "Pin-edge row at %.2f um, %.2f to %.2f um" [ord::dbu_to_microns [$box yMin]] \
+      [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]]]
   }
+}
+if {[llength $pin_row_blockages] != 4 * $pin_rows && [llength $pin_row_blockages] != 2 * $pin_rows} {
+  error "pin-edge rows: [llength $pin_row_blockages], not $pin_rows at each mouth's pin edge"
 }
 
 # Half density along each pin edge leaves room for about 200 pin nets a macro
