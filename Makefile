@@ -192,12 +192,13 @@ $(QUAD)/6_cts.odb $(QUAD)/6_cts_pre_hold.odb &: $(QUAD)/stamps/cts
 	  $(OPENROAD) $(FLOW_DIR)/hist_quad/cts.tcl 2>&1 | tee $(QUAD)/logs/cts.log
 
 # Global and detailed routing with antenna repair, fill and extraction
-$(QUAD)/stamps/route: $(QUAD)/6_cts.odb flow/hist_quad/route.tcl flow/buffer_chains.tcl $(QUAD_COMMON) FORCE
+$(QUAD)/stamps/route: $(QUAD)/6_cts.odb flow/hist_quad/route.tcl flow/buffer_chains.tcl flow/landing_sites.tcl \
+                      flow/diode_passes.tcl flow/joined_ratio.py $(QUAD_COMMON) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(QUAD)/7_1_grt.odb $(QUAD)/6_final.odb $(QUAD)/6_final.def $(QUAD)/6_final.spef &: $(QUAD)/stamps/route
 	@mkdir -p $(QUAD)/logs $(QUAD)/reports
-	cd $(QUAD) && LEVEL_DIR=$(QUAD) SDC_FILE=$(QUAD_SDC) \
+	cd $(QUAD) && LEVEL_DIR=$(QUAD) SDC_FILE=$(QUAD_SDC) MACRO_LEFS="$(hist_quad_LEFS)" \
 	  LIBS_SLOW="$(hist_quad_LIBS_SLOW)" LIBS_FAST="$(hist_quad_LIBS_FAST)" \
 	  IN_DB=$(QUAD)/6_cts.odb GRT_DB=$(QUAD)/7_1_grt.odb OUT_DB=$(QUAD)/6_final.odb \
 	  OUT_DEF=$(QUAD)/6_final.def OUT_SPEF=$(QUAD)/6_final.spef \
@@ -293,7 +294,7 @@ $(TOP)/6_cts.odb $(TOP)/6_cts_pre_hold.odb &: $(TOP)/stamps/cts
 	  $(OPENROAD) $(FLOW_DIR)/cabrera_hist/cts.tcl 2>&1 | tee $(TOP)/logs/cts.log
 
 # Global and detailed routing with port buffers, edge diodes, fill and extraction
-$(TOP)/stamps/route: $(TOP)/6_cts.odb flow/cabrera_hist/route.tcl flow/buffer_chains.tcl $(TOP_COMMON) FORCE
+$(TOP)/stamps/route: $(TOP)/6_cts.odb flow/cabrera_hist/route.tcl flow/buffer_chains.tcl flow/landing_sites.tcl $(TOP_COMMON) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(TOP)/7_1_grt.odb $(TOP)/6_route.odb $(TOP)/6_route.def $(TOP)/6_route.spef &: $(TOP)/stamps/route
@@ -325,7 +326,7 @@ endef
 define eco_round
 $(TOP)/stamps/$(3): $(TOP)/$(2).odb $(TOP)/$(2)_extraction/parasitics/slow_1p08V_125C.spef \
                     $(TOP)/$(2)_extraction/parasitics/fast_1p32V_m40C.spef flow/cabrera_hist/eco.tcl \
-                    flow/clock_trim.tcl flow/clock_branch.tcl flow/eco_fixes.tcl flow/buffer_chains.tcl $(TOP_COMMON) FORCE
+                    flow/clock_trim.tcl flow/clock_branch.tcl flow/eco_fixes.tcl flow/landing_sites.tcl flow/buffer_chains.tcl $(TOP_COMMON) FORCE
 	@$$(STAMP) --param round=$(1) --param setup_margin=$(4) --param line_buffer_plan=$(LINE_BUFFER_PLAN) \
 	  $$@ $$(filter-out FORCE,$$^)
 
@@ -346,7 +347,7 @@ $(eval $(call eco_round,2,6_eco,6_eco2,0.3))
 
 # A diode beside each gate pin that the antenna check marks on the rounds'
 # result, those nets routed again
-$(TOP)/stamps/6_antenna: $(TOP)/6_eco2.odb flow/cabrera_hist/antenna.tcl flow/eco_fixes.tcl $(TOP_COMMON) FORCE
+$(TOP)/stamps/6_antenna: $(TOP)/6_eco2.odb flow/cabrera_hist/antenna.tcl flow/eco_fixes.tcl flow/landing_sites.tcl $(TOP_COMMON) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(TOP)/6_antenna.odb $(TOP)/6_antenna.def &: $(TOP)/stamps/6_antenna
@@ -363,11 +364,12 @@ $(eval $(call eco_extraction,6_antenna))
 define eco_final_pass
 $(TOP)/stamps/$(3): $(TOP)/$(2).odb $(TOP)/$(2)_extraction/parasitics/slow_1p08V_125C.spef \
                     $(TOP)/$(2)_extraction/parasitics/fast_1p32V_m40C.spef \
-                    flow/cabrera_hist/eco_final.tcl flow/eco_fixes.tcl flow/route_segments.py $(TOP_COMMON) FORCE
+                    flow/cabrera_hist/eco_final.tcl flow/eco_fixes.tcl flow/landing_sites.tcl flow/route_segments.py \
+                    flow/diode_passes.tcl flow/joined_ratio.py $(TOP_COMMON) FORCE
 	@$$(STAMP) --param tag=$(1) $$@ $$(filter-out FORCE,$$^)
 
 $(TOP)/$(3).odb $(TOP)/$(3).def &: $(TOP)/stamps/$(3)
-	cd $(TOP) && LEVEL_DIR=$(TOP) SDC_FILE=$(TOP_SDC) ECO_TAG=$(1) \
+	cd $(TOP) && LEVEL_DIR=$(TOP) SDC_FILE=$(TOP_SDC) ECO_TAG=$(1) MACRO_LEFS="$(cabrera_hist_LEFS)" \
 	  LIBS_SLOW="$(cabrera_hist_LIBS_SLOW)" LIBS_FAST="$(cabrera_hist_LIBS_FAST)" \
 	  IN_DB=$(TOP)/$(2).odb IN_SPEF_SLOW=$(TOP)/$(2)_extraction/parasitics/slow_1p08V_125C.spef \
 	  IN_SPEF_FAST=$(TOP)/$(2)_extraction/parasitics/fast_1p32V_m40C.spef \

@@ -11,6 +11,7 @@
 
 source $::env(FLOW_DIR)/libraries.tcl
 source $::env(FLOW_DIR)/eco_fixes.tcl
+source $::env(FLOW_DIR)/diode_passes.tcl
 source /opt/signoff/sdc.tcl
 
 read_db  $::env(IN_DB)
@@ -372,6 +373,7 @@ foreach inst [$block getInsts] {
   }
 }
 detailed_placement
+landing::release
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
     $inst setPlacementStatus PLACED
@@ -402,55 +404,28 @@ reroute_detours 300.0 $reports/${tag}_detour_drc.rpt escaped
 
 # A rerouted net that breaks the rule gets a diode beside each marked gate,
 # twice at most, as in the antenna stage
-set diode  [[ord::get_db] findMaster sg13g2_antennanp]
 set passes 0
-set serial 0
 set after  [check_antennas -verbose -report_file $reports/${tag}_antennas.rpt]
 set pins   [antenna_marked_pins $reports/${tag}_antennas.rpt 0.9]
 if {$after > 0 && ![llength $pins]} {
   error "check_antennas found $after nets, but no marked pin was read from its report"
 }
 while {[llength $pins] && $passes < 2} {
-  remove_fillers
-  global_route -start_incremental
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-    }
-  }
-  set added {}
-  foreach name [lsort -unique $pins] {
-    set slash [string last / $name]
-    set inst  [$block findInst [string range $name 0 [expr {$slash - 1}]]]
-    set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
-    set cell  [odb::dbInst_create $block $diode ${tag}_diode_[incr serial]]
-    if {[[$inst getMaster] isBlock]} {
-      lassign [$iterm getAvgXY] found x y
-    } else {
-      lassign [$inst getLocation] x y
-    }
-    $cell setLocation $x $y
-    $cell setPlacementStatus PLACED
-    [$cell findITerm A] connect [$iterm getNet]
-    lappend added $cell
-  }
   incr passes
-  detailed_placement
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-      $inst setPlacementStatus PLACED
-    }
-  }
-  reroute $added
-  global_route -end_incremental -allow_congestion -congestion_report_file $reports/${tag}_congestion.rpt
-  filler_placement $fill_cells
-  global_connect
-  check_placement -verbose
-  detailed_route -output_drc $reports/${tag}_drc.rpt -save_guide_updates -verbose 1
+  set count [diode_pass $pins $tag $fill_cells]
   set after [check_antennas -verbose -report_file $reports/${tag}_antennas.rpt]
   set pins  [antenna_marked_pins $reports/${tag}_antennas.rpt 0.9]
-  puts "Antenna pass $passes: diodes [llength $added], antenna nets after it: $after, gates over 90% or the rule: [llength $pins]"
+  puts "Antenna pass $passes: diodes $count, antenna nets after it: $after, gates over 90% or the rule: [llength $pins]"
 }
+
+# ---- Joined ratios ----------------------------------------------------------
+
+# Each gate pin over 80% of the limit in the joined count gets a diode beside
+# it (diode_passes.tcl)
+set left [joined_passes $tag 0.8 $fill_cells]
+puts "Gate pins over 80% of the rule in the joined count after the passes: [llength $left]"
+set after [check_antennas -verbose -report_file $reports/${tag}_antennas_final.rpt]
+puts "Antenna nets after the joined passes: $after"
 
 remove_detour_leftovers
 foreach {object name} $escaped {

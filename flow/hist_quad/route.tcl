@@ -45,31 +45,101 @@ proc report_corners {stage} {
 # share the long wire to the pin, which breaks the antenna ratio.
 buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
 
-# ---- Port diodes ------------------------------------------------------------
+# ---- Diodes -----------------------------------------------------------------
 
-# The partition's abstract carries no antenna area, so the top's check sees
-# no gate behind an input pin. Each gate that an input port drives gets a
-# diode beside it instead.
+# The partition's abstract carries no antenna area, so neither this check nor
+# the top's sees the top's wire and the gates here together, and the SRAM's
+# abstract gives only part of its own wire. A count of the kit's rule on the
+# merged top GDS, with each diode counted only at the layers that join it,
+# reads every such gate, and the diodes here are placed so that the router
+# joins them low:
+# - each input pin gets a diode on the free site nearest to it, in the
+#   mouth's pin-edge rows, where a short wire at the pin's own level can join
+#   it and guard every gate behind the pin;
+# - each gate that an input drives gets a diode on the site beside its input;
+# - each SRAM input that logic drives gets a diode on the site nearest the
+#   pin, since the macro's own wire takes part of the ratio.
+# The landed cells are FIRM while the legalizer moves the cells that they
+# cover (landing_sites.tcl).
+source $::env(FLOW_DIR)/landing_sites.tcl
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
-set diodes 0
+
+# The pin-edge rows in the mouths are now opened for the diodes
+# (floorplan.tcl)
+set opened 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  foreach blockage [$block getBlockages] {
+    set area [$blockage getBBox]
+    if {[$area xMin] == [$box xMin] && [$area yMin] == [$box yMin] &&
+        [$area xMax] == [$box xMax] && [$area yMax] == [$box yMax]} {
+      odb::dbBlockage_destroy $blockage
+      incr opened
+    }
+  }
+}
+puts "Pin-edge rows opened: $opened"
+
+# The half-density blockages along the SRAM pin edges have spread the global
+# placement and go before the diodes land there
+set spread [landing::remove_density_blockages]
+puts "Half-density blockages removed: $spread"
+landing::start
+
+set port_sinks {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "INPUT"} {
     continue
   }
   foreach iterm [[$bterm getNet] getITerms] {
-    set sink [$iterm getInst]
-    set inst [odb::dbInst_create $block $diode port_diode_[incr diodes]]
-    lassign [$sink getLocation] x y
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    [$inst findITerm A] connect [$bterm getNet]
+    lappend port_sinks $iterm
+    landing::keep [$iterm getInst]
   }
 }
 
-puts "Port diodes: $diodes"
+set pin_diodes 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT"} {
+    continue
+  }
+  set box  [$bterm getBBox]
+  set inst [odb::dbInst_create $block $diode pin_diode_[incr pin_diodes]]
+  [$inst findITerm A] connect [$bterm getNet]
+  landing::place $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] 40.0
+}
+
+set port_diodes 0
+foreach iterm $port_sinks {
+  set inst [odb::dbInst_create $block $diode port_diode_[incr port_diodes]]
+  [$inst findITerm A] connect [$iterm getNet]
+  landing::place $inst {*}[landing::pin_point $iterm] 20.0
+}
+
+set sram_diodes 0
+foreach macro [$block getInsts] {
+  if {[[$macro getMaster] getName] ne "RM_IHPSG13_2P_512x32_c2_bm_bist"} {
+    continue
+  }
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set inst [odb::dbInst_create $block $diode sram_diode_[incr sram_diodes]]
+    [$inst findITerm A] connect $net
+    landing::place $inst {*}[landing::pin_point $iterm] 40.0
+  }
+}
+
 global_connect
 detailed_placement
+landing::release
 check_placement -verbose
+puts "Diodes: $pin_diodes at input pins, $port_diodes beside the gates that inputs drive, $sram_diodes at SRAM inputs"
 
 # ---- Global route -----------------------------------------------------------
 
@@ -91,6 +161,10 @@ report_corners global_route
 # extraction does, and sign-off's maximum RC about 0.4 ns slower, so paths
 # repaired to zero at this stage keep a margin at sign-off
 global_route -start_incremental
+# The diodes at the SRAM inputs add their load to nets that a small gate may
+# drive over a long wire, and sign-off's slow corner reads the wire 12% above
+# these estimates, so slew and load are repaired with a margin first
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -skip_last_gasp
 remove_buffer_chains
 repair_timing -hold -hold_margin 0.05
@@ -129,6 +203,12 @@ while {[check_antennas] > 0 && [incr rounds] <= 3} {
   check_placement -verbose
   detailed_route {*}$route_arguments
 }
+
+# Each gate pin over 80% of the limit in a count that takes each diffusion
+# only at the levels that join it gets a diode beside it (diode_passes.tcl)
+source $::env(FLOW_DIR)/diode_passes.tcl
+set left [joined_passes route 0.8 $fill_cells]
+puts "Gate pins over 80% of the rule in the joined count after the passes: [llength $left]"
 
 check_antennas -report_file $reports/route_antennas.rpt
 
