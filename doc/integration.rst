@@ -87,6 +87,14 @@ every other signal pin                      131    north   Metal2, Metal4   x 69
 ``VDD`` (19 straps), ``VSS`` (20 straps)    39     area    TopMetal1        x 16.34 to 1,454.94
 ==========================================  =====  ======  ===============  =====================
 
+Inside the partition, each input pin has an ``sg13g2_antennanp`` diode on the free
+site nearest to it, in three rows kept at the outer end of each mouth, and each
+gate that an input drives has one on the site beside its input. The top puts
+another diode beside each partition input pin, and one beside each gate that a
+partition output drives, in its own rows (run r43). A flat antenna count of the
+merged GDS therefore finds a diode joined low on each net across the partition's
+edge.
+
 3. Supply
 =========
 
@@ -441,13 +449,15 @@ project's own ``make antenna-joined``.
 
 The main branch is not a release. It keeps both levels' ports and outlines and
 changes the partition's counters (specification section 2.6). In its layout, run
-r42 (r41's build with the top's last repair stage made again), both levels pass
-their whole sign-off runs with ``--record``, and flat timing of both final
-netlists meets setup (+0.101 ns) and hold (+0.011 ns at a scan input, +0.024 ns
-at the top, +0.053 ns inside a partition). ``make antenna-joined`` reads 17 gate
-places over the antenna rule on its merged GDS (section 9.3 gives release 1.1's).
-No ``--release`` run was made on r42, so the views of release 1.1 stay the ones
-to integrate.
+r43 (both levels from an empty build, with the diodes of section 2.2), both levels
+pass their whole sign-off runs with ``--record``, and ``make antenna-joined`` finds
+no gate over the antenna rule on the merged GDS. Flat timing of both final
+netlists meets hold (+0.023 ns at a scan input, +0.035 ns at the top, +0.050 ns
+inside a partition) but fails the register spread (1.722 ns at the slow corner,
+against 0.8), the insertion delay (5.965 ns, against 5.1) and setup (-0.134 ns on
+the core reset into a partition); ``signoff/pending`` lists them. No
+``--release`` run was made on r43, so the views of release 1.1 stay the ones to
+integrate.
 
 Flat timing of both final netlists (r29) meets setup (+0.125 ns), hold (+0.040 ns
 at the top, +0.045 ns inside a partition, +0.064 ns on the bypass inputs), the
@@ -507,14 +517,14 @@ or typical-only model. Figures that rest on them are estimates.
      - r29
    * - Antennas behind partition and SRAM pins
      - Not checked by sign-off at the top, for want of gate area in the
-       partition's abstract and the SRAM's LEF. The top puts a diode beside each
-       partition input pin and beside each line-buffer input driven from more than
-       20 µm away. ``make antenna-joined`` runs the kit's antenna deck on the
-       merged GDS with each diode counted only at the layers that join it, and
-       finds four cells between 200.1 and 214.4 against the rule's 200 (release
-       1.0: seven cells, up to 2,818). Sign-off's DRC leaves antennas to its antenna
-       check, and the kit's deck as shipped was not run.
-     - r27, r29
+       partition's abstract and the SRAM's LEF. ``make antenna-joined`` runs the
+       kit's antenna deck on the merged GDS with each diode counted only at the
+       layers that join it. On release 1.1 it finds four cells between 200.1 and
+       214.4 against the rule's 200 (release 1.0: seven cells, up to 2,818); on
+       the main branch's run r43, with the diodes of section 2.2, none. Sign-off's
+       DRC leaves antennas to its antenna check, and the kit's deck as shipped was
+       not run.
+     - r27, r29, r43
    * - Parasitic corners
      - The kit's extraction rules are nominal only. The slow and fast files are the
        nominal capacitance times 1.12 and 0.88.

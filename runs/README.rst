@@ -47,6 +47,7 @@ r33     cabrera_hist  last repair  -0.056      -0.056      +0.030    n/a       n
 r40     both          bench        n/a         n/a         n/a       n/a       n/a    n/a           r40_count_clear.rst
 r41     both          sign-off     -0.208      -0.398      +0.024    0         n/a    592,500       r41_counter_relayout.rst
 r42     cabrera_hist  sign-off     +0.101      0           +0.024    0         0      592,930       r42_eco_final_passes.rst
+r43     both          sign-off     +0.128      0           +0.035    0         0      603,670       r43_joined_diodes.rst
 ======  ============  ===========  ==========  ==========  ========  ========  =====  ============  ==============================
 
 "n/a" marks a figure that the stage does not produce or that the run did not
@@ -93,4 +94,9 @@ counter-clear case of both benches on the RTL before and after the counter flags
 empty build: the partition passes its whole run, and the top misses setup after
 its last stage's repair stopped on a net's guides (``r41_counter_relayout.rst``).
 r42 makes that stage again on r41's build, in two passes on joined routes, and
-the top passes its whole sign-off run (``r42_eco_final_passes.rst``).
+the top passes its whole sign-off run (``r42_eco_final_passes.rst``). r43 lays out
+both levels again from an empty build with each diode landed beside the gate or
+pin that it guards and the joined-ratio passes: both levels pass their whole
+runs and ``make antenna-joined`` passes, while ``make flat-timing`` fails on the
+register spread, the insertion delay and one reset path (figures of the top,
+``r43_joined_diodes.rst``, ``r43_signoff.txt``).

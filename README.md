@@ -64,46 +64,68 @@ clock arrivals per clock are excerpted in `runs/r29_clocks_ir_power.txt`.
 their whole and `--release` runs, and of the own checks of `make signoff` only
 `make antenna-joined` fails, on four cells by up to 7%.**
 
-**The main branch has moved on; in run r42 both levels end SIGNOFF PASS in their
-whole runs with `--record`, and it is not a release.** Since release 1.1 it
-adds spare cell clusters at both levels (specification section 7.5, 144 spare
-cells in each partition and 450 at the top), a buffer beside every logic-driven
-line-buffer input, diodes that follow every gate the repair rounds add on port and
-partition output nets, diodes at gates over 90% of OpenROAD's antenna limit, a
-buffer at the pin of each port that drives a far load in the last repair stage,
-`make spare-fit`, `make spice-offsets` and the cut-to-ready bound in the top
-bench. It also mends the partition's counters: a counter clear among events left
-DROPS above EVENTS, and each event now carries a flag that the clear lowers
-(specification section 2.6, both benches' run `count_clear`, `runs/r40_count_clear.rst`).
-The partition's outline stays at the 312 rows of RTL freeze, and the top's repair
-stages route again every net whose guides detour out of the band. The top's last
-repair stage runs in two passes, each on sign-off's extraction of the stage before
-it, reads the router's routes with via stacks and bridges
-(`flow/route_segments.py`), without which its setup repair stopped on RSZ-0074 in
-r41, buffers gates of one drive strength that drive long wires on paths under
-its margin, and moves cells whose NWell overhangs their outline away from SRAM
-edges, where one broke NW.b1 in r42's first whole run
+**The main branch has moved on; in run r43 both levels end SIGNOFF PASS in their
+whole runs with `--record`, and `make antenna-joined` finds no gate over the
+rule, but `make flat-timing` fails (below). It is not a release.** Since release
+1.1 it adds spare cell clusters at both levels (specification section 7.5, 144
+spare cells in each partition and 450 at the top), a buffer beside every
+logic-driven line-buffer input, diodes that follow every gate the repair rounds
+add on port and partition output nets, diodes at gates over 90% of OpenROAD's
+antenna limit, a buffer at the pin of each port that drives a
+far load in the last repair stage, `make spare-fit`, `make spice-offsets` and the
+cut-to-ready bound in the top bench. It also mends the partition's counters: a
+counter clear among events left DROPS above EVENTS, and each event now carries a
+flag that the clear lowers (specification section 2.6, both benches' run
+`count_clear`, `runs/r40_count_clear.rst`). The partition's outline stays at the
+312 rows of RTL freeze, and the top's repair stages route again every net whose
+guides detour out of the band. The top's last repair stage runs in two passes,
+each on sign-off's extraction of the stage before it, reads the router's routes
+with via stacks and bridges (`flow/route_segments.py`), buffers gates of one
+drive strength that drive long wires on paths under its margin, and moves cells
+whose NWell overhangs their outline away from SRAM edges
 (`runs/r42_eco_final_passes.rst`).
 
-Its layout is run r42: r41's build (design files of b33753e, both levels from an
-empty build, `runs/r41_counter_relayout.rst`) with the top's last repair stage
-and GDS made again from the design files of cc38230. It gives:
+Diodes stand on the free site beside the gate or pin that they guard
+(`flow/landing_sites.tcl`), so that the router joins them on the guarded
+gate's low wire: at
+each partition input pin, in three rows kept at the outer end of each of the
+partition's pin mouths; beside each gate that a partition input, a partition
+output or a top input port drives; and at each logic-driven SRAM input, whose
+own wire in the macro takes part of the ratio. Both levels' routing ends with a
+count of the antenna rule that takes each diffusion only from the levels that
+join it (`flow/joined_ratio.py`), and each gate pin over 80% of the limit in
+that count gets another diode (`flow/diode_passes.tcl`): at the end of the
+partition's routing stage and of each pass of the top's last repair stage.
 
-| Check | r42 |
+Its layout is run r43: both levels from an empty `build/` on the design files of
+d78e32e (`runs/r43_joined_diodes.rst`). It gives:
+
+| Check | r43 |
 |---|---|
-| `hist_quad` whole sign-off with `--record` | SIGNOFF PASS, setup +0.697 ns, hold +0.053 ns, 15.56 mW (r41's database, run again in r42) |
-| `cabrera_hist` whole sign-off with `--record` | SIGNOFF PASS, setup +0.101 ns, hold +0.024 ns, 106.76 mW, cell area 592,930 um2; DRC with the kit's extra rules and LVS clean (`runs/r42_signoff.txt`) |
+| `hist_quad` whole sign-off with `--record` | SIGNOFF PASS, setup +0.727 ns, hold +0.050 ns, 15.58 mW, cell area 328,540 um2 |
+| `cabrera_hist` whole sign-off with `--record` | SIGNOFF PASS, setup +0.128 ns, hold +0.035 ns, 109.35 mW, cell area 603,670 um2; DRC with the kit's extra rules and LVS clean (`runs/r43_signoff.txt`) |
 | scan shift, reset | PASS |
 | `make spare-fit` | PASS |
-| `make flat-timing` | PASS: setup +0.101 ns (`u_filter/cycle[1]` into `u_window_ip/sum[25]`), hold +0.011 ns (`scan_in[17]` into a scan input, fast), +0.024 ns top to top, +0.053 ns inside a partition; register spread 0.589 ns slow |
-| `make offset-table` | PASS; banks -1.069 to -1.061 ns and line buffers -2.046 to -2.044 ns at the slow corner, insertion 4.674 ns |
-| `make spice-offsets` | PASS at both corners; banks -1.012 to -1.004 ns and line buffers -1.938 to -1.937 ns by SPICE at the slow corner |
-| `make antenna-joined` | FAIL, 17 gate places over 200, worst 1,130.1 inside a partition, eight of 443.1 to 450.0 beside the event ports (open item) |
+| `make antenna-joined` | PASS, no gate over the ratio of 200 on the merged GDS |
+| `make flat-timing` | FAIL: register spread 1.722 ns slow and 1.151 ns fast against 0.8, insertion delay 5.965 ns slow against 5.1 (latest register `u_filter/column_a[14]`), setup -0.134 ns slow from `u_core_reset/rst_n_out` into `u_quad0/u_evt_in/evt_ready`; hold +0.023 ns (`scan_in[17]`, fast) |
+| `make offset-table` | FAIL on the spread and insertion delay above; banks -1.045 to -1.037 ns and line buffers -2.006 to -2.004 ns at the slow corner, within their windows |
+| `make spice-offsets` | FAIL: the fast corner's whole-path deck of `u_filter/column_a[14]` ends in a singular matrix; the slow corner's offsets are within their windows (banks -0.991 to -0.979 ns, line buffers -1.893 to -1.892 ns by SPICE) |
 | `make views` | PASS, both levels' views in `build/views` |
 
-`signoff/pending` lists the open item with its figures. Release 1.1's databases
-remain the last released state. r42 was not repeated from an empty `build/`, and
-no `--release` run was made on it.
+`signoff/pending` lists the open items with their figures. Release 1.1's
+databases remain the last released state, and no `--release` run was made on
+r43.
+
+In r42 the same checks passed. r43's top placement differs from r42's, since
+the partition's new views entered it, and the misses were not traced further
+than this: the tree of `u_filter/clk_column` has
+all its level-5 buffers between x = 1,332 and 2,418 um, while some of its
+registers lie under LB1 at x = 3,900 to 4,700 um; the repair rounds give those
+registers leaf buffers of their own, and `clkbuf_5_16_0_u_filter/clk_column`
+drives two of them over 0.678 pF, 1.438 ns at the slow corner. The reset path
+reaches the partition pin through eight placement buffers with slews up to
+0.937 ns. Sign-off times both against the partition's Liberty view and its own
+clock bounds and passes them. No repair of them was run in r43.
 
 Release 1.1 differs from release 1.0 (commit 5e72afa, run r21) in three ways:
 
@@ -133,7 +155,8 @@ Release 1.1 differs from release 1.0 (commit 5e72afa, run r21) in three ways:
 Each level is judged by the installed `signoff` command, configured in
 `signoff/hist_quad.toml` and `signoff/cabrera_hist.toml`. At release 1.1
 `signoff/pending` held one open item, the project's own check
-`antenna_joined_top`; on the main branch it holds the same item with r42's places.
+`antenna_joined_top`; on the main branch that item is closed (r43), and it holds
+the flat-timing and SPICE-offset misses of r43.
 
 r29 was not repeated from an empty `build/`: the partition and the top's stages up
 to the clock tree came from earlier builds by their content stamps (r23 and r26).
@@ -192,13 +215,13 @@ against the requirements.
 ## Scheduled offsets
 
 The following table gives the scheduled offsets of release 1.1 (r29) and of the
-main branch (r42). `make offset-table` wrote r42's into `doc/offset_table.rst`
+main branch (r43). `make offset-table` wrote r43's into `doc/offset_table.rst`
 (generated; specification section 8 shows release 1.1's table).
 
-| Group | Reason | Planned (slow) | Slow, r29 | Fast, r29 | Slow, r42 | Fast, r42 |
+| Group | Reason | Planned (slow) | Slow, r29 | Fast, r29 | Slow, r43 | Fast, r43 |
 |---|---|---|---|---|---|---|
-| A_CLK, B_CLK of the four bank macros in each partition | read side of the bank pipeline and the macros' input hold | -1.0 ns | -1.111 to -1.105 ns | -0.447 to -0.445 ns | -1.069 to -1.061 ns | -0.428 to -0.426 ns |
-| A_CLK, B_CLK of LB0 and LB1 | the line buffers' input hold at both corners and their read side, derived in specification section 8 | -2.0 ns | -1.974 to -1.972 ns | -0.872 to -0.868 ns | -2.046 to -2.044 ns | -0.911 to -0.910 ns |
+| A_CLK, B_CLK of the four bank macros in each partition | read side of the bank pipeline and the macros' input hold | -1.0 ns | -1.111 to -1.105 ns | -0.447 to -0.445 ns | -1.045 to -1.037 ns | -0.419 to -0.414 ns |
+| A_CLK, B_CLK of LB0 and LB1 | the line buffers' input hold at both corners and their read side, derived in specification section 8 | -2.0 ns | -1.974 to -1.972 ns | -0.872 to -0.868 ns | -2.006 to -2.004 ns | -0.899 ns |
 
 Hold buffers take 0.93% of standard-cell area over the hierarchy: 854 buffers and
 2.39% at the top, 54 and 0.27% in each partition (r29). At the top they include
