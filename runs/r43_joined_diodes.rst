@@ -151,7 +151,15 @@ entered it, and ``make flat-timing`` now fails where r42 passed:
   launch. Sign-off times that path against the partition's Liberty view and
   passes it.
 
-No repair of these was run in r43.
+No repair of these was run in r43. The far-sink step of the repair rounds
+gives such registers a leaf buffer at the end of the long wire, as in r32
+(``r32_spares_antenna.rst``), and r41 noted that the spread's margin rests on
+the placement as it comes out. The path into ``u_filter/column_a[14]`` now
+holds two hold delay cells (``hold18256``, ``hold18257``, 0.65 and 0.81 ns)
+that the repairs added against the late clock, so moving that clock earlier
+after the repair rounds would cost those paths their setup slack (1.305 ns
+with the late clock); a cure belongs at the clock-tree stage or in the
+rounds' far-sink step, ahead of the hold repair.
 
 The top's routed picture is ``doc/images/r43_cabrera_hist_routed.png``
 (``make pictures``).
